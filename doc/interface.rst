@@ -1,0 +1,429 @@
+Taurage-ICC interface
+=====================
+
+Taurage-ICC returns the encryption counter of every 64-byte line of one
+DDR5-6400 channel and keeps the integrity tree that protects those counters.
+This page specifies what you see at its ports and registers. Every interface
+except the register port is a valid/ready pair: a transfer happens at a rising
+edge of ``clk`` where valid and ready are both high. A valid, once raised, must
+stay high with its data unchanged until the transfer. Taurage-ICC keeps the
+same rule on its own outputs, and its ready outputs never depend
+combinationally on an input.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.25 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - west
+     - register port clock, 10 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - register domain reset, active low
+   * - ``cnt_req_valid``, ``cnt_req_ready``, ``cnt_req_data``
+     - in, out, in
+     - 56
+     - clk
+     - west
+     - counter request
+   * - ``cnt_rsp_valid``, ``cnt_rsp_ready``, ``cnt_rsp_data``
+     - out, in, out
+     - 84
+     - clk
+     - west
+     - counter response
+   * - ``dram_req_valid``, ``dram_req_ready``, ``dram_req_data``
+     - out, in, out
+     - 40
+     - clk
+     - south
+     - node fetch
+   * - ``dram_fill_valid``, ``dram_fill_ready``, ``dram_fill_data``
+     - in, out, in
+     - 520
+     - clk
+     - south
+     - fill data
+   * - ``mac_req_valid``, ``mac_req_ready``, ``mac_req_data``
+     - out, in, out
+     - 560
+     - clk
+     - south
+     - MAC request
+   * - ``mac_rsp_valid``, ``mac_rsp_ready``, ``mac_rsp_data``
+     - in, out, in
+     - 72
+     - clk
+     - south
+     - MAC result
+   * - ``reenc_req_valid``, ``reenc_req_ready``, ``reenc_req_data``
+     - out, in, out
+     - 100
+     - clk
+     - north
+     - re-encryption request
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 8, 32
+     - reg_clk
+     - west
+     - register request
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - reg_clk
+     - west
+     - register acknowledge
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - west
+     - scan shift enable, test mode (0 in functional use)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17, 17
+     -
+     - west
+     - scan chains
+
+Tree and node
+-------------
+
+The channel holds 2^36 bytes, that is 2^30 lines. A line's counter sits in a
+leaf node. The tree has fanout 64 and four levels in DRAM: 2^24 leaves (level
+0), 2^18 nodes at level 1, 2^12 at level 2 and 64 at level 3. The single root
+node is held in flops inside Taurage-ICC.
+
+A node is identified by its level and a 24-bit index. The leaf of line ``L``
+(the byte address bits 35:6) has index ``L[29:6]`` and the line's minor counter
+is slot ``L[5:0]``. The parent of node ``(level, index)`` is
+``(level + 1, index >> 6)`` and the node's counter in its parent is the
+parent's major with minor ``index[5:0]``. The root is the parent of the level 3
+nodes.
+
+A node is 512 bits, stored as four 128-bit quarters. Quarter ``q`` is bits
+``128q+127`` to ``128q``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - node bits
+     - field
+   * - ``128q+95 : 128q`` (q = 0 to 3)
+     - minors ``16q`` to ``16q+15``, minor ``16q+i`` at bits ``128q+6i+5 : 128q+6i``
+   * - ``127:96``, ``255:224``
+     - major bits 31:0, 63:32
+   * - ``383:352``, ``511:480``
+     - MAC bits 31:0, 63:32
+
+The counters of a node are its 64-bit major and its 64 six-bit minors. In the
+MAC request they travel as 448 bits, the major in bits 447:384 and minor ``i``
+in bits ``6i+5 : 6i``.
+
+The node's DRAM line address (in units of 64 bytes) is
+``DRAM_BASE + offset(level) + index``, where the offsets are 0 for leaves,
+2^24 for level 1, 2^24 + 2^18 for level 2 and 2^24 + 2^18 + 2^12 for level 3.
+
+Counter request and response
+----------------------------
+
+.. list-table:: ``cnt_req_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 55
+     - write: 1 increments the line's minor counter, 0 reads it
+   * - 54:49
+     - key ID
+   * - 48:36
+     - request ID, returned in the response
+   * - 35:0
+     - channel byte address (bits 5:0 are not read)
+
+.. list-table:: ``cnt_rsp_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 83
+     - integrity error: the leaf or one of its ancestors failed verification
+   * - 82:70
+     - request ID
+   * - 69:6
+     - major
+   * - 5:0
+     - minor
+
+A read returns the line's current counter. A write increments the line's minor
+and returns the new counter, which the encryption engine must use for that
+write. A write to a minor of 63 is an overflow: the leaf's major is incremented,
+all 64 minors are cleared and the response carries the new major with minor 0.
+The page's other 63 lines are re-encrypted from the re-encryption request
+described below.
+
+With an integrity error the major and minor fields are zero and must not be
+used. The node is not installed, so a later request to it fetches and checks it
+again.
+
+Responses can return in any order across lines in different leaves. Requests to
+one leaf take effect and respond in the order in which they were accepted, so
+two writes to one line return consecutive counters in acceptance order, and a
+read after a write to the same line returns the written counter. A request to
+a leaf that is being fetched waits for the fetch and keeps its order.
+
+Taurage-ICC accepts one counter request per cycle while the target bank has
+room. A request that hits in the cache responds after at most 9 cycles, counted
+as rising edges of ``clk`` from the edge that accepts the request to the edge
+at which its response is transferred when ``cnt_rsp_ready`` is high. With hits
+spread across the eight banks (address bits 14:12), one response leaves per
+cycle. Back-to-back writes to one leaf respond on consecutive cycles.
+
+Node fetch and fill
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - bits
+     - field
+   * - ``dram_req_data``
+     - 39:32
+     - tag
+   * -
+     - 31:0
+     - node line address
+   * - ``dram_fill_data``
+     - 519:512
+     - tag of the fetch
+   * -
+     - 511:0
+     - node
+
+Each fetch reads one 64-byte node. The memory controller returns exactly one
+fill per fetch, with the fetch's tag, in any order and with any latency. At
+most one fetch is outstanding. A fill whose tag matches no outstanding fetch is
+accepted and discarded.
+
+Taurage-ICC never writes DRAM itself. Dirty nodes leave through the MAC engine
+(below).
+
+MAC request and result
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - bits
+     - field
+   * - ``mac_req_data``
+     - 559:558
+     - operation: 0 verify, 1 sign and write back
+   * -
+     - 557:550
+     - tag
+   * -
+     - 549:518
+     - node line address
+   * -
+     - 517:448
+     - parent counter: parent major in 517:454, parent minor in 453:448
+   * -
+     - 447:0
+     - node counters, as above
+   * - ``mac_rsp_data``
+     - 71:64
+     - tag of the request
+   * -
+     - 63:0
+     - MAC
+
+For a verify, the MAC engine returns the MAC of the node's address, parent
+counter and counters, and Taurage-ICC compares it with the MAC field of the
+node that was fetched. A mismatch is an integrity error. For a sign and write
+back, the MAC engine computes the MAC in the same way, writes the 512-bit node
+(counters and MAC, laid out as above) to the node line address, and returns the
+result. It must return that result only once the DRAM controller orders the
+write ahead of every later fetch, because Taurage-ICC may fetch the same node
+again as soon as the result arrives. At most one MAC request is outstanding. A
+result whose tag matches no outstanding request is accepted and discarded.
+
+Re-encryption request
+---------------------
+
+A leaf overflow sends one request of five transfers, in order, on
+``reenc_req``. Bits 99:97 give the transfer number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - bits
+     - field
+   * - 0, header
+     - 96:73
+     - page index (the leaf index)
+   * -
+     - 72:67
+     - key ID of the overflowing write
+   * -
+     - 66:64
+     - zero
+   * -
+     - 63:0
+     - old major
+   * - 1 to 4
+     - 96
+     - zero
+   * -
+     - 95:0
+     - old minors ``16(n-1)`` to ``16(n-1)+15``, minor ``16(n-1)+i`` at bits ``6i+5 : 6i``
+
+The re-encryption engine decrypts each of the page's lines with (old major, old
+minor) and encrypts it again with (old major + 1, 0). The overflowing write's
+response, and the response of every later request to the same bank, is held
+until the fifth transfer has been accepted, so no line of the page is read or
+written under the new counter before the re-encryption request has been taken.
+The engine, which also issues the counter requests, must then hold its own
+reads and writes of that page until the page is re-encrypted.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. You raise
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable.
+Taurage-ICC performs the access in the core clock domain and raises
+``reg_ack``, with ``reg_rdata`` valid for a read. You then lower ``reg_req``,
+Taurage-ICC lowers ``reg_ack``, and the next request may start. The inputs must
+stay stable while ``reg_req`` or ``reg_ack`` is high. An access takes about
+eight ``reg_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x1CC0_0100
+     - block identifier and revision
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``: counter requests are accepted; bit 1 ``ROOT_CLEAR``: writing 1 sets the root's major and minors to zero (reads 0)
+   * - 0x08
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - bit 0 ``INIT_DONE``: the tag clear has finished; bit 1 ``INTEGRITY_ERROR``: a verification has failed since the bit was last cleared (write 1 to clear); bit 2 ``IDLE``: no request, fetch, MAC request or re-encryption is in flight
+   * - 0x0C
+     - ``DRAM_BASE``
+     - RW
+     - 0
+     - line address of the first leaf
+   * - 0x10
+     - ``ERROR_COUNT``
+     - RO
+     - 0
+     - number of failed verifications, saturating
+   * - 0x14
+     - ``MISS_COUNT``
+     - RO
+     - 0
+     - number of counter requests that missed, wrapping
+   * - 0x18
+     - ``ROOT_MAJOR_LO``
+     - RO
+     - 0
+     - root major bits 31:0
+   * - 0x1C
+     - ``ROOT_MAJOR_HI``
+     - RO
+     - 0
+     - root major bits 63:32
+
+Reads of other addresses return zero, and writes to them have no effect.
+Write ``DRAM_BASE`` and set ``ROOT_CLEAR`` only while ``ENABLE`` is 0.
+
+Start-up
+--------
+
+After a core reset you must:
+
+1. Wait until ``STATUS.INIT_DONE`` is 1 (64 core cycles after the reset ends).
+2. Let the DRAM and MAC links drain, including write-backs that the MAC engine
+   accepted before the reset.
+3. Write ``DRAM_BASE`` and initialize DRAM so that every node has zero counters
+   and a MAC computed with a parent counter of zero, then write ``CTRL`` with
+   ``ROOT_CLEAR`` set.
+4. Write ``CTRL.ENABLE``.
+
+Until ``ENABLE`` is set, ``cnt_req_ready`` is low and every fill and MAC result
+is accepted and discarded, so replies to requests made before the reset have
+no effect.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer in
+each domain. While the logic behind a port is in reset, that port neither
+accepts nor offers a transfer: every ready and valid output is low from the edge
+at which the reset is seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 8 cycles of ``clk``
+     - empties the cache and discards dirty nodes, the walk tracker, the root
+       and every queue, so the protected contents are lost; clears ``CTRL``,
+       ``STATUS``, ``DRAM_BASE`` and the counts; then clears the tag memories
+       in 64 cycles. A register access in flight completes after the reset ends.
+   * - ``reg_rst_n``
+     - 4 cycles of ``reg_clk``
+     - aborts the register access in flight on both sides of the crossing; the
+       core and its registers keep running and keep their values
+   * - both
+     - the longer of the two
+     - as above
+
+A register access whose ``reg_req`` rises after both resets have ended is
+performed normally. A write aborted by ``reg_rst_n`` may or may not have taken
+effect.
