@@ -1,0 +1,25 @@
+# Taurage-ICC build
+
+SHELL := /bin/bash
+
+include flow/flow.mk
+include tools/sim.mk
+include model/model.mk
+include scripts/checks.mk
+
+SIGNOFF_OUT := build/signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci function-ci function-bank function-top signoff-bank signoff-top
+
+# Continuous integration: the function checks at both levels, then the
+# bank's flow through global placement with its checks
+ci: function-ci ci-flow
+
+function-ci: function-bank function-top
+
+function-bank:
+	signoff run signoff/icc_bank.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_icc_bank -j $(SIGNOFF_CORES)
+
+function-top:
+	signoff run signoff/icc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_icc_top -j $(SIGNOFF_CORES)

@@ -1,0 +1,85 @@
+# Cache bank clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage place
+
+set block [ord::get_db_block]
+
+# Build one tree for registers and SRAMs
+# The SRAM clock pins stay on the clock while the tree is built. This tree
+# builder gives each SRAM a leaf buffer under the registers' own branches,
+# at their depth, where an SRAM hung on the nearest ungated leaf afterwards
+# was 100 um from one and came 30 ps late. SLVT buffers keep insertion about
+# 30 ps below LVT's.
+set clock_buffers [lmap size $clock_buffer_sizes { string cat $size _ASAP7_75t_SL }]
+clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
+  -max_skew $clock_max_skew
+
+# Check that each SRAM hangs on the register tree
+# Walking up from its pin, its branch must join branches that clock
+# registers below the root, and no clock gate may lie above it.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc clocks_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match *DF* $master]} {
+      return 1
+    }
+    if {[string match BUF* $master] && [clocks_registers [[[$iterm getInst] findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [[$inst findITerm clk] getNet]
+  set levels 0
+  set joined ""
+  while {![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      error "cts: [$inst getName] is clocked behind the gate [$driver getName]"
+    }
+    set net [[$driver findITerm A] getNet]
+    incr levels
+    if {$joined eq "" && [clocks_registers $net]} {
+      set joined [$net getName]
+      set joined_level $levels
+    }
+  }
+  if {$joined eq "" || [llength [$net getBTerms]] && $joined eq [$net getName]} {
+    error "cts: [$inst getName] has a tree of its own from the clock port"
+  }
+  puts "cts: [$inst getName] joins the register tree at $joined, $joined_level of $levels levels up"
+}
+
+# Time the ports from the built tree
+set ::clock_tree_built 1
+read_sdc $design_sdc
+set_propagated_clock [all_clocks]
+
+# Repair setup, then hold at both corners, and legalize
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_latency -clock clk -corner slow > $level_dir/reports/cts_latency.rpt
+report_clock_skew -clock clk -corner slow > $level_dir/reports/cts_skew.rpt
+report_stage cts
+save_stage cts

@@ -1,0 +1,50 @@
+# Cache bank routing
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+open_stage cts
+set_propagated_clock [all_clocks]
+
+# Route globally, stopping on any overflow
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+global_route -congestion_report_file $level_dir/reports/route_congestion.rpt -verbose
+
+# Repair on the global routes at both corners
+# Hold is held to a smaller margin here than after the tree, so that ends a
+# few ps under that margin are not padded again.
+estimate_parasitics -global_routing
+report_stage groute
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/reports/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage grepair
+save_stage groute
+
+# Repair antennas
+# The technology LEF has no antenna rules, so this is expected to find none.
+repair_antennas -ratio_margin 10
+check_antennas -report_file $level_dir/reports/antenna.rpt
+
+# Route in detail
+detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+  -output_drc $level_dir/reports/route_drc.rpt -verbose 1
+
+# Fill the rows
+# Only plain fillers go in after routing: decaps could break spacing to wires.
+# Each threshold voltage's rows take its own fillers.
+filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+global_connect
+check_placement
+
+# Count what is left
+set markers [detailed_route -check_only -output_drc $level_dir/reports/route_check.rpt -verbose 0]
+check_wiring
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_stage route
+puts "route: [llength [[ord::get_db_block] getNets]] nets"
+save_stage route

@@ -1,0 +1,68 @@
+# Counter cache top clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage place
+
+set block [ord::get_db_block]
+
+# Build the trees
+# The banks count with their own latency from their timing views, so the
+# top's registers come out level with the banks' registers, and the bank
+# clock pins level with each other that much earlier.
+set clock_buffers [lmap size $clock_buffer_sizes { string cat $size _ASAP7_75t_SL }]
+clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
+  -max_skew $clock_max_skew
+
+# Find the trunk, the clock nets from the port to the bank clock pins
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set trunk {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "icc_bank"} {
+    continue
+  }
+  set net [[$inst findITerm clk] getNet]
+  set levels 0
+  while {![llength [$net getBTerms]]} {
+    if {[$net getName] ni $trunk} {
+      lappend trunk [$net getName]
+    }
+    set net [[[driver_of $net] findITerm A] getNet]
+    incr levels
+  }
+  lappend trunk [$net getName]
+  puts "cts: [$inst getName] is $levels buffers from the clock port"
+}
+set trunk [lsort -unique $trunk]
+
+# Route the trunk on M5 and M6 at double width and spacing
+create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+foreach name $trunk {
+  assign_ndr -ndr clock_trunk -net $name
+}
+set_net_routing -layers M5-M6 [get_nets $trunk]
+puts "cts: [llength $trunk] trunk nets on M5 and M6"
+
+# Time the ports from the built tree
+set ::clock_tree_built 1
+read_sdc $design_sdc
+set_propagated_clock [all_clocks]
+
+# Repair setup, then hold at both corners, and legalize
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_latency -corner slow > $level_dir/reports/cts_latency.rpt
+report_clock_skew -corner slow > $level_dir/reports/cts_skew.rpt
+report_stage cts
+save_stage cts
