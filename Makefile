@@ -1,14 +1,13 @@
 # Taurage-ICC build
 
 SHELL := /bin/bash
+SIGNOFF_OUT := build/signoff
+SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include tools/sim.mk
 include model/model.mk
 include scripts/checks.mk
-
-SIGNOFF_OUT := build/signoff
-SIGNOFF_CORES ?= 8
 
 .PHONY: ci function-ci function-bank function-top signoff-bank signoff-top
 

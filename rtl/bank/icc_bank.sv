@@ -1,7 +1,7 @@
 // Counter cache bank
 
 module icc_bank #(
-  parameter int FILL_ENTRIES = 4
+  parameter int FILL_ENTRIES = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
