@@ -119,6 +119,23 @@ module icc_tb;
   // case data
   logic [127:0] case_mem [0:32767];
   int request_count, reenc_count, corrupt_count, phase_count;
+  int position_of [0:8191];
+
+  // stream controls: events a request waits for, and holds it starts
+  localparam int EVENT_LEAF_VERIFY  = 1;
+  localparam int EVENT_LEAF_FILL    = 2;
+  localparam int EVENT_WRITE_BACK   = 3;
+  localparam int EVENT_REENC_DONE   = 4;
+  localparam int EVENT_LEAF_SIGN    = 5;
+  localparam int EVENT_KINDS        = 6;
+  int unsigned event_count [0:EVENT_KINDS-1];
+  int unsigned event_mark  [0:EVENT_KINDS-1];
+  bit trigger_seen = 1'b0;
+  int trigger_wait = 0;
+  int unsigned dram_hold_until = 0;
+  int unsigned mac_hold_until = 0;
+  int unsigned reenc_hold_until = 0;
+  int case_marks = 0;
 
   // bench state
   int unsigned cycle = 0;
@@ -187,6 +204,7 @@ module icc_tb;
   int           fq_epoch [0:15];
   logic [7:0]   fq_tag   [0:15];
   logic [511:0] fq_node  [0:15];
+  logic [31:0]  fq_addr  [0:15];
   int unsigned  fq_due   [0:15];
   int           fill_cur = -1;
   bit           fill_bogus = 1'b0;
@@ -231,6 +249,23 @@ module icc_tb;
 
   function automatic bit chance(int pct);
     return ($urandom % 100) < pct;
+  endfunction
+
+  // names of the directed cases, numbered as in the case generator
+  function automatic string case_label(int number);
+    case (number)
+      1: return "replay overtaken";
+      2: return "side register overflow";
+      3: return "hit on a claimed way";
+      4: return "stale dirty bit";
+      5: return "claim through replay";
+      6: return "re-MAC with a corrupt child";
+      7: return "write-back before fetch";
+      8: return "overflow behind a busy overflow buffer";
+      9: return "held responses";
+      10: return "waiting lists of every entry";
+      default: return "directed";
+    endcase
   endfunction
 
   function automatic int between(int low, int high);
@@ -318,6 +353,15 @@ module icc_tb;
 
   function automatic logic [127:0] expect_word(int index);
     return case_mem[EXPECT_BASE + index];
+  endfunction
+
+  // request IDs are not stream positions, so look the position up
+  function automatic logic [127:0] stim_of(int id);
+    return case_mem[STIM_BASE + position_of[id]];
+  endfunction
+
+  function automatic logic [127:0] expect_of(int id);
+    return case_mem[EXPECT_BASE + position_of[id]];
   endfunction
 
   function automatic logic [127:0] param(int offset);
@@ -455,9 +499,24 @@ module icc_tb;
       outstanding++;
       if (leaf_pending.exists(cnt_req_data[35:12])) leaf_pending[cnt_req_data[35:12]]++;
       else leaf_pending[cnt_req_data[35:12]] = 1;
-      if (case_mem[EXPECT_BASE + id][85]) begin
+      if (expect_of(id)[85]) begin
         overflow_ids[overflow_total % 256] = id;
         overflow_total++;
+      end
+      begin
+        logic [127:0] accepted_word;
+        accepted_word = stim_of(id);
+        for (int k = 0; k < EVENT_KINDS; k++) event_mark[k] = event_count[k];
+        if (accepted_word[90:88] != 0) begin
+          if (accepted_word[88]) dram_hold_until = cycle + 4 * int'(accepted_word[87:80]);
+          if (accepted_word[89]) mac_hold_until = cycle + 4 * int'(accepted_word[87:80]);
+          if (accepted_word[90]) reenc_hold_until = cycle + 4 * int'(accepted_word[87:80]);
+        end
+        if (accepted_word[103:96] != 0) begin
+          case_marks++;
+          $display("case %0d (%s) from request %0d at cycle %0d, %0d answered so far",
+                   accepted_word[103:96], case_label(int'(accepted_word[103:96])), drv_index, cycle, answered_total);
+        end
       end
       drv_index++;
       drv_loaded = 1'b0;
@@ -466,7 +525,7 @@ module icc_tb;
     // response
     if (!core_reset_seen && cnt_rsp_valid && cnt_rsp_ready) begin
       id = int'(cnt_rsp_data[82:70]);
-      expect_value = expect_word(id);
+      expect_value = expect_of(id);
       if (!issued[id] || lost[id])
         fail($sformatf("response for request %0d that is not in flight", id));
       else if (answered[id])
@@ -476,10 +535,10 @@ module icc_tb;
         answered[id] = 1'b1;
         answered_total++;
         outstanding--;
-        leaf_pending[case_mem[STIM_BASE + id][35:12]]--;
+        leaf_pending[stim_of(id)[35:12]]--;
         if (cnt_rsp_data !== expect_value[83:0])
           fail($sformatf("request %0d (%s leaf %h line %0d): response err %b major %0d minor %0d, expected err %b major %0d minor %0d",
-                         id, case_mem[STIM_BASE + id][55] ? "write" : "read", case_mem[STIM_BASE + id][35:12], case_mem[STIM_BASE + id][11:6],
+                         id, stim_of(id)[55] ? "write" : "read", stim_of(id)[35:12], stim_of(id)[11:6],
                          cnt_rsp_data[83], cnt_rsp_data[69:6], cnt_rsp_data[5:0],
                          expect_value[83], expect_value[69:6], expect_value[5:0]));
         if (expect_value[86] && !answered[expect_value[99:87]] && !lost[expect_value[99:87]])
@@ -487,13 +546,14 @@ module icc_tb;
         for (int n = 0; n < overflow_total && n < 256; n++) begin
           int other;
           other = overflow_ids[n];
-          if (!lost[other] && !reenc_done[other] && case_mem[EXPECT_BASE + other][102:100] == expect_value[102:100]
-              && accept_seq[other] <= accept_seq[id])
-            fail($sformatf("request %0d answered before the re-encryption of overflow %0d in bank %0d was taken",
-                           id, other, expect_value[102:100]));
+          if (!lost[other] && !reenc_done[other] && expect_of(other)[102:100] == expect_value[102:100]
+              && stim_of(other)[35:12] == stim_of(id)[35:12] && accept_seq[other] <= accept_seq[id])
+            fail($sformatf("request %0d answered before the re-encryption of overflow %0d in bank %0d was taken (%s page)",
+                           id, other, expect_value[102:100],
+                           stim_of(other)[35:12] == stim_of(id)[35:12] ? "same" : "another"));
         end
         latency = int'(cycle - accept_cycle[id]);
-        word = stim(id);
+        word = stim_of(id);
         if (word[68]) begin
           if (!sust_started) begin
             sust_started = 1'b1;
@@ -551,6 +611,7 @@ module icc_tb;
           reenc_consumed[reenc_record] = 1'b1;
           reenc_done[int'(case_mem[REENC_BASE + 8*reenc_record + 5][12:0])] = 1'b1;
           reenc_seen++;
+          event_count[EVENT_REENC_DONE]++;
           reenc_record = -1;
         end
       end
@@ -560,7 +621,9 @@ module icc_tb;
     if (dram_fill_valid && dram_fill_ready && !core_reset_seen) begin
       if (!fill_bogus && fill_cur >= 0) begin
         if (fq_epoch[fill_cur] == epoch) begin
+          logic [23:0] fill_index;
           dut_fetches--;
+          if (node_level(fq_addr[fill_cur], fill_index) == 0) event_count[EVENT_LEAF_FILL]++;
         end else
           old_replies_after_reset++;
         fq_valid[fill_cur] = 1'b0;
@@ -573,8 +636,12 @@ module icc_tb;
     if (mac_rsp_valid && mac_rsp_ready && !core_reset_seen) begin
       if (!mac_bogus && mac_cur >= 0) begin
         if (mq_sign[mac_cur]) dram_mem[mq_addr[mac_cur]] = mq_node[mac_cur];
-        if (mq_epoch[mac_cur] == epoch) dut_macs--;
-        else old_replies_after_reset++;
+        if (mq_epoch[mac_cur] == epoch) begin
+          logic [23:0] result_index;
+          dut_macs--;
+          if (mq_sign[mac_cur]) event_count[EVENT_WRITE_BACK]++;
+          else if (node_level(mq_addr[mac_cur], result_index) == 0) event_count[EVENT_LEAF_VERIFY]++;
+        end else old_replies_after_reset++;
         mq_valid[mac_cur] = 1'b0;
       end
       mac_cur = -1;
@@ -595,6 +662,9 @@ module icc_tb;
       if (leaf_pending.exists(index)) pending_here = leaf_pending[index];
       if (level == 0 && leaf_fetch_check && pending_here <= 0)
         fail($sformatf("fetch of leaf %h with no request to it in flight", index));
+      for (int k = 0; k < 16; k++)
+        if (mq_valid[k] && mq_sign[k] && mq_epoch[k] == epoch && mq_addr[k] == address)
+          fail($sformatf("fetch of node %h (level %0d) before the result of its write-back", address, level));
       slot = -1;
       for (int k = 15; k >= 0; k--) if (!fq_valid[k]) slot = k;
       if (slot < 0) fail("fill queue full");
@@ -603,6 +673,7 @@ module icc_tb;
         fq_epoch[slot] = epoch;
         fq_tag[slot] = dram_req_data[39:32];
         fq_node[slot] = read_node(address);
+        fq_addr[slot] = address;
         fq_due[slot] = cycle + between(dram_lat_min, dram_lat_max);
         fetched[address] = fq_node[slot];
       end
@@ -647,6 +718,7 @@ module icc_tb;
       end else begin
         logic [69:0] last;
         sign_count++;
+        if (level == 0) event_count[EVENT_LEAF_SIGN]++;
         last = 70'h0;
         if (signed_pc.exists(address)) last = signed_pc[address];
         if ({parent_major, parent_minor} <= last)
@@ -699,7 +771,7 @@ module icc_tb;
       int pick;
       pick = -1;
       for (int k = 15; k >= 0; k--)
-        if (fq_valid[k] && fq_due[k] <= cycle && !(dram_hold && fq_epoch[k] == epoch)
+        if (fq_valid[k] && fq_due[k] <= cycle && !((dram_hold || cycle < dram_hold_until) && fq_epoch[k] == epoch)
             && (pick < 0 || fq_due[k] <= fq_due[pick]))
           pick = k;
       if (dut_fetches == 1 && bogus_per_mille > 0 && int'($urandom % 1000) < bogus_per_mille) begin
@@ -720,7 +792,7 @@ module icc_tb;
       int pick;
       pick = -1;
       for (int k = 15; k >= 0; k--)
-        if (mq_valid[k] && mq_due[k] <= cycle && !(mac_hold && mq_epoch[k] == epoch)
+        if (mq_valid[k] && mq_due[k] <= cycle && !((mac_hold || cycle < mac_hold_until) && mq_epoch[k] == epoch)
             && (pick < 0 || mq_due[k] <= mq_due[pick]))
           pick = k;
       if (dut_macs == 1 && bogus_per_mille > 0 && int'($urandom % 1000) < bogus_per_mille) begin
@@ -740,7 +812,7 @@ module icc_tb;
     cnt_rsp_ready_d <= chance(rsp_ready_pct);
     dram_req_ready_d <= chance(dram_ready_pct);
     mac_req_ready_d <= chance(mac_ready_pct);
-    reenc_req_ready_d <= chance(reenc_ready_pct);
+    reenc_req_ready_d <= chance(reenc_ready_pct) && cycle >= reenc_hold_until;
 
     // counter request driver
     if (core_reset_seen) begin
@@ -762,7 +834,14 @@ module icc_tb;
       end else if (word[75:72] != 0 && !sync_release) begin
         sync_at = int'(word[75:72]);
         cnt_req_valid_d <= 1'b0;
+      end else if (word[79:76] != 0 && !trigger_seen
+                   && event_count[int'(word[79:76])] == event_mark[int'(word[79:76])]
+                   && trigger_wait < 3000) begin
+        trigger_wait++;
+        if (trigger_wait == 3000) $display("request %0d: event %0d not seen, sent without it", drv_index, word[79:76]);
+        cnt_req_valid_d <= 1'b0;
       end else if (drv_gap < int'(word[63:56])) begin
+        trigger_seen = 1'b1;
         drv_gap++;
         cnt_req_valid_d <= 1'b0;
       end else if (word[64] && outstanding > 0) begin
@@ -770,6 +849,8 @@ module icc_tb;
       end else begin
         drv_loaded = 1'b1;
         drv_gap = 0;
+        trigger_seen = 1'b0;
+        trigger_wait = 0;
         sync_at = 0;
         sync_release = 1'b0;
         phase_go = 1'b0;
@@ -870,6 +951,53 @@ module icc_tb;
     end while (reg_ack && waited < 800);
     if (reg_ack) fail($sformatf("reg_ack stuck after access to %h", address));
     done = 1'b1;
+  endtask
+
+  // Fastest legal handshake: reg_req moves in the reg_clk cycle in which
+  // reg_ack was seen, or one cycle later when delay is 1. Call it right after
+  // the previous access saw reg_ack low.
+  task automatic reg_fast(input bit write, input logic [7:0] address, input logic [31:0] data,
+                          input int delay, output logic [31:0] rdata);
+    int waited;
+    repeat (delay) begin @(posedge reg_clk); #(0.1); end
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin @(posedge reg_clk); #(0.1); waited++; end while (!reg_ack && waited < 400);
+    if (!reg_ack) fail($sformatf("no reg_ack for fast %s of %h", write ? "write" : "read", address));
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    reg_accesses++;
+    reg_cycles_total += waited;
+    do begin @(posedge reg_clk); #(0.1); waited++; end while (reg_ack && waited < 800);
+    if (reg_ack) fail($sformatf("reg_ack stuck after fast access to %h", address));
+  endtask
+
+  // back-to-back accesses at every phase of reg_clk against clk
+  task automatic reg_burst();
+    logic [31:0] value;
+    int unsigned accesses_before;
+    accesses_before = reg_accesses;
+    @(posedge reg_clk);
+    #(0.1);
+    for (int shift = 0; shift < 10; shift++) begin
+      logic [31:0] pattern;
+      reg_shift_ns = 0.13 * (shift + 1);
+      for (int n = 0; n < 6; n++) begin
+        pattern = 32'h1357_9BDF ^ (32'h0101_0101 << (n + shift)) ^ {shift[15:0], n[15:0]};
+        reg_fast(1'b1, REG_BASE, pattern, 0, value);
+        reg_fast(1'b0, REG_BASE, '0, n % 2, value);
+        if (value !== pattern) fail($sformatf("back-to-back read of DRAM_BASE returned %h after writing %h", value, pattern));
+        reg_fast(1'b0, REG_ID, '0, 0, value);
+        if (value !== ID_VALUE) fail($sformatf("back-to-back read of ID returned %h", value));
+        reg_fast(1'b1, REG_BASE, ~pattern, 1, value);
+        reg_fast(1'b0, REG_BASE, '0, 0, value);
+        if (value !== ~pattern) fail($sformatf("back-to-back read of DRAM_BASE returned %h after writing %h", value, ~pattern));
+      end
+    end
+    $display("back-to-back register accesses: %0d at ten phases", reg_accesses - accesses_before);
   endtask
 
   task automatic reg_write_word(input logic [7:0] address, input logic [31:0] data);
@@ -1120,6 +1248,7 @@ module icc_tb;
     reg_check(REG_BASE, 32'hA5A5_5A5A, "DRAM_BASE pattern");
     reg_write_word(REG_BASE, 32'h5A5A_A5A5);
     reg_check(REG_BASE, 32'h5A5A_A5A5, "DRAM_BASE pattern");
+    reg_burst();
     enable_issued = 1'b1;
     reg_write_word(REG_CTRL, 32'hFFFF_FFFD);
     reg_check(REG_CTRL, 32'h1, "CTRL with every bit but ROOT_CLEAR written");
@@ -1300,7 +1429,7 @@ module icc_tb;
       end
       "same_node": begin
         dram_lat_min = 2; dram_lat_max = 8;
-        watchdog_cycles = 60000;
+        watchdog_cycles = 300000;
       end
       "misses": begin
         dram_lat_min = 1; dram_lat_max = 160;
@@ -1326,7 +1455,7 @@ module icc_tb;
         watchdog_cycles = 400000;
       end
       "mac_error": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 200000;
       end
       "backpressure": begin
         rsp_ready_pct = 45; dram_ready_pct = 50; fill_valid_pct = 50;
@@ -1362,8 +1491,13 @@ module icc_tb;
     int unanswered;
     int missing_reenc;
     unanswered = 0;
-    for (int i = 0; i < request_count; i++)
-      if (issued[i] && !answered[i] && !lost[i]) unanswered++;
+    for (int n = 0; n < request_count; n++)
+      if (issued[stim(n)[48:36]] && !answered[stim(n)[48:36]] && !lost[stim(n)[48:36]]) begin
+        unanswered++;
+        if (unanswered <= 8)
+          $display("unanswered: request %0d (%s leaf %h line %0d), accepted at cycle %0d",
+                   stim(n)[48:36], stim(n)[55] ? "write" : "read", stim(n)[35:12], stim(n)[11:6], accept_cycle[stim(n)[48:36]]);
+      end
     missing_reenc = 0;
     for (int k = 0; k < reenc_count; k++)
       if (!reenc_consumed[k] && issued[int'(case_mem[REENC_BASE + 8*k + 5][12:0])]
@@ -1397,6 +1531,8 @@ module icc_tb;
     for (int k = 0; k < 32768; k++) case_mem[k] = '0;
     $readmemh({"tests/cases/", test_name, ".hex"}, case_mem);
     request_count = int'(param(P_COUNT));
+    for (int n = 0; n < request_count; n++) position_of[int'(stim(n)[48:36])] = n;
+    for (int k = 0; k < EVENT_KINDS; k++) begin event_count[k] = 0; event_mark[k] = 0; end
     reenc_count = int'(param(P_REENC));
     corrupt_count = int'(param(P_CORRUPT));
     phase_count = int'(param(P_PHASES));

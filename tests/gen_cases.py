@@ -28,6 +28,30 @@ P_DRAM_BASE = 0x10         # one per phase
 P_EXPECT = 0x20            # run-specific values read at sync points
 P_RESET_AT = 0x30          # one per phase: request index at which the core reset hits
 
+# events a request can wait for (bits 79:76 of a request word)
+EVENT_LEAF_VERIFY = 1      # verify result of a leaf transferred
+EVENT_LEAF_FILL = 2        # fill of a leaf transferred
+EVENT_WRITE_BACK = 3       # sign-and-write-back result transferred
+EVENT_REENC_DONE = 4       # fifth re-encryption transfer accepted
+EVENT_LEAF_SIGN = 5        # sign-and-write-back request of a leaf accepted
+
+# holds a request starts when it is accepted (bits 90:88 of a request word)
+HOLD_FILLS = 1
+HOLD_MAC = 2
+HOLD_REENC = 4
+
+# directed cases, numbered as in the testbench's progress report
+CASE_REPLAY_OVERTAKEN = 1
+CASE_SIDE_REGISTER = 2
+CASE_CLAIMED_HIT = 3
+CASE_STALE_DIRTY = 4
+CASE_CLAIM_REPLAY = 5
+CASE_REMAC_CORRUPT = 6
+CASE_WRITE_BACK_FIRST = 7
+CASE_BUSY_OVERFLOW = 8
+CASE_HELD_RESPONSES = 9
+CASE_WAITING_LISTS = 10
+
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 
 
@@ -54,12 +78,29 @@ class Case:
         self.last_of_leaf = {}
         self.pending_flags = {}
         self.written = {}
+        self.used_ids = set()
+        self.stream_ids = set()
+        self.next_id = 0
 
     # stream building
 
-    def request(self, write, address, gap=0, drain=False, key=None, **flags):
-        request_id = len(self.entries)
-        assert request_id < MAX_REQUESTS - 1, "too many requests"
+    def take_id(self, request_id=None):
+        """A request ID not used yet in this run, the next free one by default."""
+        if request_id is None:
+            while self.next_id in self.used_ids:
+                self.next_id += 1
+            request_id = self.next_id
+            assert request_id < MAX_REQUESTS
+            self.used_ids.add(request_id)
+        assert request_id in self.used_ids
+        return request_id
+
+    def request(self, write, address, gap=0, drain=False, key=None, request_id=None,
+                trigger=0, hold=0, hold_cycles=0, mark=0, **flags):
+        assert len(self.entries) < MAX_REQUESTS - 1, "too many requests"
+        request_id = self.take_id(request_id)
+        assert request_id not in self.stream_ids, request_id
+        self.stream_ids.add(request_id)
         if key is None:
             key = self.rng.randrange(64)
         word = ref.counter_request(write, key, request_id, address)
@@ -76,6 +117,11 @@ class Case:
             word |= 1 << 68
         word |= (merged.get("burst", 0) & 7) << 69
         word |= (merged.get("sync", 0) & 0xF) << 72
+        word |= (trigger & 0xF) << 76
+        assert hold_cycles <= 4 * 255
+        word |= ((hold_cycles + 3) // 4 & 0xFF) << 80
+        word |= (hold & 7) << 88
+        word |= (mark & 0xFF) << 96
         self.entries.append(word)
 
         leaf, slot = ref.leaf_of(address)
@@ -183,6 +229,270 @@ def mac_vector(rng):
         words[P_MAC_VECTOR + 2 + word] = (counters >> (64 * word)) & ref.MASK64
     words[P_MAC_VECTOR + 9] = ref.mac(address, parent_major, parent_minor, counters)
     return words
+
+
+# directed cases of the protocol models
+
+def case_replay_overtaken(case, first_set):
+    """A write to B misses, a second write to B reads the tags near the install."""
+    for variant in range(3):
+        for spacing in range(21):
+            number = 21 * variant + spacing
+            bank, set_index = number % 8, first_set + (number // 8) % 8
+            target = leaf_index(bank, set_index, 0x500 + number)
+            case.write(target, spacing, drain=True, mark=CASE_REPLAY_OVERTAKEN if number == 0 else 0)
+            if variant == 1:
+                case.read(target, spacing)
+                case.write(target, 63 - spacing)
+            if variant == 2:
+                case.read(leaf_index(bank, (set_index + 9) % 64, 0x540 + number), 1)
+            case.write(target, spacing, trigger=EVENT_LEAF_VERIFY, gap=spacing)
+            case.read(target, spacing, drain=True)
+            case.read(target, 63 - spacing)
+
+
+def case_claimed_hit(case, first_set):
+    """A miss claims dirty A's way while a write to A reads the old tags."""
+    orders = ((0, 1, 2), (0, 2, 1), (1, 0, 2), (1, 2, 0), (2, 0, 1), (2, 1, 0))
+    number = 0
+    for spill in (True, False):
+        for spacing in (0, 1):
+            for order in orders:
+                bank, set_index = number % 8, first_set + number // 8
+                tag = 0x600 + 8 * number
+                own, others = leaf_index(bank, set_index, tag), [leaf_index(bank, set_index, tag + 1 + n) for n in range(3)]
+                for n, leaf in enumerate([own] + others):
+                    case.read(leaf, 0, drain=True, mark=CASE_CLAIMED_HIT if number == 0 and n == 0 else 0)
+                case.write(own, 7, drain=True)
+                for n in order:
+                    case.read(others[n], 1)
+                if spill:
+                    case.write(leaf_index(bank, (set_index + 17) % 64, 0x610), 2)
+                case.read(leaf_index(bank, set_index, tag + 4), 0, gap=2)
+                case.write(own, 7, gap=spacing)
+                for n in range(4):
+                    case.read(leaf_index(bank, set_index, tag + 5 + n), 0, drain=(n == 0))
+                case.read(own, 7, drain=True)
+                number += 1
+
+
+def case_stale_dirty(case, first_set):
+    """A drains from the write-back register as a miss chooses its way."""
+    number = 0
+    for displace_gap in range(3):
+        for miss_gap in range(6):
+            bank, set_index = number % 8, first_set + number // 8
+            tag = 0x700 + 8 * number
+            own, other = leaf_index(bank, set_index, tag), leaf_index(bank, (set_index + 23) % 64, tag)
+            case.read(own, 0, drain=True, mark=CASE_STALE_DIRTY if number == 0 else 0)
+            case.read(other, 0, drain=True)
+            case.read(own, 1, drain=True)
+            case.read(leaf_index(bank, set_index, tag + 1), 0, hold=HOLD_FILLS, hold_cycles=160)
+            case.read(leaf_index(bank, set_index, tag + 2), 0)
+            case.read(leaf_index(bank, set_index, tag + 3), 0)
+            case.write(own, 9, gap=2)
+            case.write(other, 9, gap=displace_gap)
+            case.read(leaf_index(bank, set_index, tag + 4), 0, gap=miss_gap)
+            case.read(own, 9, drain=True)
+            case.read(other, 9)
+            number += 1
+
+
+def case_claim_replay(case, first_set):
+    """A miss to A's set while A's replays are still pending."""
+    for spacing in range(21):
+        bank, set_index = spacing % 8, first_set + spacing // 8
+        tag = 0x780 + 8 * spacing
+        own = leaf_index(bank, set_index, tag)
+        case.write(own, 3, drain=True, mark=CASE_CLAIM_REPLAY if spacing == 0 else 0)
+        case.read(own, 3)
+        case.write(own, 4)
+        for n in range(3):
+            case.read(leaf_index(bank, set_index, tag + 1 + n), 0)
+        case.read(leaf_index(bank, set_index, tag + 4), 0, trigger=EVENT_LEAF_VERIFY, gap=spacing)
+        case.read(own, 3, drain=True)
+        case.read(own, 4)
+        for n in range(4):
+            case.read(leaf_index(bank, set_index, tag + 1 + n), 0)
+
+
+def case_side_register(case, first_set):
+    """Every entry busy, then two more misses to the same set on consecutive cycles."""
+    for bank in range(8):
+        tag = 0x800 + 16 * bank
+        set_index = first_set + bank % 2
+        spare = (set_index + 31) % 64
+        blocked = [leaf_index(bank, set_index, tag + 4 + n) for n in range(2)]
+        case.read(leaf_index(bank, set_index, tag), 0, drain=True, hold=HOLD_FILLS, hold_cycles=600,
+                  mark=CASE_SIDE_REGISTER if bank == 0 else 0)
+        for n in range(1, 4):
+            case.read(leaf_index(bank, set_index, tag + n), 0)
+        case.read(leaf_index(bank, spare, tag), 0)
+        case.write(blocked[0], 5)
+        case.write(blocked[1], 6, gap=bank % 3)
+        case.read(blocked[0], 5)
+        case.read(blocked[1], 6)
+        case.write(blocked[0], 5)
+        case.read(leaf_index(bank, set_index, tag), 0)
+
+    # a full waiting list, then a write and a read of the same node back to back
+    for bank in range(8):
+        node = leaf_index(bank, first_set + 2, 0x880 + bank)
+        case.read(node, 1, drain=True, hold=HOLD_FILLS, hold_cycles=400)
+        for n in range(4):
+            case.request(n % 2 == 0, line_address(node, 1 + n))
+        case.write(node, 1)
+        case.read(node, 1)
+        case.write(node, 2, gap=1)
+        case.read(node, 2)
+
+    # seven misses to seven sets of one bank at once
+    for bank in range(8):
+        for n in range(7):
+            case.write(leaf_index(bank, (first_set + 3 + n) % 64, 0x8C0 + bank), n, drain=(n == 0),
+                       hold=HOLD_FILLS if n == 0 else 0, hold_cycles=300)
+        for n in range(7):
+            case.read(leaf_index(bank, (first_set + 3 + n) % 64, 0x8C0 + bank), n)
+
+
+def case_write_back_first(case, first_set):
+    """A dirty leaf is evicted and missed on again while the write-back result is held."""
+    for number in range(16):
+        bank, set_index = number % 8, first_set + number // 8
+        tag = 0x900 + 8 * number
+        own = leaf_index(bank, set_index, tag)
+        case.write(own, 11, drain=True, mark=CASE_WRITE_BACK_FIRST if number == 0 else 0)
+        case.write(own, 12, drain=True)
+        for n in range(4):
+            case.read(leaf_index(bank, set_index, tag + 1 + n), 0,
+                      hold=HOLD_MAC if n == 0 else 0, hold_cycles=240)
+        if number < 8:
+            case.read(own, 11, gap=number)
+        else:
+            case.read(own, 11, trigger=EVENT_LEAF_SIGN, gap=number - 8)
+        case.write(own, 12)
+        case.read(own, 12, drain=True)
+
+
+def bring_to_63(case, leaf, slot, key=None):
+    for _ in range(63):
+        case.write(leaf, slot, key=key)
+
+
+def case_held_responses(case, bank, first_set):
+    """An overflow with the re-encryption port held, then reads of the same bank."""
+    page = leaf_index(bank, first_set, 0xA00)
+    neighbours = [leaf_index(bank, first_set + 1 + n, 0xA01) for n in range(3)]
+    for leaf in neighbours:
+        case.write(leaf, 4)
+    for number, hold_cycles in enumerate((0, 24, 80, 200)):
+        bring_to_63(case, page, 30)
+        case.write(page, 30, drain=True, hold=HOLD_REENC, hold_cycles=hold_cycles,
+                   mark=CASE_HELD_RESPONSES if number == 0 else 0)
+        for leaf in neighbours:
+            case.read(leaf, 4)
+        case.read(leaf_index(bank, first_set + 5, 0xA10 + number), 0)
+        case.read(leaf_index((bank + 1) % 8, first_set, 0xA01), 0)
+        case.read(page, 30)
+        case.write(neighbours[0], 4)
+
+
+def case_busy_overflow(case, bank, first_set):
+    """A second overflowing write in the bank while a re-encryption is pending."""
+    first, second = leaf_index(bank, first_set, 0xB00), leaf_index(bank, first_set + 1, 0xB01)
+    bring_to_63(case, first, 8)
+    bring_to_63(case, second, 9)
+    # the second page cached: its write waits behind the busy overflow buffer
+    case.write(first, 8, drain=True, hold=HOLD_REENC, hold_cycles=120, mark=CASE_BUSY_OVERFLOW)
+    case.write(second, 9)
+    case.read(second, 9)
+    case.read(first, 8)
+    case.write(second, 10)
+    # the second page evicted: its overflowing write waits on its miss
+    bring_to_63(case, first, 8)
+    bring_to_63(case, second, 9)
+    for n in range(5):
+        case.read(leaf_index(bank, first_set + 1, 0xB10 + n), 0, drain=(n == 0))
+    for gap in (0, 3):
+        case.write(first, 8, drain=True, hold=HOLD_REENC, hold_cycles=120)
+        case.read(second, 1, gap=gap)
+        case.write(second, 9)
+        case.read(second, 9)
+        case.write(second, 10)
+        bring_to_63(case, first, 8)
+        bring_to_63(case, second, 9)
+        for n in range(5):
+            case.read(leaf_index(bank, first_set + 1, 0xB18 + 5 * gap + n), 0, drain=(n == 0))
+
+
+def pattern_ids(case, base):
+    """Two unused request IDs x and ~x, x near `base`."""
+    for change in range(1 << 12):
+        first = (base ^ change) & 0x1FFF
+        ids = [first, first ^ 0x1FFF]
+        if not any(n in case.used_ids for n in ids):
+            for n in ids:
+                case.used_ids.add(n)
+            return ids
+    raise AssertionError("no free request IDs")
+
+
+def case_waiting_lists(case, key, id_mask, first_set, tag):
+    """Requests wait in every entry of every bank, with an overflowing write among them.
+
+    Each block sends one miss to each of five pages of a bank with the fills
+    held, then four waiting requests per page, grouped by page. Waiting
+    requests carry request IDs x and ~x, slots 21 and 42 and both write flags,
+    and one page's waiting write overflows with `key`, so every bit of a waiting
+    request is seen both ways at the ports. Only one page of a block overflows,
+    and it is the last page answered before the requests behind it, so no
+    response of another page is due before the overflow.
+    """
+    patterns = [[[pattern_ids(case, id_mask ^ (200 * bank + 40 * block + 5 * entry)) for entry in range(5)]
+                 for block in range(5)] for bank in range(8)]
+    for bank in range(8):
+        pages = [leaf_index(bank, first_set, tag + n) for n in range(4)]
+        pages.append(leaf_index(bank, first_set + 1, tag + 4))
+        evictors = [leaf_index(bank, first_set, tag + 8 + n) for n in range(5)]
+        evictors += [leaf_index(bank, first_set + 1, tag + 16 + n) for n in range(5)]
+        for block in range(5):
+            overflowing = pages[block]
+            position = (bank + block) % 4
+
+            # the overflowing page at 63 on line 63, every page with lines 21 and 42 apart
+            bring_to_63(case, overflowing, 63)
+            for page in pages:
+                case.write(page, 21)
+                case.write(page, 42)
+                case.write(page, 42)
+            for n, leaf in enumerate(evictors):
+                case.read(leaf, 0, drain=(n in (0, 5)))
+
+            # one miss per entry, then waiting requests page by page
+            for entry, page in enumerate(pages):
+                case.read(page, 21, drain=(entry == 0),
+                          hold=HOLD_FILLS if entry == 0 else 0, hold_cycles=300,
+                          mark=CASE_WAITING_LISTS if bank == 0 and block == 0 and entry == 0 else 0)
+            for entry, page in enumerate(pages):
+                ids = list(patterns[bank][block][entry])
+                for slot_position in range(4):
+                    if page == overflowing and slot_position == position:
+                        case.write(page, 63, key=key)
+                        continue
+                    request_id = ids.pop(0) if ids else None
+                    kind = (slot_position + entry + block) % 3
+                    if kind == 0:
+                        case.write(page, 21, key=key ^ 0x3F, request_id=request_id)
+                    elif kind == 1:
+                        case.write(page, 42, key=key, request_id=request_id)
+                    else:
+                        case.read(page, 42, key=key ^ 0x3F, request_id=request_id)
+            # past the waiting list of the last entry, into the side register
+            case.write(pages[4], 21)
+            case.read(pages[4], 21)
+            for page in pages:
+                case.read(page, 21, drain=(page == pages[0]))
+                case.read(page, 42)
 
 
 # runs
@@ -304,6 +614,12 @@ def run_same_node():
                     slot = 16 * quarter + (2 * position + way + bank) % 16
                     case.write(leaf_index(bank, set_index, 0x3A0 + way), slot)
 
+    # directed cases of the bank pipeline model
+    case_replay_overtaken(case, 36)
+    case_claimed_hit(case, 20)
+    case_stale_dirty(case, 24)
+    case_claim_replay(case, 44)
+
     # back-to-back misses to pages 2 MB apart in one set
     for bank, set_index, count in ((1, 9, 6), (4, 60, 8)):
         leaves = [leaf_index(bank, set_index, 0x150 + n) for n in range(count)]
@@ -364,6 +680,10 @@ def run_misses():
     case.sync(2)
     for set_index in range(40, 54):
         case.write(leaf_index(3, set_index, 0x222), set_index % 64, drain=(set_index == 40))
+
+    # every entry busy and the side register full, and write-backs ahead of fetches
+    case_side_register(case, 56)
+    case_write_back_first(case, 4)
 
     # random misses over a few sets
     tags = [0x0A0, 0x2A1, 0x4A2, 0x6A3, 0x8A4, 0xAA5]
@@ -441,8 +761,11 @@ def run_overflow_leaf():
     case.read(page, x_slot)
     case.read(page, y_slot)
     case.read(page, z_slot)
+    # held responses, a busy overflow buffer and overflows waiting in every entry
+    case_held_responses(case, 6, 10)
+    case_busy_overflow(case, 1, 20)
     case.readback(limit=80)
-    assert len(case.reenc) == 8
+    assert len(case.reenc) == 8 + 4 + 6, len(case.reenc)
     return case
 
 
@@ -450,6 +773,10 @@ def run_overflow_l1():
     case = Case("overflow_l1", 15, 0x00100000)
     rng = case.rng
     leaf = leaf_index(1, 3, 0x0A1)
+    first_child = (leaf >> 6) << 6
+    # a corrupt sibling fails in the re-MAC and stays failing
+    corrupt_child = first_child + ((leaf + 17) & 63)
+    case.corrupt_node(0, corrupt_child)
     groups = [[leaf_index(1, 3, 0x0B0 + n) for n in range(5)],
               [leaf_index(1, 3, 0x0C0 + n) for n in range(5)]]
 
@@ -461,9 +788,8 @@ def run_overflow_l1():
 
     # read every child of its level-1 node
     case.sync(1)
-    first_child = (leaf >> 6) << 6
     for child in range(64):
-        case.read(first_child + child, child)
+        case.read(first_child + child, child, mark=CASE_REMAC_CORRUPT if child == 0 else 0)
     case.readback()
     assert not case.reenc
     return case
@@ -475,13 +801,26 @@ def run_overflow_root():
     group_a = [leaf_index(3, 12, (5 << 9) | n) for n in range(4)]
     group_b = [leaf_index(3, 12, (9 << 9) | n) for n in range(4)]
 
+    # corrupt siblings at levels 1 to 3 of group A's path
+    level2 = group_a[0] >> 12
+    level1 = group_a[0] >> 6
+    case.corrupt_node(3, 7)
+    case.corrupt_node(2, (level2 & ~63) | ((level2 + 7) & 63))
+    case.corrupt_node(1, (level1 & ~63) | ((level1 + 2) & 63))
+
     # evict dirty paths under two level-3 nodes in turn
     for _ in range(20):
         for leaf in group_a + group_b:
             case.write(leaf, rng.randrange(64))
 
-    # fetch children of the root and re-read the paths
+    # read under every child of the root and every sibling of the path's nodes
     case.sync(1)
+    for top in range(64):
+        case.read((top << 18) | (top << 3) | (top % 8), top, mark=CASE_REMAC_CORRUPT if top == 0 else 0)
+    for child in range(64):
+        case.read((((level2 & ~63) | child) << 12) | (child << 3) | 2, child)
+    for child in range(64):
+        case.read((((level1 & ~63) | child) << 6) | child, child)
     for top in range(64):
         if top in (5, 9):
             continue
@@ -559,8 +898,11 @@ def run_mac_error():
         case.read(leaf_index(bank, 51, 0x0600 + bank), bank)
         case.read(bad, bank + 1)
         case.write(bad, bank)
+
+    # overflowing writes waiting in every entry of every bank
+    case_waiting_lists(case, 0x15, 0x0AAA, 24, 0xD00)
     case.readback()
-    assert not case.reenc
+    assert len(case.reenc) == 40, len(case.reenc)
     return case
 
 
@@ -579,8 +921,9 @@ def run_backpressure():
                 continue
         leaf = leaf_index(rng.randrange(8), rng.randrange(3), rng.choice(tags))
         case.request(rng.random() < 0.5, line_address(leaf, rng.randrange(64)), gap=rng.choice([0, 0, 0, 1, 4]))
+    case_waiting_lists(case, 0x2A, 0x1555, 24, 0xC00)
     case.readback(limit=150)
-    assert len(case.reenc) >= 2
+    assert len(case.reenc) >= 42
     return case
 
 
