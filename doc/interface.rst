@@ -199,12 +199,16 @@ two writes to one line return consecutive counters in acceptance order, and a
 read after a write to the same line returns the written counter. A request to
 a leaf that is being fetched waits for the fetch and keeps its order.
 
-Taurage-ICC accepts one counter request per cycle while the target bank has
-room. A request that hits in the cache responds after at most 9 cycles, counted
-as rising edges of ``clk`` from the edge that accepts the request to the edge
-at which its response is transferred when ``cnt_rsp_ready`` is high. With hits
-spread across the eight banks (address bits 14:12), one response leaves per
-cycle. Back-to-back writes to one leaf respond on consecutive cycles.
+Taurage-ICC accepts one counter request per cycle while every bank has room
+for one more. ``cnt_req_ready`` also drops for about two cycles whenever the
+walk tracker sends a command to a bank. A request that hits in the cache
+responds after at most 9 cycles, counted as rising edges of ``clk`` from the
+edge that accepts the request to the edge at which its response is transferred
+when ``cnt_rsp_ready`` is high. The limit applies to a hit that meets no other
+traffic in its bank, and when two hits to one bank arrive back to back the
+second can wait longer. With hits spread across the eight banks (address bits
+14:12), one response leaves per cycle. Back-to-back writes to one leaf respond
+on consecutive cycles.
 
 Node fetch and fill
 -------------------
@@ -230,8 +234,16 @@ Node fetch and fill
 
 Each fetch reads one 64-byte node. The memory controller returns exactly one
 fill per fetch, with the fetch's tag, in any order and with any latency. At
-most one fetch is outstanding. A fill whose tag matches no outstanding fetch is
-accepted and discarded.
+most one fetch is outstanding. All eight tag bits are compared, and a fill
+whose tag matches no outstanding fetch is accepted and discarded.
+
+Misses are served one at a time. Let ``D`` be the number of cycles from the
+edge that transfers a fetch to the edge that transfers its fill, and ``M`` the
+same for a MAC request and its result. A leaf miss whose ancestors are already
+held inside Taurage-ICC and whose victim is clean takes ``D + M + 24`` cycles,
+so the miss bandwidth of the channel is at best one leaf every ``D + M + 24``
+cycles. A dirty victim, a change of ancestor and a minor overflow add the
+steps listed in the specification, section Performance.
 
 Taurage-ICC never writes DRAM itself. Dirty nodes leave through the MAC engine
 (below).
@@ -274,8 +286,13 @@ back, the MAC engine computes the MAC in the same way, writes the 512-bit node
 (counters and MAC, laid out as above) to the node line address, and returns the
 result. It must return that result only once the DRAM controller orders the
 write ahead of every later fetch, because Taurage-ICC may fetch the same node
-again as soon as the result arrives. At most one MAC request is outstanding. A
-result whose tag matches no outstanding request is accepted and discarded.
+again as soon as the result arrives. At most one MAC request is outstanding.
+All eight tag bits are compared, and a result whose tag matches no outstanding
+request is accepted and discarded.
+
+A parent and its child may be written back in either order, but every write
+back of a node carries a parent counter larger than any that node was signed
+with before, so no counter is ever rolled back or reused.
 
 Re-encryption request
 ---------------------
@@ -310,9 +327,13 @@ A leaf overflow sends one request of five transfers, in order, on
 
 The re-encryption engine decrypts each of the page's lines with (old major, old
 minor) and encrypts it again with (old major + 1, 0). The overflowing write's
-response, and the response of every later request to the same bank, is held
-until the fifth transfer has been accepted, so no line of the page is read or
-written under the new counter before the re-encryption request has been taken.
+response is held and leaves at an edge after the one that accepts the fifth
+transfer. Every request to the same page that was accepted after the
+overflowing write is answered after it, so no line of the page is read or
+written under the new counter before the re-encryption request has been
+taken. The bank also holds every response that it produces after the
+overflow. A request to another page can still be answered before the
+overflowing write when that write waits for its leaf to be fetched.
 The engine, which also issues the counter requests, must then hold its own
 reads and writes of that page until the page is re-encrypted.
 
@@ -364,7 +385,7 @@ eight ``reg_clk`` cycles.
      - ``MISS_COUNT``
      - RO
      - 0
-     - number of counter requests that missed, wrapping
+     - number of counter requests that waited for a fetch, wrapping
    * - 0x18
      - ``ROOT_MAJOR_LO``
      - RO
@@ -377,14 +398,25 @@ eight ``reg_clk`` cycles.
      - root major bits 63:32
 
 Reads of other addresses return zero, and writes to them have no effect.
-Write ``DRAM_BASE`` and set ``ROOT_CLEAR`` only while ``ENABLE`` is 0.
+Bits of ``CTRL`` and ``STATUS`` that the table does not name read 0. Write
+``DRAM_BASE`` and set ``ROOT_CLEAR`` only while ``ENABLE`` is 0.
+
+``ERROR_COUNT`` counts failed verifications, so requests that share one failing
+fetch count once, and a child that fails during a re-MAC counts as well.
+``MISS_COUNT`` counts the request that missed and each later request to the
+same leaf that waited for the same fetch. A request that the bank held back
+before it could join the fetch is taken again later and counts as a hit if its
+leaf is installed by then. The
+root is not valid after a core reset, and ``ROOT_MAJOR_LO`` and
+``ROOT_MAJOR_HI`` read 0 until ``ROOT_CLEAR`` sets the root to zero.
 
 Start-up
 --------
 
 After a core reset you must:
 
-1. Wait until ``STATUS.INIT_DONE`` is 1 (64 core cycles after the reset ends).
+1. Wait until ``STATUS.INIT_DONE`` is 1 (the 64-cycle tag clear and a few
+   cycles more after the reset ends).
 2. Let the DRAM and MAC links drain, including write-backs that the MAC engine
    accepted before the reset.
 3. Write ``DRAM_BASE`` and initialize DRAM so that every node has zero counters

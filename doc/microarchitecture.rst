@@ -6,8 +6,8 @@ Taurage-ICC is built as eight identical hardened bank partitions
 (``icc_top``). The banks cache leaf nodes. The top owns ingress, response
 return, the walk tracker with its three ancestor slots and the root, the DRAM
 and MAC link ends, the re-encryption queue and the register port. This page
-describes the units and the buses between the partitions. The ports at the
-block's edge are in the interface specification.
+describes the units and the buses between the partitions as they are built.
+The ports at the block's edge are in the interface specification.
 
 Partition of the tree
 ---------------------
@@ -30,9 +30,14 @@ Leaf ``index`` lives in bank ``index[2:0]``, set ``index[8:3]`` and has tag
    * - 18
      - dirty
    * - 19
-     - pending (an entry is filling this way)
+     - pending (reserved, written 0)
    * - 20
      - hold (reserved, written 0)
+
+The tag SRAMs are written only by the tag clear after reset (all zero), by an
+install (valid and clean, or all zero after a failed fill) and by a write-back
+drain (valid and dirty). The pending bit is never written 1. The way that a
+fill entry claims does its work instead (see Misses below).
 
 Data sits in four 256x128 SRAMs at address ``{way, set}``. SRAM ``q`` holds
 quarter ``q`` of every node, so one access reads or writes a whole node.
@@ -41,7 +46,9 @@ Upper levels are not cached in the banks. The walk tracker keeps one node of
 each of levels 1 to 3 in its ancestor slots, always as one path from the root
 down (slot 2 is the parent of slot 1, slot 3 the parent of slot 2), with a
 dirty bit each. This keeps every update of an upper-level node inside one unit,
-so that no bank request can race an ancestor's eviction.
+so that no bank request can race an ancestor's eviction. The slots and the
+root hold counters only, 448 bits each. A fetched node keeps its MAC in the
+landing buffer until it has been verified.
 
 Bank partition ports
 --------------------
@@ -64,7 +71,7 @@ OR-gathered in the top: a bank drives zero on ``rsp_data``, ``rsp_valid``,
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 2, 2
-     - scan
+     - scan, two chains stitched in layout
    * - ``req_valid``, ``req_data``
      - in
      - 1, 52
@@ -72,7 +79,7 @@ OR-gathered in the top: a bank drives zero on ``rsp_data``, ``rsp_valid``,
    * - ``cnt_credit``
      - out
      - 1
-     - one pulse for each counter request taken out of the bank's FIFO
+     - one pulse for each counter request that leaves the bank's FIFO for the pipeline
    * - ``fill_valid``, ``fill_data``
      - in
      - 1, 71
@@ -84,7 +91,7 @@ OR-gathered in the top: a bank drives zero on ``rsp_data``, ``rsp_valid``,
    * - ``rsp_grant``
      - in
      - 1
-     - the bank may drive the RSP bus in the cycle after the grant is registered
+     - the bank drives the RSP bus in the cycle after its pin register takes the grant
    * - ``rsp_valid``, ``rsp_data``
      - out
      - 1, 91
@@ -113,7 +120,7 @@ REQ bus
    * - 7:2
      - key ID
    * - 11:8
-     - allowed way mask (0 means any way; the base top drives 0)
+     - allowed way mask (0 means any way, and the base top drives 0)
    * - 24:12
      - request ID
    * - 45:25
@@ -137,12 +144,14 @@ REQ bus
 
 Walk commands: 0 ``SEND_ENTRY`` (stream the entry's buffer on the NODE bus
 and free the buffer), 1 ``SEND_OVERFLOW`` (stream the overflow buffer on the
-NODE bus and free it), 2 ``REENC_DONE`` (release the held response). Walk
-commands are always accepted and take no credit. They never wait behind a
-counter request.
+NODE bus), 2 ``REENC_DONE`` (free the overflow buffer and release the held
+response). Walk commands are always accepted and take no credit. They never
+wait behind a counter request.
 
-Counter requests use credits: the top starts with ``CNT_CREDITS`` = 4 per
+Counter requests use credits. The top starts with ``CNT_CREDITS`` = 4 per
 bank, spends one per request and gets one back for each ``cnt_credit`` pulse.
+The bank honours the way mask, so the same bank serves a top that restricts
+ways.
 
 FILL bus
 ~~~~~~~~
@@ -185,7 +194,7 @@ RSP bus
    * - 89:86
      - key-ID group (key ID bits 5:2)
    * - 90
-     - miss: the request missed in the bank
+     - miss: the request waited in a fill entry
 
 .. list-table:: job (type 1)
    :header-rows: 1
@@ -199,31 +208,36 @@ RSP bus
    * - 7:5
      - entry number
    * - 31:8
-     - leaf index (24 bits)
+     - leaf index (24 bits). The bank drives bits 10:8 (index bits 2:0) as 0.
    * - 37:32
-     - key ID
+     - key ID of the request that missed or overflowed
    * - 90:38
      - zero
 
 Job kinds: 0 ``MISS`` (fetch the leaf into the entry), 1 ``EVICT`` (the entry's
 buffer holds a dirty victim with that leaf index), 2 ``REENC`` (the overflow
-buffer holds the old counters of that leaf). Unused bits are zero.
+buffer holds the old counters of that leaf). An ``EVICT`` job carries the key
+ID of the request that missed. The top follows each grant to its item and puts
+the granted bank's number into leaf index bits 2:0 of a job.
 
 A bank raises ``rsp_request`` as early as it can be sure of an item, for a hit
 at tag compare. The top's arbiter counts the requests of each bank and grants
 one bank per cycle, round robin. A granted bank drives its oldest ready item in
-the cycle after the grant, jobs first. If it has none (a stall after the
-request, or a response held for re-encryption), it drives ``rsp_valid`` low and
-raises ``rsp_request`` again. The top grants only while its response FIFO and
-job FIFO have room for every grant in flight, so no item is ever dropped.
+the cycle after the grant reaches its pin register, jobs first. If it has none
+(a stall after the request, or a response held for re-encryption), it drives
+``rsp_valid`` low and raises ``rsp_request`` again. The top grants only while
+its return FIFO and job FIFO have room for every grant in flight, so no item is
+ever dropped.
 
 NODE bus
 ~~~~~~~~
 
 ``node_data[63:0]`` carries node bits ``64b+63 : 64b`` and ``node_data[66:64]``
 the beat ``b``, in order on eight consecutive cycles, in answer to
-``SEND_ENTRY`` or ``SEND_OVERFLOW``. Only one bank streams at a time, because
-the walk tracker sends one command at a time and waits for the eight beats.
+``SEND_ENTRY`` or ``SEND_OVERFLOW``. For ``SEND_OVERFLOW`` the bank lays the
+old counters out as a node with the MAC bits zero. Only one bank streams at a
+time, because the walk tracker sends one command at a time and waits for the
+eight beats.
 
 Bank
 ----
@@ -237,11 +251,11 @@ Request pipeline
    * - edge after accept
      - stage
    * - 0
-     - ingress register in the top
+     - REQ bus register in the top, which is the ingress register
    * - 1
      - REQ bus into the bank's input register (the FIFO is bypassed when empty)
    * - 2
-     - tag SRAM read
+     - issue, tag SRAM read
    * - 3
      - tag compare, entry compare, victim choice, data SRAM address, ``rsp_request`` on a hit
    * - 4
@@ -249,35 +263,70 @@ Request pipeline
    * - 5
      - counter select, increment, merge into the line register, response register, grant register
    * - 6
-     - response crosses the channel into the top's return FIFO
+     - response crosses the channel into the register at the channel mouth
    * - 7
      - response port register, ``cnt_rsp_valid``
 
-The line register holds the last node updated. When a request needs another
-node, the displaced node moves to the write-back register, which is written to
-the data SRAMs, with the tag's dirty bit set, in the next free SRAM cycle. Every
-request compares its node with the line register, the write-back register and
-every request between its compare and the merge, and takes the newest copy.
+The line register holds the last node written. When a write needs another
+node, the displaced node moves to the write-back register, which drains to the
+tag and data SRAMs. Every request compares its node with the line register,
+the write-back register and the write now merging, and takes the newest copy.
+
+Issue
+~~~~~
+
+One operation enters the tag stage per cycle. A drain of the write-back
+register comes first, then an install, a replay from an entry, the head of the
+side register and the head of the FIFO. A drain writes the tag, valid and dirty,
+in its issue cycle and the data two cycles later. A request issues only while
+the four-entry response queue has room for it and for every response already
+between issue and the queue.
+
+A write waits at the issue point until no write to another leaf is between
+issue and merge, until it cannot displace the line register into a full
+write-back register, and until the overflow buffer is free. The first rule
+leaves at most one change of node in flight, so one write-back register is
+enough. The overflow buffer stays busy until ``REENC_DONE``, so a second
+overflow cannot be in flight. Writes to one leaf issue on consecutive cycles
+and respond without bubbles. Writes that alternate between two leaves run
+below one per cycle, because each waits for the write before it and each
+change of node later takes an issue slot for its drain.
 
 Misses
 ~~~~~~
 
-A miss allocates a fill/evict entry (``FILL_ENTRIES`` of them, 2 to 6) and
-chooses a victim by pseudo-LRU among the ways that are not pending, not claimed
-by another entry, not in use by a request between tag compare and merge, and
-allowed by the request's way mask. A way whose node is in the line register or
-the write-back register counts as dirty. A dirty victim is read into the entry's
-buffer and the bank sends an ``EVICT`` job, then a ``MISS`` job for the same
-entry. The walk tracker takes jobs in order, so the buffer is streamed out
-before the fill arrives. Later requests to a node that has an entry wait in
-that entry in arrival order and are replayed in order once the node is
-installed. A request that cannot proceed (no free entry, a full waiting list,
-no eligible way, or a write while the overflow buffer is busy) moves to a
-one-entry side register, and no counter request leaves the FIFO while it is
-occupied. When every entry is busy the bank stops returning credits.
+A miss allocates a free fill/evict entry (``FILL_ENTRIES`` of them) and chooses
+a victim by pseudo-LRU, an empty way first, among the ways that are allowed by
+the request's way mask, not claimed by any busy entry and not in use by a
+request between tag compare and merge. The entry records its claimed
+``{set, way}`` and keeps it until it is freed. While the entry is filling, a
+hit on the claimed way is masked. A way whose node is in the line register or
+the write-back register counts as dirty, which also covers a dirty bit that a
+drain has not yet written.
 
-A fill with an integrity error is not installed. Every request waiting on it
-responds with the error and the entry is freed.
+A dirty victim is read into the entry's buffer. If its newest copy is in the
+line or write-back register it is taken from there and that register is
+cleared. The bank then sends an ``EVICT`` job and a ``MISS`` job for the same
+entry. The walk tracker takes jobs in order, so the buffer is streamed out
+before the fill arrives.
+
+The missing request is the first of up to four requests that wait in the
+entry. Later requests to the same leaf join the entry in arrival order. When
+the last fill beat has arrived the install writes the tag, and the data two
+cycles later. The waiting requests are then replayed in order, one per issue
+slot, and each responds with miss = 1. The entry stays busy until its last
+replay has passed tag compare.
+
+A request that cannot go on at tag compare (no free entry or no eligible way
+for a miss, or a full waiting list) is parked in the side register, which is
+two deep. A request from the FIFO that reaches tag compare while a request is
+parked is parked behind it, which keeps the order of each leaf. No counter
+request leaves the FIFO while the side register is occupied, so the bank
+returns no credit until it empties.
+
+A fill with an integrity error is not installed. Its install writes the
+victim's tag as invalid. Every request waiting in the entry, and every request
+that joins it before it is freed, responds with the error.
 
 Leaf overflow
 ~~~~~~~~~~~~~
@@ -285,8 +334,45 @@ Leaf overflow
 A write to a minor of 63 increments the major and clears the minors. The old
 major and minors go to the overflow buffer, the bank sends a ``REENC`` job, and
 the write's response is held, with every later response of the bank, until
-``REENC_DONE``. While the overflow buffer is busy, writes wait in the side
-register.
+``REENC_DONE``. Jobs still leave while responses are held.
+
+Queues
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - depth
+   * - request FIFO (one per credit)
+     - 4
+   * - side register
+     - 2
+   * - fill/evict entries
+     - ``FILL_ENTRIES``, set in the specification, section Sizes
+   * - waiting list of an entry, the missing request included
+     - 4
+   * - response queue
+     - 4
+   * - job queue (one item per entry and one for the overflow)
+     - ``FILL_ENTRIES`` + 1
+
+Rules from the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models in the document Protocol models found four rules that the bank and
+the walk tracker follow.
+
+* An entry stays busy, and keeps its claim, until its last replay has passed
+  tag compare, so a request to the same leaf that reaches compare earlier
+  still joins the entry.
+* The side register is two deep and a request behind a parked one is parked
+  too, so no request overtakes a parked request to its leaf.
+* Tag compare does not trust a stale tag read. Claims mask hits on a filling
+  way, victim choice excludes every busy entry's claim, and the line and
+  write-back registers count as dirty until their drain.
+* A re-MAC skips a child that fails verification and goes on (see Walk
+  tracker).
 
 Top
 ---
@@ -294,17 +380,31 @@ Top
 Ingress and response return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ingress register takes a request from the port when ``cnt_req_ready`` is
-high. ``cnt_req_ready`` is registered and high only when every bank will have
-a credit at the next edge, the enable is set and the tag clear has finished.
-The response return is a four-entry FIFO in front of the response port
-register.
+The REQ bus register is the ingress register. It takes a counter request from
+the port when ``cnt_req_ready`` is high, or a walk command from the walk
+tracker in a cycle where ``cnt_req_ready`` is held low, so each walk command
+takes about two cycles of port time. ``cnt_req_ready`` is registered and high
+only when every bank will have a credit at the next edge, ``ENABLE`` is set,
+the tag clear has finished and no walk command waits.
+
+``cnt_credit`` and ``rsp_request`` are used straight off the channel. A
+register of their own would stretch the credit loop from four cycles to five
+and the hit latency from eight cycles to nine.
+
+The banks' RSP and NODE buses are gathered column by column
+(``icc_gather_column``). Each column ORs its two banks into the sum from
+further east, so the channel carries one copy of each bus. The gathered buses
+are registered at the channel mouth. Responses then pass a four-entry return
+FIFO with a bypass into the response port register. Jobs go to the walk
+tracker's job FIFO, eight deep, and grants stop while the job FIFO could not
+take every grant in flight.
 
 Walk tracker
 ~~~~~~~~~~~~
 
 The walk tracker takes one job at a time from its job FIFO and runs it to the
-end.
+end. Each fetch and each MAC request waits one extra cycle in its issue state
+for the registered node address and parent counter.
 
 ``MISS`` of leaf X for bank b, entry e:
 
@@ -317,7 +417,8 @@ end.
 1. Send ``SEND_ENTRY`` and take V from the NODE bus into the assembly buffer.
 2. Bring V's ancestors into the slots.
 3. Increment minor ``V[5:0]`` of slot 1 (with overflow, below) and mark it dirty.
-4. Sign and write back V with slot 1's new counter.
+4. Sign and write back V with slot 1's new counter. The job ends when the MAC
+   result arrives.
 
 ``REENC`` of leaf P from bank b: send ``SEND_OVERFLOW``, take the old counters
 into the assembly buffer, send the five re-encryption transfers, then send
@@ -333,15 +434,29 @@ slot, clean.
 
 Incrementing a minor of 63 in slot L or the root re-MACs the node's other 63
 children first: each is fetched, verified with the old counter (old major, its
-old minor) and signed and written back with (old major + 1, 0). Then the major
-is incremented and every minor cleared. The child that caused the increment is
+old minor) and signed and written back with (old major + 1, 0). A child that
+fails verification is skipped and counted as an integrity error, and the
+re-MAC goes on, because ending the job there would leave the siblings already
+signed under a major that the parent never reaches. Then the major is
+incremented and every minor cleared. The child that caused the increment is
 written with (old major + 1, 0) by its own step. The child buffer for re-MAC is
 the landing buffer, which is free at that point because jobs run one at a time.
 
-A verification that fails ends the job. For ``MISS`` the fill carries the error.
-For ``EVICT`` and a write-back the node's update is lost. Either way
-``STATUS.INTEGRITY_ERROR`` is set and ``ERROR_COUNT`` is incremented. A slot
+Any other verification that fails ends the job. For ``MISS`` the fill carries
+the error. For ``EVICT`` and a write-back the node's update is lost. A slot
 that failed verification stays invalid.
 
 Fetch tags and MAC tags count up with every request, and a fill or result whose
 tag is not the outstanding one is discarded.
+
+Registers
+~~~~~~~~~
+
+``MISS_COUNT`` counts the responses with miss = 1 as they pass the channel
+mouth. Each failed verification increments ``ERROR_COUNT`` once and sets
+``STATUS.INTEGRITY_ERROR``. ``STATUS.IDLE`` is high when no request is between
+the port and its response, every credit is home, no RSP request or grant is
+pending, the return FIFO and the port register are empty, the walk tracker and
+its job FIFO are idle, and no fetch, fill stream, MAC request or re-encryption
+is in flight. The root has a valid bit that a core reset clears and
+``ROOT_CLEAR`` sets, and ``ROOT_MAJOR`` reads 0 while it is clear.

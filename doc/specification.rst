@@ -1,0 +1,380 @@
+Taurage-ICC specification
+=========================
+
+Taurage-ICC is the integrity-tree counter cache of one DDR5-6400 channel in a
+server processor's memory encryption engine. The encryption engine asks it for
+the counter of every 64-byte line that it reads or writes. Taurage-ICC keeps
+the counters in a tree of nodes in DRAM, caches the leaves, verifies every node
+that it fetches against its parent with the MAC engine, and keeps the tree
+consistent when dirty nodes are written back. There is one instance per
+channel, twelve on the chip, each on the memory controller's quarter-rate clock
+of 800 MHz.
+
+What you see at the ports and registers is specified in the interface
+specification. The units and the buses between the partitions are described in
+the microarchitecture page. How the block is handed over and connected is in
+the integration notes. This page gives the plan: partitions, performance,
+clocking, floorplan, budgets and the sizes and margins behind them.
+
+Partitions
+----------
+
+The block is built as eight identical hardened bank partitions (``icc_bank``,
+instances ``u_bank0`` to ``u_bank7``) under a top partition (``icc_top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - contents
+   * - ``icc_bank``
+     - a 4-way, 64-set cache of leaves with four 256x128 data SRAMs and four
+       64x21 tag SRAMs, pseudo-LRU state in flops, the request pipeline, the
+       counter update unit, ``FILL_ENTRIES`` fill/evict entries, the overflow
+       buffer and the bus ends
+   * - ``icc_top``
+     - ingress and bank steering, response return and the RSP arbiter, the
+       channel gather, the walk tracker with three ancestor slots and the root,
+       the DRAM and MAC link ends, the re-encryption queue, the register port
+       with its clock crossing and the register file
+
+A leaf lives in bank ``index[2:0]``, which is byte address bits 14:12, so
+consecutive 4 KB pages go to consecutive banks.
+
+Performance
+-----------
+
+Hits
+~~~~
+
+Ingress accepts one counter request per cycle while every bank has a credit.
+Each bank issues one operation per cycle. A drain of the write-back register,
+an install and each replay take an issue slot from new requests, and a write
+waits at the issue point under the rules in the microarchitecture page,
+section Issue. The RSP arbiter grants one bank per cycle, so with hits spread
+across the banks one response leaves per cycle. A hit is presented at the
+port 7 edges after the edge that accepts it and is transferred at the next
+edge.
+
+.. list-table:: figures measured by the testbench
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - uncontended hit latency, counted as in the interface specification
+     - 8 cycles
+   * - throughput over 2,048 cycles of hits in bank order
+     - 100%
+   * - idle response cycles in back-to-back writes to one leaf
+     - 0
+
+The limit on the hit latency is given in the interface specification, section
+Counter request and response.
+
+Misses
+~~~~~~
+
+The walk tracker runs one job at a time, and the miss bandwidth that follows
+from it is stated in the interface specification, section Node fetch and fill.
+In RTL simulation with fixed latencies, a leaf miss with its path in the slots
+spends 24 cycles besides the DRAM latency ``D`` and the MAC latency ``M``. It
+takes 6 cycles from taking the job to the transfer of the fetch, 4 from the
+fill to the transfer of the verify, and 14 from the result through the eight
+FILL beats to taking the next job. The FILL and NODE buses, which carry one
+node every eight cycles, therefore never limit the miss rate.
+
+Other cases add to that figure.
+
+* A dirty victim adds an ``EVICT`` job, which takes ``M + 27`` cycles when
+  its path is in the slots, for the ``SEND_ENTRY`` command, the eight NODE
+  beats, the increment in slot 1 and the sign and write-back.
+* A miss that changes the level 1 node adds ``D + M + 10`` cycles for each
+  ancestor that it fetches and verifies, and a write-back for each dirty
+  ancestor that it displaces.
+* A minor overflow in a slot or the root adds a fetch, a verify and a write
+  back for each of the other 63 children.
+
+Sizes
+-----
+
+``FILL_ENTRIES`` sets most of a bank's logic. Synthesis at the slow corner
+gives these cell counts per bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FILL_ENTRIES``
+     - cells
+   * - 4
+     - 21,109
+   * - 5
+     - 23,448
+   * - 6
+     - 26,193
+
+The plan allows 24,000 cells per bank, and ``FILL_ENTRIES`` = 5 comes nearest,
+so the RTL sets 5. The top's own logic is planned at 16,000 cells. The
+sign-off limits are twice the planned counts.
+
+The depths of the bank's queues are listed in the microarchitecture page,
+section Queues. They follow from the pipeline.
+
+* ``CNT_CREDITS`` equals the credit loop of four cycles, so one bank can take
+  a request every cycle.
+* The side register holds two requests because two stages lie between the FIFO
+  and tag compare.
+* The job queue holds ``FILL_ENTRIES`` + 1 items, one for each entry, where an
+  ``EVICT`` and its ``MISS`` share one item, and one for the overflow.
+* The arbiter grants only while the top's return FIFO and job FIFO can take
+  every grant in flight, at most three.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - use
+   * - ``clk``
+     - 1.25 ns
+     - south edge, 5 um from the southwest corner
+     - the whole block but the register port
+   * - ``reg_clk``
+     - 10 ns
+     - west edge
+     - the register port's side of the crossing
+
+``reg_clk`` is asynchronous to ``clk``. The register port crosses to ``clk``
+with a four-phase handshake through two-flop synchronizers, and its address
+and data are held stable while the request is up, so they need no
+synchronizer. The constraints bound each direction of the crossing to one core
+period without clock latency and drop its hold check.
+
+Each bank builds one clock tree for its registers and SRAMs from its clock pin
+in the middle of its port edge. The flow uses SLVT buffers from x4 to x12 with
+a skew target of 30 ps, and checks that every SRAM clock pin hangs on the
+register tree below its root and behind no clock gate. The top builds its tree
+from the corner pin with SLVT buffers from x8 to x24 and a skew target of
+20 ps. It reads each bank's insertion from the bank's timing view, so the bank
+clock pins are reached that much earlier and the top's registers come out
+level with the banks' registers. The trunk, which is every net from the clock
+port to a bank clock pin, is routed at double spacing on M6 along the channel
+and M7 up the west region.
+
+The budgets at the slow corner are 340 ps from the port to every bank pin,
+within 20 ps of each other, and 250 ps from a bank pin to every register and
+SRAM clock pin, with at most 40 ps of skew. Insertion then stays below
+340 + 250 = 590 ps against the limit of 600 ps, and skew below 20 + 40 = 60 ps
+against 100 ps. The clock reports of the flow check these budgets on each
+partition. The first bank sign-off measured 172 ps of insertion and 16 ps of
+skew. The trunk has not been measured yet.
+
+Clock gates (``icc_clock_gate``) gate the fill/evict entry buffers, the line
+register, the write-back register, the overflow buffer, the ancestor slots
+and the root, the landing buffer and each beat of the assembly buffer. Their
+test enable is ``scan_en``.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a reset
+synchronizer in each domain and in each bank. Datapath registers have no reset.
+Control registers are reset synchronously from the synchronizer, so every
+register but the synchronizers can be a scan flop, and ``test_mode`` holds the
+synchronizer outputs inactive. Every ready and valid output is gated by its
+domain's synchronized reset. The constraints bound the wire from each reset
+port to its synchronizers, and from the top's ``rst_n`` to every bank's reset
+pin, to one core period without clock latency, and drop their hold checks. The
+minimum lengths and the effect of each reset alone are given in the interface
+specification, section Resets.
+
+Scan
+----
+
+Each bank has two scan chains and the top has seventeen. The flow swaps every
+plain flop for the kit's scan flop after the floorplan and ties its scan enable
+to ``scan_en``. Synchronizer stages stay plain flops and are left off the
+chains. After global placement each bank stitches its flops into two chains,
+one for each half of the bank by position. The top stitches chains 0 to 15
+each through an equal share of its core flops in location order and then
+through one bank chain (chain ``c`` through bank ``c / 2``, bank chain
+``c mod 2``). Chain 16 holds the flops on ``reg_clk``, so no chain mixes clock
+domains. The kit's scan flop has only an inverted output, so the chains invert
+between flops.
+
+In shift mode the constraints run every clock at 10 ns with ``scan_en`` and
+``test_mode`` at 1. The budget of the scan ports is in the integration notes,
+section Timing at the ports.
+
+Timing budgets
+--------------
+
+The top's port budgets are the requirements'. They are listed, with the clock
+uncertainty, OCV, drive and load that go with them, in the integration notes,
+section Timing at the ports. Every top port and every bank pin is registered
+next to its pin, except that an upstream bus output passes one gate with its
+grant register. A bank port's budget leaves the top 70% of the period (875 ps)
+for the channel and the bank 375 ps.
+
+SLVT cells are at most 25% of each level's cells. They go to the update unit,
+the bypass select and the clock trees first.
+
+The SRAM models have a typical view only, and the same Liberty is read at every
+corner. The constraints derate the SRAMs' own delays by 10% each way instead,
+so every slack below, which includes paths through the SRAMs or through the
+bank views built on them, is an estimate.
+
+.. list-table:: estimated slack at the slow corner (setup) and the fast corner (hold)
+   :header-rows: 1
+
+   * - run
+     - ``FILL_ENTRIES``
+     - slack
+   * - bank, placed
+     - 4
+     - setup +0.135 ns
+   * - top, placed
+     - 4
+     - setup +0.101 ns
+   * - top, global route
+     - 4
+     - setup +0.030 ns
+   * - bank, first sign-off
+     - 4
+     - setup +0.138 ns, hold +0.006 ns
+
+Power
+-----
+
+The static IR-drop limit of 2.5% per rail is shared as 1.5% inside the bank and
+1.0% at the top, because the drops add (1.5 + 1.0 = 2.5). Each 256x128 SRAM is
+counted at 1.5 mW and each 64x21 SRAM at 0.3 mW at full load, 7.2 mW per bank.
+
+The bank grid has M1 and M2 rails on every row, M5 straps 0.12 um wide and M6
+straps 0.288 um wide, both at a pitch of 5.4 um, and a macro grid of M5 straps
+at 2.7 um pitch over each SRAM that reaches the SRAM's M4 supply pins. The
+bank's supply pins are its M6 straps. The top has the same rails and straps
+for its own cells and adds M7 straps 0.544 um wide at 10.8 um pitch over the
+whole die. They are the top's supply pins and join the banks' M6 straps
+through vias at 0.078 um cut pitch. The top's M5 straps stop 0.54 um short of
+the bank edges.
+
+The first bank sign-off found a static drop of 0.60% against the bank's share
+of 1.5%. The figure is an estimate, because it rests on the SRAM power above.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank outline is sized from the netlist at the floorplan, with every flop
+counted at its scan flop's area (Design review, DR-12). With cell area ``A_c``
+and macro area ``A_m``, the core is a near-square of side
+``sqrt((A_c + A_m) / 0.52)``, rounded to a multiple of four sites (0.216 um)
+across and four rows (1.08 um) up. The die adds a margin of 1.08 um on each
+side.
+
+.. list-table:: trial placement of 2026-12-25, ``FILL_ENTRIES`` = 4
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cell area, flops at scan flop area
+     - 3,541.1 um2
+   * - macro area, four 16.72 x 84.0 um data SRAMs and four tag SRAMs 5.51 um wide
+     - 5,864.8 um2
+   * - area at 52% utilization
+     - 9,405.9 / 0.52 = 18,088 um2, side 134.49 um
+   * - core
+     - 134.57 x 135.00 um, 51.8% utilization
+   * - die
+     - 136.728 x 137.160 um
+
+The run with ``FILL_ENTRIES`` = 5 is in progress. Its outline follows from the
+same formula with its own cell area. After routing, the first bank sign-off
+(``FILL_ENTRIES`` = 4) had 21,105 cells at 54.1% utilization.
+
+The four data SRAMs sit along the north edge of the core in two facing pairs,
+oriented MY, R0, MY, R0 from west to east, 22.56 um apart. MY puts an SRAM's
+pins on its east side and R0 on its west side, so each pair shares the column
+of logic between them. The four tag SRAMs sit in two pairs 10.8 um above the
+port edge of the core, centred on the middle of the die near the pipeline
+head, each pair oriented MY and R0 across a column of 15.12 um, which is wide
+enough for its rows to keep their taps. Every SRAM has a halo of 1.08 um. A
+strip 4 um wide beside each SRAM's pin side is held at 30% density during
+global placement, so that the hold buffers of the SRAM inputs fit next to the
+pins. Taps go every 25 um.
+
+Every pin is on the south edge, the port edge, within 24 um of its middle, on
+M5. The clock pin is at the middle. Signals route on M2 to M6, and clock nets
+on M4 to M6.
+
+Top
+~~~
+
+The top's die follows from the bank outline. Its height is two banks, a
+channel of 12 um and an edge margin of 4 um at each side, rounded up to whole
+rows, plus the core margin of 1.08 um at each side. Its width is 2.2 times the
+height, rounded to four sites. The west region for the top's own logic takes
+what the banks leave, after three column gaps of 6 um and an east margin of
+4 um. With the bank of the trial placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - height
+     - 2 x 137.160 + 12.0 + 2 x 4.0 = 294.32 um, 294.57 um on rows, 296.73 um with margins
+   * - width
+     - 2.2 x 296.73 um = 652.75 um on sites, aspect 2.2:1
+   * - west region
+     - 652.75 - 4 x 136.728 - 3 x 6.0 - 4.0 = 83.84 um
+   * - channel, after snapping the bank rows to the row grid
+     - 11.88 um
+
+The banks stand in two rows of four. Bank ``c`` and bank ``c + 4`` share
+column ``c``, counted from the west. The south row, ``u_bank0`` to
+``u_bank3``, is mirrored (MX) so that its port edges face north across the
+channel to the port edges of the north row, ``u_bank4`` to ``u_bank7``, which
+is placed R0. Standard cell rows remain only in the west region and the
+channel, with a halo of 0.54 um around each bank. Signals route on M2 to M7.
+
+The channel gives 742 raw horizontal tracks on M2, M4 and M6. The routing stage
+of the flow takes 25% off every layer, which leaves about 556. The banks' RSP
+and NODE buses are gathered column by column, so each gap carries one copy of
+each.
+
+.. list-table:: nets crossing the channel mouth and the column gaps, west to east
+   :header-rows: 1
+
+   * - gather
+     - mouth
+     - gap 1
+     - gap 2
+     - gap 3
+   * - per column
+     - 460
+     - 343
+     - 323
+     - 303
+   * - before the per-column gather
+     - 503
+     - 662
+     - 793
+     - 459
+
+The busiest crossing uses 62% of the raw tracks and 83% of what the routing
+stage leaves, and the global route of the placed top has no overflow in the
+channel.
+
+The counter port, the register port, both resets, ``reg_clk`` and the scan
+ports are on the west edge. The DRAM and MAC ports are on the south edge
+between 7 um and the end of the west region, and the re-encryption port is on
+the north edge within the west region. ``clk`` is on M5 at the south edge,
+where the memory controller's clock spine ends (see Clocking). Horizontal pins
+use M4 and M6, vertical pins M3 and M5. The east edge has no pins.
