@@ -74,7 +74,10 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
-    layout.write(args.out)
+    # Leave the time out, so that the same DEF gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds_merge: wrote {args.out}")
     return 0
 

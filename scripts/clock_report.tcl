@@ -1,11 +1,6 @@
 # Clock insertion and skew at the slow corner
-#
-# Run in a layout session with LEVEL_DIR set and these variables:
-#   CLOCK_SETUP      the level's setup script
-#   CLOCK_STAGE      the saved stage to read (cts, route, final)
-#   CLOCK_SINKS      registers (register and macro clock pins) or macros
-#   CLOCK_LIMITS     largest insertion and skew in ps, such as "250 40"
 
+# Read the level's settings and the limits in ps
 source $::env(CLOCK_SETUP)
 set stage $::env(CLOCK_STAGE)
 lassign $::env(CLOCK_LIMITS) insertion_limit skew_limit

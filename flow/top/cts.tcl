@@ -8,7 +8,9 @@ set block [ord::get_db_block]
 # Build the trees
 # The banks count with their own latency from their timing views, so the
 # top's registers come out level with the banks' registers, and the bank
-# clock pins level with each other that much earlier.
+# clock pins level with each other that much earlier. The trunk to the far
+# columns is over 700 um long, and the x16 and x24 buffers take about 35 ps
+# off it.
 set clock_buffers [lmap size $clock_buffer_sizes { string cat $size _ASAP7_75t_SL }]
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
   -max_skew $clock_max_skew
@@ -41,13 +43,16 @@ foreach inst [$block getInsts] {
 }
 set trunk [lsort -unique $trunk]
 
-# Route the trunk on M5 and M6 at double width and spacing
-create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+# Route the trunk on M6 and M7 at double spacing
+# M6 runs along the channel and M7 up the west region, both with about two
+# thirds of M5's resistance. The router keeps wide rules on these layers
+# only as taper, so the rule widens the spacing alone.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach name $trunk {
   assign_ndr -ndr clock_trunk -net $name
 }
-set_net_routing -layers M5-M6 [get_nets $trunk]
-puts "cts: [llength $trunk] trunk nets on M5 and M6"
+set_net_routing -layers M6-M7 [get_nets $trunk]
+puts "cts: [llength $trunk] trunk nets on M6 and M7"
 
 # Time the ports from the built tree
 set ::clock_tree_built 1

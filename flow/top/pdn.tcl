@@ -24,7 +24,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # Join the banks' M6 straps from the M7 straps above them
-define_pdn_grid -name banks -macro -cells icc_bank -voltage_domains CORE -halo 0
+# The halo ends the channel's M5 straps short of the bank edges. Ending on
+# the edges, they left 145 spacing markers beside the north row's pins.
+define_pdn_grid -name banks -macro -cells icc_bank -voltage_domains CORE -halo $bank_halo
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

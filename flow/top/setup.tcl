@@ -30,7 +30,7 @@ set place_density 0.60
 
 # Clock tree
 set clock_max_skew 20
-set clock_buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx12f}
+set clock_buffer_sizes {BUFx8 BUFx12f BUFx16f BUFx24}
 
 # Repair
 set hold_margin 10
