@@ -95,8 +95,9 @@ Plan review
        trunk was planned on a vertical layer.
      - medium
      - Trunk at most 340 ps on M6, bank at most 250 ps.
-     - clock insertion and skew script on the bank and the flat top (not run
-       yet)
+     - clock insertion and skew script (``make -f flow/flow.mk
+       bank-clock-report``) on the bank's clock tree and final databases, and
+       the flat clock check of ``make signoff``
    * - DR-12
      - Utilization is measured on a netlist without scan flops and reads two
        points low.

@@ -1,0 +1,73 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at the slow corner for
+setup and at the fast corner for hold. Overflow is the global router's, in
+gcell edges over real capacity. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - `Trial placement <2026-12-25-trial-placement.rst>`_, 4 entries
+     - ``icc_bank``
+     - global placement
+     - +0.135 ns
+     - 0
+     -
+     -
+     -
+     - 18,754 um2
+   * - same, one OR at the channel mouth
+     - ``icc_top``
+     - global route
+     - -0.264 ns
+     - -11.2 ns
+     -
+     - 651 edges, 1,487 tracks
+     -
+     - 193,691 um2
+   * - same, OR per column
+     - ``icc_top``
+     - global route
+     - +0.030 ns
+     - 0
+     -
+     - 0
+     -
+     - 193,691 um2
+   * - `Bank sign-off 1 <2026-12-25-bank-signoff-1.rst>`_, 4 entries
+     - ``icc_bank``
+     - whole sign-off, OPEN
+     - +0.138 ns
+     - 0
+     - +0.006 ns
+     - 0
+     - 0
+     - 18,754 um2
+   * - `First pass <2026-12-25-first-pass.rst>`_, 5 entries
+     - ``icc_bank``
+     - whole sign-off, FAIL (slew)
+     - +0.124 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 19,440 um2
+   * - same, on the 4-entry bank
+     - ``icc_top``
+     - route, partial sign-off
+     - +0.024 ns
+     - 0
+     - +0.010 ns
+     - 0
+     - 0
+     - 193,691 um2
