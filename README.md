@@ -61,7 +61,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, then
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, then
 the bank's flow through global placement (with the top placed on it) with its
 checks, equivalence of the placed bank with the RTL, `signoff run --early` on
 both levels and the floorplan and scan checks.
