@@ -19,3 +19,7 @@ shift_simulate = (cd $(1) && $(SIM_TOOL) sim -f files.f --top scan_shift_tb -nos
 # Flat timing, with its inputs in the environment
 flat_time = FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECK_THREADS) \
   $(PNR_TOOL) -threads $(CHECK_THREADS) -no_init -exit scripts/flat_timing.tcl
+
+# Flat clock insertion and skew, with its inputs in the environment
+flat_clock = FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECK_THREADS) \
+  $(PNR_TOOL) -threads $(CHECK_THREADS) -no_init -exit scripts/flat_clock.tcl
