@@ -59,6 +59,39 @@ proc open_stage {name} {
   set_level_routing
 }
 
+# Repair slew, load and fanout with the test ports free
+# The timer gives a net under case analysis no slew, so repair_design passed
+# over the scan enable's buffer tree, which sign-off judges in every mode. The
+# ports are released for the repair alone and held again after it.
+proc repair_design_free {args} {
+  set ports [get_ports {scan_en test_mode}]
+  set value [expr {[info exists ::scan_value] ? $::scan_value : 0}]
+  unset_case_analysis $ports
+  repair_design {*}$args
+  set_case_analysis $value $ports
+}
+
+# Count pins over their slew or capacitance limits with the test ports free
+proc report_limits {name} {
+  global level_dir
+  set ports [get_ports {scan_en test_mode}]
+  set value [expr {[info exists ::scan_value] ? $::scan_value : 0}]
+  unset_case_analysis $ports
+  set report $level_dir/reports/${name}_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+  set_case_analysis $value $ports
+  set over 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "*(VIOLATED)*" $line]} {
+      incr over
+    }
+  }
+  close $file
+  puts "$name: $over pins over their slew or capacitance limits, test ports free"
+  return $over
+}
+
 proc save_stage {name} {
   global level_dir
   write_db $level_dir/$name.odb

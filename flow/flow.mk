@@ -51,12 +51,13 @@ TOP_CTS_HASH := $(call hash,flow/top/cts.tcl,$(TOP_PLACE_HASH))
 TOP_ROUTE_HASH := $(call hash,flow/top/route.tcl,$(TOP_CTS_HASH))
 TOP_FINAL_HASH := $(call hash,flow/top/final.tcl,$(TOP_ROUTE_HASH))
 TOP_GDS_HASH := $(call hash,flow/gds_merge.py,$(TOP_FINAL_HASH) $(BANK_GDS_HASH))
+TOP_VIEWS_HASH := $(call hash,flow/top/views.tcl constraints/icc_top.sdc,$(TOP_FINAL_HASH))
 TOP_PICTURE_HASH := $(call hash,flow/picture.tcl,$(TOP_FINAL_HASH))
 
 .PHONY: force flow bank-synth bank-floorplan bank-pdn bank-place bank-cts \
   bank-route bank-final bank-gds bank-views bank-picture bank-clock-report signoff-bank \
   top-synth top-floorplan top-pdn top-place top-groute top-cts top-route top-final top-gds \
-  top-picture top-clock-report signoff-top \
+  top-views top-picture top-clock-report signoff-top \
   check-floorplan check-floorplan-fixture
 
 flow: top-groute check-floorplan
@@ -80,6 +81,7 @@ top-cts: $(TOP_DIR)/cts.stamp
 top-route: $(TOP_DIR)/route.stamp
 top-final: $(TOP_DIR)/final.stamp
 top-gds: $(TOP_DIR)/gds.stamp
+top-views: $(TOP_DIR)/views.stamp
 top-picture: $(TOP_DIR)/picture.stamp
 
 # Synthesis
@@ -203,6 +205,15 @@ $(TOP_DIR)/gds.stamp: $(call stale,$(TOP_DIR)/gds.stamp,$(TOP_GDS_HASH)) | $(TOP
 	  --out $(TOP_DIR)/final.gds > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 	tail -3 $(TOP_DIR)/gds.log
 	echo $(TOP_GDS_HASH) > $@
+
+# Abstract and timing views, one session a corner, from constraints without driving cells
+$(TOP_DIR)/views.stamp: $(call stale,$(TOP_DIR)/views.stamp,$(TOP_VIEWS_HASH)) | $(TOP_DIR)/final.stamp
+	grep -v '^set_driving_cell' constraints/icc_top.sdc > $(TOP_DIR)/icc_top_views.sdc
+	for corner in slow typical fast; do \
+	  LIBERTY_CORNERS=$$corner $(call layout_session,$(TOP_DIR),flow/top/views.tcl,$(TOP_DIR)/views_$$corner.log); \
+	  grep '^views:' $(TOP_DIR)/views_$$corner.log; \
+	done
+	echo $(TOP_VIEWS_HASH) > $@
 
 $(TOP_DIR)/picture.stamp: $(call stale,$(TOP_DIR)/picture.stamp,$(TOP_PICTURE_HASH)) | $(TOP_DIR)/final.stamp
 	PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_LEFS=$(BANK_DIR)/icc_bank.lef PICTURE_PNG=$(TOP_DIR)/final.png PICTURE_RESOLUTION=0.3 \

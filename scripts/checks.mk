@@ -152,3 +152,15 @@ signoff-scripts:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts: pass"
+
+# Flat clock insertion and skew at the slow corner, from the top's clock port
+# to every register and SRAM in the top and the banks, in ps
+.PHONY: flat-clock
+FLAT_CLOCK_LIMITS := 600 100
+flat-clock:
+	mkdir -p $(FLAT_DIR)
+	FLAT_DIR=$(abspath $(FLAT_DIR)) CLOCK_LIMITS="$(FLAT_CLOCK_LIMITS)" \
+	  BANK_NETLIST=$(BANK_SIGNOFF_DIR)/layout/final.v TOP_NETLIST=$(TOP_SIGNOFF_DIR)/layout/final.v \
+	  BANK_SPEF_SLOW=$(BANK_SIGNOFF_DIR)/parasitics/SS.spef TOP_SPEF_SLOW=$(TOP_SIGNOFF_DIR)/parasitics/SS.spef \
+	  $(flat_clock) > $(FLAT_DIR)/clock.log 2>&1; status=$$?; \
+	  grep '^flat_clock:' $(FLAT_DIR)/clock.log || tail -20 $(FLAT_DIR)/clock.log; exit $$status

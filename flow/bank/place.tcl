@@ -36,7 +36,7 @@ check_constraint_matches $design_sdc
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
-repair_design
+repair_design_free
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -11,11 +11,12 @@ global_route -congestion_report_file $level_dir/reports/route_congestion.rpt -ve
 
 # Repair on the global routes at both corners
 # Hold is held to a smaller margin here than after the tree, so that ends a
-# few ps under that margin are not padded again.
+# few ps under that margin are not padded again. Slew keeps 10% of its limit
+# in hand for what detailed routing adds.
 estimate_parasitics -global_routing
 report_stage groute
 global_route -start_incremental
-repair_design
+repair_design_free -slew_margin $route_slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
@@ -46,5 +47,6 @@ set markers [detailed_route -check_only -output_drc $level_dir/reports/route_che
 check_wiring
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_stage route
+report_limits route
 puts "route: [llength [[ord::get_db_block] getNets]] nets"
 save_stage route

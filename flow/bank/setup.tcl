@@ -31,6 +31,7 @@ set clock_buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx12f}
 # Repair
 set hold_margin 10
 set route_hold_margin 5
+set route_slew_margin 10
 
 source $root/flow/common.tcl
 source $root/flow/scan.tcl

@@ -10,6 +10,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_clock_latency -corner slow > $level_dir/reports/final_latency.rpt
 report_clock_skew -corner slow > $level_dir/reports/final_skew.rpt
 report_stage final
+report_limits final
 
 # Count cells and area
 set block [ord::get_db_block]

@@ -35,6 +35,7 @@ set clock_buffer_sizes {BUFx8 BUFx12f BUFx16f BUFx24}
 # Repair
 set hold_margin 10
 set route_hold_margin 5
+set route_slew_margin 10
 
 source $root/flow/common.tcl
 source $root/flow/scan.tcl
