@@ -210,6 +210,42 @@ second can wait longer. With hits spread across the eight banks (address bits
 14:12), one response leaves per cycle. Back-to-back writes to one leaf respond
 on consecutive cycles.
 
+Replacement
+~~~~~~~~~~~
+
+Leaf ``index`` is cached in bank ``index[2:0]`` and set ``index[8:3]``, and
+every set has four ways, numbered 0 to 3. After a core reset every way is
+empty and the pseudo-LRU tree of every set points at way 0. A request whose
+leaf is not cached misses and takes a victim way from the eligible ways of its
+set. A way is not eligible while an outstanding miss has claimed it, or while
+a request that hit it is still between tag compare and merge, which is the
+case for a hit in the same set one or two cycles earlier. A way outside the
+bank's way mask is not eligible either, and the mask that Taurage-ICC uses
+allows every way.
+
+The miss takes the lowest-numbered eligible way that is empty. When every
+eligible way holds a node, the miss follows the tree. The tree has three bits.
+Bit 0 chooses the half to replace, 0 for ways 0 and 1 and 1 for ways 2 and 3.
+Bit 1 chooses the way in the lower half, 0 for way 0 and 1 for way 1, and bit
+2 chooses the way in the upper half, 0 for way 2 and 1 for way 3. When the
+chosen half has no eligible way the miss takes the other half, and when the
+chosen way is not eligible it takes the other way of the same half.
+
+Every use of way ``w`` points the tree away from ``w``. Bit 0 is set to the
+other half, the bit of the half of ``w`` is set to the other way of that half,
+and the third bit keeps its value. A miss uses its victim way at its tag
+compare, and a request answered from way ``w`` without an integrity error uses
+``w``, which includes each waiting request replayed after the fill. A request
+that joins the waiting list of a miss, or is answered with an integrity error,
+leaves the tree unchanged. A fill that fails verification leaves its way
+empty. Because a miss prefers an empty way, the tree's value after a reset
+never decides a victim.
+
+You can follow the choice at the ports. A node is dirty once a write has
+changed it since it was installed. A miss whose victim is dirty sends the
+victim's sign and write back before its own fetch, and every request that
+waited for a fetch counts in ``MISS_COUNT``.
+
 Node fetch and fill
 -------------------
 

@@ -275,10 +275,13 @@ the write-back register and the write now merging, and takes the newest copy.
 Issue
 ~~~~~
 
-One operation enters the tag stage per cycle. A drain of the write-back
-register comes first, then an install, a replay from an entry, the head of the
-side register and the head of the FIFO. A drain writes the tag, valid and dirty,
-in its issue cycle and the data two cycles later. A request issues only while
+One operation enters the tag stage per cycle. An install comes first, then a
+replay from an entry, the head of the side register and the head of the FIFO.
+A drain of the write-back register takes a cycle in which none of them is
+ready to issue, so a run of writes to the leaf in the line register is never
+broken by it. The write-back register stays a bypass source, and its node
+counts as dirty for victim choice, until the drain. A drain writes the tag,
+valid and dirty, in its issue cycle and the data two cycles later. A request issues only while
 the four-entry response queue has room for it and for every response already
 between issue and the queue.
 
@@ -288,9 +291,9 @@ write-back register, and until the overflow buffer is free. The first rule
 leaves at most one change of node in flight, so one write-back register is
 enough. The overflow buffer stays busy until ``REENC_DONE``, so a second
 overflow cannot be in flight. Writes to one leaf issue on consecutive cycles
-and respond without bubbles. Writes that alternate between two leaves run
-below one per cycle, because each waits for the write before it and each
-change of node later takes an issue slot for its drain.
+and respond without bubbles, also right after a change of node. Writes that
+alternate between two leaves run below one per cycle, because each waits for
+the write before it and for the drain of the node that it displaces.
 
 Misses
 ~~~~~~

@@ -48,10 +48,10 @@ Hits
 ~~~~
 
 Ingress accepts one counter request per cycle while every bank has a credit.
-Each bank issues one operation per cycle. A drain of the write-back register,
-an install and each replay take an issue slot from new requests, and a write
-waits at the issue point under the rules in the microarchitecture page,
-section Issue. The RSP arbiter grants one bank per cycle, so with hits spread
+Each bank issues one operation per cycle. An install and each replay take an
+issue slot from new requests, a drain of the write-back register takes a slot
+that no request wants, and a write waits at the issue point under the rules
+in the microarchitecture page, section Issue. The RSP arbiter grants one bank per cycle, so with hits spread
 across the banks one response leaves per cycle. A hit is presented at the
 port 7 edges after the edge that accepts it and is transferred at the next
 edge.
@@ -278,25 +278,26 @@ and macro area ``A_m``, the core is a near-square of side
 across and four rows (1.08 um) up. The die adds a margin of 1.08 um on each
 side.
 
-.. list-table:: trial placement of 2026-12-25, ``FILL_ENTRIES`` = 4
+.. list-table:: first pass of 2026-12-25, ``FILL_ENTRIES`` = 5
    :header-rows: 1
 
    * - item
      - value
    * - cell area, flops at scan flop area
-     - 3,541.1 um2
+     - 3,959.4 um2
    * - macro area, four 16.72 x 84.0 um data SRAMs and four tag SRAMs 5.51 um wide
      - 5,864.8 um2
    * - area at 52% utilization
-     - 9,405.9 / 0.52 = 18,088 um2, side 134.49 um
+     - 9,824.2 / 0.52 = 18,893 um2, side 137.45 um
    * - core
-     - 134.57 x 135.00 um, 51.8% utilization
+     - 137.376 x 137.160 um, 52.1% utilization
    * - die
-     - 136.728 x 137.160 um
+     - 139.536 x 139.320 um
 
-The run with ``FILL_ENTRIES`` = 5 is in progress. Its outline follows from the
-same formula with its own cell area. After routing, the first bank sign-off
-(``FILL_ENTRIES`` = 4) had 21,105 cells at 54.1% utilization.
+The trial placement with four entries gave a core of 134.57 x 135.00 um from
+3,541.1 um2 of cells. After routing, the bank with five entries has 23,436
+cells from synthesis and 27,810 placed, at 54.8% utilization, because the
+clock tree, the port buffers and hold repair add cells after the floorplan.
 
 The four data SRAMs sit along the north edge of the core in two facing pairs,
 oriented MY, R0, MY, R0 from west to east, 22.56 um apart. MY puts an SRAM's

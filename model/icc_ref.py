@@ -204,6 +204,83 @@ class CounterModel:
         return counter_response(False, request_id, leaf.major, leaf.minors[slot]), overflow
 
 
+class ReplacementModel:
+    """Ways, dirty bits and pseudo-LRU tree of the bank sets, as the interface
+    specification's section Replacement states them.
+
+    Requests are applied in acceptance order. A miss claims its victim way
+    until `install` is called for it, so misses whose fills are held can be
+    modelled. A set starts empty, as after a core reset.
+    """
+
+    def __init__(self):
+        self.sets = {}
+        self.pending = []
+
+    def state(self, leaf):
+        key = (bank_of(leaf), set_of(leaf))
+        if key not in self.sets:
+            self.sets[key] = {"ways": [None] * 4, "dirty": [False] * 4, "tree": 0, "claimed": [False] * 4}
+        return self.sets[key]
+
+    @staticmethod
+    def touch(state, way):
+        tree = state["tree"] & ~1
+        tree |= 0 if way & 2 else 1
+        bit = 4 if way & 2 else 2
+        tree = (tree & ~bit) | (0 if way & 1 else bit)
+        state["tree"] = tree
+
+    @staticmethod
+    def victim(state):
+        eligible = [not claimed for claimed in state["claimed"]]
+        for way in range(4):
+            if eligible[way] and state["ways"][way] is None:
+                return way
+        if not any(eligible):
+            return None
+        tree = state["tree"]
+        left_ok, right_ok = eligible[0] or eligible[1], eligible[2] or eligible[3]
+        go_right = right_ok if tree & 1 else not left_ok
+        if go_right:
+            return 3 if (eligible[3] if tree & 4 else not eligible[2]) else 2
+        return 1 if (eligible[1] if tree & 2 else not eligible[0]) else 0
+
+    def access(self, leaf, write):
+        """'hit', 'join' or 'miss', with the victim leaf (or None) and its dirty bit."""
+        state = self.state(leaf)
+        for record in self.pending:
+            if record["leaf"] == leaf:
+                record["write"] |= write
+                return "join", None, False
+        for way in range(4):
+            if state["ways"][way] == leaf:
+                assert not state["claimed"][way]
+                self.touch(state, way)
+                state["dirty"][way] |= write
+                return "hit", None, False
+        way = self.victim(state)
+        assert way is not None, "no eligible way"
+        old, dirty = state["ways"][way], state["dirty"][way]
+        self.touch(state, way)
+        state["claimed"][way] = True
+        state["ways"][way] = None
+        state["dirty"][way] = False
+        self.pending.append({"leaf": leaf, "way": way, "write": write})
+        return "miss", old, dirty and old is not None
+
+    def install(self):
+        """Install every pending miss in order; each replay touches its way."""
+        for record in self.pending:
+            state = self.state(record["leaf"])
+            way = record["way"]
+            self.touch(state, way)
+            state["claimed"][way] = False
+            state["ways"][way] = record["leaf"]
+            state["dirty"][way] = record["write"]
+        self.pending = []
+
+
 def _self_test():
     minors = [(7 * i + 3) & MASK6 for i in range(FANOUT)]
     node = pack_node(0x1122334455667788, minors, 0x99AABBCCDDEEFF00)
@@ -219,6 +296,15 @@ def _self_test():
     response, overflow = model.apply(True, 4, 63, address)
     assert overflow is not None and response & MASK6 == 0 and (response >> 6) & MASK64 == 1
     assert overflow["transfers"][0] & MASK64 == 0
+    plru = ReplacementModel()
+    leaves = [leaf_address(0, 1, tag) >> 12 for tag in range(6)]
+    for way, leaf in enumerate(leaves[:4]):
+        assert plru.access(leaf, True)[:2] == ("miss", None)
+        plru.install()
+        assert plru.state(leaf)["ways"][way] == leaf
+    for leaf in (leaves[2], leaves[0]):
+        assert plru.access(leaf, False)[0] == "hit"
+    assert plru.access(leaves[4], False) == ("miss", leaves[3], True)
 
 
 if __name__ == "__main__":

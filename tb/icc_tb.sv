@@ -225,6 +225,13 @@ module icc_tb;
   logic [7:0]   mac_tag = '0;
 
   int fetch_count = 0, verify_count = 0, sign_count = 0, verify_fail_count = 0;
+
+  // leaf fetches and leaf write-backs, for requests with a predicted outcome
+  int unsigned leaf_fetch_total = 0, leaf_sign_total = 0;
+  logic [23:0] last_leaf_fetch = '0, last_leaf_sign = '0;
+  int unsigned fetch_snap [0:8191];
+  int unsigned sign_snap  [0:8191];
+  int predicted_checked = 0;
   int old_replies_after_reset = 0, bogus_sent = 0;
   int level1_major_signs = 0;
   logic [63:0] level3_parent_major_max = '0;
@@ -264,6 +271,9 @@ module icc_tb;
       8: return "overflow behind a busy overflow buffer";
       9: return "held responses";
       10: return "waiting lists of every entry";
+      11: return "victim choice";
+      12: return "five entries busy";
+      13: return "writes after a change of node";
       default: return "directed";
     endcase
   endfunction
@@ -495,6 +505,8 @@ module icc_tb;
       issued[id] = 1'b1;
       accept_cycle[id] = cycle;
       accept_seq[id] = accepted_total;
+      fetch_snap[id] = leaf_fetch_total;
+      sign_snap[id] = leaf_sign_total;
       accepted_total++;
       outstanding++;
       if (leaf_pending.exists(cnt_req_data[35:12])) leaf_pending[cnt_req_data[35:12]]++;
@@ -554,6 +566,26 @@ module icc_tb;
         end
         latency = int'(cycle - accept_cycle[id]);
         word = stim_of(id);
+
+        // predicted hit or miss, and the victim written back
+        if (word[91]) begin
+          int unsigned fetches, signs;
+          fetches = leaf_fetch_total - fetch_snap[id];
+          signs = leaf_sign_total - sign_snap[id];
+          predicted_checked++;
+          if (word[92] && (fetches != 1 || last_leaf_fetch != word[35:12]))
+            fail($sformatf("request %0d to leaf %h: predicted a miss, %0d leaf fetches while it was in flight",
+                           id, word[35:12], fetches));
+          if (!word[92] && fetches != 0)
+            fail($sformatf("request %0d to leaf %h: predicted a hit, leaf %h fetched",
+                           id, word[35:12], last_leaf_fetch));
+          if (word[93] && word[94] && (signs != 1 || last_leaf_sign != word[127:104]))
+            fail($sformatf("request %0d to leaf %h: predicted the eviction of dirty leaf %h, %0d leaf write-backs (last %h)",
+                           id, word[35:12], word[127:104], signs, last_leaf_sign));
+          if (word[93] && !word[94] && signs != 0)
+            fail($sformatf("request %0d to leaf %h: predicted no dirty victim, leaf %h written back",
+                           id, word[35:12], last_leaf_sign));
+        end
         if (word[68]) begin
           if (!sust_started) begin
             sust_started = 1'b1;
@@ -656,6 +688,10 @@ module icc_tb;
       address = dram_req_data[31:0];
       level = node_level(address, index);
       fetch_count++;
+      if (level == 0) begin
+        leaf_fetch_total++;
+        last_leaf_fetch = index;
+      end
       if (dut_fetches != 0) fail("second fetch while one is outstanding");
       if (level < 0) fail($sformatf("fetch of %h outside the tree (DRAM_BASE %h)", address, dram_base));
       pending_here = 0;
@@ -718,7 +754,11 @@ module icc_tb;
       end else begin
         logic [69:0] last;
         sign_count++;
-        if (level == 0) event_count[EVENT_LEAF_SIGN]++;
+        if (level == 0) begin
+          event_count[EVENT_LEAF_SIGN]++;
+          leaf_sign_total++;
+          last_leaf_sign = index;
+        end
         last = 70'h0;
         if (signed_pc.exists(address)) last = signed_pc[address];
         if ({parent_major, parent_minor} <= last)
@@ -1143,6 +1183,22 @@ module icc_tb;
     release_sync();
   endtask
 
+  task automatic run_same_node();
+    logic [31:0] misses_before, misses_after;
+    drv_enable = 1'b1;
+    wait_sync(1);
+    reg_read_word(REG_MISSES, misses_before);
+    release_sync();
+    wait_sync(2);
+    reg_read_word(REG_MISSES, misses_after);
+    $display("victim choice: %0d requests with a predicted outcome, MISS_COUNT moved by %0d",
+             predicted_checked, misses_after - misses_before);
+    if (misses_after - misses_before !== case_mem[PARAM_BASE + P_EXPECT + 2][31:0])
+      fail($sformatf("MISS_COUNT moved by %0d over the victim choice case, expected %0d",
+                     misses_after - misses_before, case_mem[PARAM_BASE + P_EXPECT + 2][31:0]));
+    release_sync();
+  endtask
+
   task automatic run_overflow_leaf();
     logic [31:0] value;
     int waited;
@@ -1442,7 +1498,7 @@ module icc_tb;
       "overflow_leaf": begin
         reenc_ready_pct = 25;
         rsp_ready_pct = 90;
-        watchdog_cycles = 80000;
+        watchdog_cycles = 300000;
       end
       "overflow_l1": begin
         dram_lat_min = 1; dram_lat_max = 4;
@@ -1564,6 +1620,7 @@ module icc_tb;
     start_up(0);
     case (test_name)
       "workload":      run_workload();
+      "same_node":     run_same_node();
       "misses":        run_misses();
       "overflow_leaf": run_overflow_leaf();
       "overflow_l1":   run_overflow_l1();

@@ -2,6 +2,7 @@
 """Directed stimulus and expected responses of the testbench runs"""
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -51,6 +52,9 @@ CASE_WRITE_BACK_FIRST = 7
 CASE_BUSY_OVERFLOW = 8
 CASE_HELD_RESPONSES = 9
 CASE_WAITING_LISTS = 10
+CASE_REPLACEMENT = 11
+CASE_FIVE_ENTRIES = 12
+CASE_NODE_CHANGE = 13
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 
@@ -81,6 +85,8 @@ class Case:
         self.used_ids = set()
         self.stream_ids = set()
         self.next_id = 0
+        self.misses_predicted = 0
+        self.used_sets = set()
 
     # stream building
 
@@ -96,7 +102,7 @@ class Case:
         return request_id
 
     def request(self, write, address, gap=0, drain=False, key=None, request_id=None,
-                trigger=0, hold=0, hold_cycles=0, mark=0, **flags):
+                trigger=0, hold=0, hold_cycles=0, mark=0, outcome=0, **flags):
         assert len(self.entries) < MAX_REQUESTS - 1, "too many requests"
         request_id = self.take_id(request_id)
         assert request_id not in self.stream_ids, request_id
@@ -122,9 +128,11 @@ class Case:
         word |= ((hold_cycles + 3) // 4 & 0xFF) << 80
         word |= (hold & 7) << 88
         word |= (mark & 0xFF) << 96
+        word |= outcome
         self.entries.append(word)
 
         leaf, slot = ref.leaf_of(address)
+        self.used_sets.add((ref.bank_of(leaf), ref.set_of(leaf)))
         response, overflow = self.model.apply(write, key, request_id, address)
         expect = response | (1 << 84)
         if overflow is not None:
@@ -145,6 +153,20 @@ class Case:
 
     def write(self, leaf, slot, **kwargs):
         return self.request(True, line_address(leaf, slot), **kwargs)
+
+    def predicted(self, plru, write, leaf, slot, install=True, **kwargs):
+        """A request alone in flight whose hit or miss and victim the testbench checks."""
+        kind, victim, dirty = plru.access(leaf, write)
+        assert kind != "join"
+        if install:
+            plru.install()
+        outcome = (1 << 91) | (1 << 93)
+        if kind == "miss":
+            outcome |= 1 << 92
+            self.misses_predicted += 1
+            if dirty:
+                outcome |= (1 << 94) | ((victim & 0xFFFFFF) << 104)
+        return self.request(write, line_address(leaf, slot), drain=True, outcome=outcome, **kwargs)
 
     def sync(self, code):
         self.pending_flags["sync"] = code
@@ -495,6 +517,94 @@ def case_waiting_lists(case, key, id_mask, first_set, tag):
                 case.read(page, 42)
 
 
+def case_replacement(case, sets):
+    """Victim choice in fresh sets of every bank, each request alone in flight."""
+    plru = ref.ReplacementModel()
+    orders = list(itertools.permutations(range(4)))
+    for bank in range(8):
+        for set_index in sets:
+            assert (bank, set_index) not in case.used_sets, (bank, set_index)
+    for bank in range(8):
+        rng = random.Random(100 + bank)
+        fills, stale, joined, walk = [[leaf_index(bank, s, 0x3C0 + 8 * n + bank) for n in range(7)] for s in sets]
+
+        # empty ways first, then every touch order before a miss
+        for way, leaf in enumerate(fills[:4]):
+            case.predicted(plru, (way + bank) % 2 == 0, leaf, way + 1,
+                           mark=CASE_REPLACEMENT if bank == 0 and way == 0 else 0)
+        for leaf in fills[:4]:
+            case.predicted(plru, False, leaf, 1)
+        for number in range(3):
+            for way in orders[(7 * bank + 5 * number) % 24]:
+                case.predicted(plru, (way + number) % 3 == 0, plru.state(fills[0])["ways"][way], 9)
+            case.predicted(plru, number % 2 == 1, fills[4 + number], 2)
+        for leaf in fills:
+            case.predicted(plru, False, leaf, 9)
+
+        # the way of the last free entry is the victim
+        for leaf in stale[:4]:
+            case.predicted(plru, True, leaf, 3)
+        case.predicted(plru, False, stale[2], 3)
+        case.predicted(plru, False, stale[0], 3)
+        case.predicted(plru, True, stale[4], 4)
+        for leaf in (stale[3], stale[1], stale[5], stale[2]):
+            case.predicted(plru, False, leaf, 3)
+
+        # requests that join a miss leave the tree alone
+        for leaf in joined[:4]:
+            case.predicted(plru, bank % 2 == 1, leaf, 5)
+        case.predicted(plru, False, joined[2], 5)
+        case.predicted(plru, True, joined[4], 5, install=False)
+        for n in range(2 + bank % 2):
+            assert plru.access(joined[4], n == 0)[0] == "join"
+            case.misses_predicted += 1
+            case.request(n == 0, line_address(joined[4], 6 + n))
+        plru.install()
+        for leaf in (joined[5], joined[6], joined[3], joined[1]):
+            case.predicted(plru, True, leaf, 5)
+
+        # a random walk over six leaves of one set
+        for _ in range(24):
+            case.predicted(plru, rng.random() < 0.5, rng.choice(walk[:6]), rng.randrange(64))
+
+
+def case_five_entries(case, sets):
+    """Five misses of one bank outstanding, with dirty or clean victims, then one more miss.
+
+    Four misses to set A and one to set B take the five entries while the
+    fills or the verify results are held. After the first leaf's fill or
+    verify result, a miss with a dirty victim in set C takes the entry that
+    freed while the later entries still hold their victims. Every leaf
+    carries its own written lines, so a node that lands in the wrong entry
+    or buffer reads back wrong.
+    """
+    patterns = ((True, True, HOLD_FILLS, EVENT_LEAF_FILL), (False, True, HOLD_MAC, EVENT_LEAF_VERIFY),
+                (True, False, HOLD_FILLS, EVENT_LEAF_VERIFY), (False, False, HOLD_MAC, EVENT_LEAF_FILL))
+    for number, (dirty_a, dirty_b, hold, event) in enumerate(patterns):
+        set_a, set_b, set_c = sets[3 * number:3 * number + 3]
+        for bank in range(8):
+            tag = 0xE00 + 0x40 * number + 8 * bank
+            residents_a = [leaf_index(bank, set_a, tag + n) for n in range(4)]
+            residents_b = [leaf_index(bank, set_b, tag + n) for n in range(4)]
+            residents_c = [leaf_index(bank, set_c, tag + n) for n in range(4)]
+            newcomers = [leaf_index(bank, set_a, tag + 4 + n) for n in range(4)]
+            newcomers.append(leaf_index(bank, set_b, tag + 4))
+            late = leaf_index(bank, set_c, tag + 4)
+            everything = residents_a + residents_b + residents_c + newcomers + [late]
+            slots = {leaf: (5 * n + bank + number) % 64 for n, leaf in enumerate(everything)}
+            for n, leaf in enumerate(residents_a + residents_b + residents_c):
+                dirty = dirty_a if n < 4 else dirty_b if n < 8 else True
+                case.request(dirty, line_address(leaf, slots[leaf]), drain=(n == 0))
+            for n, leaf in enumerate(newcomers):
+                case.request(n % 2 == 0, line_address(leaf, slots[leaf]), drain=(n == 0),
+                             hold=hold if n == 0 else 0, hold_cycles=240,
+                             mark=CASE_FIVE_ENTRIES if number == 0 and bank == 0 and n == 0 else 0)
+            case.request(True, line_address(newcomers[4], slots[newcomers[4]]))
+            case.write(late, slots[late], trigger=event, gap=(5 * bank + 3 * number) % 24)
+            for leaf in everything:
+                case.read(leaf, slots[leaf], drain=(leaf == everything[0]))
+
+
 # runs
 
 def run_workload():
@@ -566,6 +676,13 @@ def run_same_node():
     for n in range(16):
         case.request(n % 2 == 0, line_address(leaf, 9), drain=(n == 0), burst=4)
 
+    # back-to-back writes to one leaf just after the line register took another leaf
+    for n in range(2):
+        other = leaf_index(3, 21 + 8 * n, 0x12 + n)
+        case.write(other, n, drain=True, mark=CASE_NODE_CHANGE if n == 0 else 0)
+        for m in range(12):
+            case.write(leaf, 30 + m % 4, drain=(m == 0), burst=5 + n)
+
     # alternating writes to two leaves 32 KB apart, then 2 MB apart
     for first, second in ((leaf_index(2, 6, 0x21), leaf_index(2, 7, 0x21)),
                           (leaf_index(6, 20, 0x30), leaf_index(6, 20, 0x31))):
@@ -619,6 +736,13 @@ def run_same_node():
     case_claimed_hit(case, 20)
     case_stale_dirty(case, 24)
     case_claim_replay(case, 44)
+
+    # victim choice, with MISS_COUNT read before and after
+    case.sync(1)
+    before = case.misses_predicted
+    case_replacement(case, (54, 55, 56, 57))
+    case.params[P_EXPECT + 2] = case.misses_predicted - before
+    case.sync(2)
 
     # back-to-back misses to pages 2 MB apart in one set
     for bank, set_index, count in ((1, 9, 6), (4, 60, 8)):
@@ -764,6 +888,7 @@ def run_overflow_leaf():
     # held responses, a busy overflow buffer and overflows waiting in every entry
     case_held_responses(case, 6, 10)
     case_busy_overflow(case, 1, 20)
+    case_five_entries(case, tuple(range(32, 44)))
     case.readback(limit=80)
     assert len(case.reenc) == 8 + 4 + 6, len(case.reenc)
     return case

@@ -342,7 +342,15 @@ module icc_bank #(
                          & ~(t_valid && t_op == OP_DRAIN)
                          & ~(c_valid && c_do == DO_DRAIN);
 
-  assign issue_drain   = ~clearing & drain_candidate;
+  // Drain only in a slot that no ready request wants. The write-back register
+  // stays a bypass source and counts as dirty for victim choice meanwhile, so
+  // a run of writes to the leaf in the line register is not broken by it.
+  logic request_ready;
+
+  assign request_ready = (replay_found & candidate_ok[0])
+                       | (~side_empty & ~side_in_flight & candidate_ok[1])
+                       | (side_empty & (~fifo_empty | counter_in) & candidate_ok[2]);
+  assign issue_drain   = ~clearing & drain_candidate & ~request_ready;
   assign issue_install = ~clearing & ~issue_drain & install_found;
   assign issue_replay  = ~clearing & ~issue_drain & ~issue_install & replay_found & candidate_ok[0];
   assign issue_side    = ~clearing & ~issue_drain & ~issue_install & ~issue_replay
