@@ -174,15 +174,12 @@ an inverted output. Synchronizer stages are not on the chains.
 Open items
 ----------
 
-The sign-off status of each partition is kept in the README. At the time of
-writing these items are open.
+Both partitions are signed off. The README gives the sign-off status, the run
+behind each figure and the items that stay open. These points remain.
 
-* The bank was signed off with ``FILL_ENTRIES`` = 4. Its layout with the
-  chosen 5 entries is in progress, and the top's outline follows from it.
-* The top has not been signed off, and its abstract and timing views are not
-  written yet.
-* The flat timing of the top with its banks needs both partitions' final
-  netlists and SPEF from sign-off.
-* The clock trunk of the top has not been measured against its budget.
-* The SRAM views are typical only, so timing and IR-drop figures are
-  estimates.
+* The top's clock trunk reaches the bank clock pins at about 355 ps, over the
+  plan's share of 340 ps. The insertion from the clock port to every flop and
+  SRAM, measured flat, is 546 ps at most with 42 ps of skew, inside the
+  requirement's 600 ps and 100 ps.
+* The SRAM views are the same at every corner, so timing and IR-drop figures
+  of SRAM paths are estimates.

@@ -322,7 +322,10 @@ channel of 12 um and an edge margin of 4 um at each side, rounded up to whole
 rows, plus the core margin of 1.08 um at each side. Its width is 2.2 times the
 height, rounded to four sites. The west region for the top's own logic takes
 what the banks leave, after three column gaps of 6 um and an east margin of
-4 um. With the bank of the trial placement:
+4 um. With the bank of the second pass (139.536 x 139.320 um), the die is
+662.256 x 301.050 um and the west region 82.11 um wide, and these outlines are
+frozen. The trial placement, with the four-entry bank, worked the same
+arithmetic:
 
 .. list-table::
    :header-rows: 1

@@ -71,3 +71,21 @@ gcell edges over real capacity. Area is the die.
      - 0
      - 0
      - 193,691 um2
+   * - `Second pass <2026-12-25-second-pass.rst>`_
+     - ``icc_bank``
+     - whole sign-off, PASS
+     - +0.114 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 19,440 um2
+   * - same
+     - ``icc_top``
+     - whole sign-off, PASS
+     - +0.032 ns
+     - 0
+     - +0.011 ns
+     - 0
+     - 0
+     - 199,372 um2
