@@ -19,6 +19,7 @@
     "rtl/top/icc_fifo.sv",
     "rtl/top/icc_gather_column.sv",
     "rtl/top/icc_ingress.sv",
+    "rtl/top/icc_leaf_path.sv",
     "rtl/top/icc_mac_end.sv",
     "rtl/top/icc_reenc_queue.sv",
     "rtl/top/icc_reg_file.sv",

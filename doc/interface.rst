@@ -269,17 +269,35 @@ Node fetch and fill
      - node
 
 Each fetch reads one 64-byte node. The memory controller returns exactly one
-fill per fetch, with the fetch's tag, in any order and with any latency. At
-most one fetch is outstanding. All eight tag bits are compared, and a fill
-whose tag matches no outstanding fetch is accepted and discarded.
+fill per fetch, with the fetch's tag, in any order and with any latency.
+Up to 41 fetches are outstanding at once: one leaf fetch for each fill/evict
+entry of each bank (``FILL_ENTRIES`` per bank, 40 for the block) and one fetch
+of the walk tracker's sequencer (an ancestor, or a child during a re-MAC).
+A fetch is outstanding from the edge that transfers it to the edge that
+transfers its fill.
 
-Misses are served one at a time. Let ``D`` be the number of cycles from the
-edge that transfers a fetch to the edge that transfers its fill, and ``M`` the
-same for a MAC request and its result. A leaf miss whose ancestors are already
-held inside Taurage-ICC and whose victim is clean takes ``D + M + 24`` cycles,
-so the miss bandwidth of the channel is at best one leaf every ``D + M + 24``
-cycles. A dirty victim, a change of ancestor and a minor overflow add the
-steps listed in the specification, section Performance.
+.. list-table:: fetch tags
+   :header-rows: 1
+
+   * - tag
+     - fetch
+   * - ``1 0 b[2:0] e[2:0]``
+     - leaf fetch for entry ``e`` of bank ``b``
+   * - ``0 n[6:0]``
+     - fetch of the sequencer, ``n`` counting up with every such fetch
+
+No two outstanding fetches carry the same tag. A tag is used again only after
+the fill of its earlier fetch has been transferred. All eight tag bits are
+compared, and a fill whose tag matches no outstanding fetch is accepted and
+discarded.
+
+``dram_fill_ready`` is a register. Out of reset it is high while one of the
+four landing buffers is free, whatever the tag of the fill, so a fill can wait at the port while all four hold fills that are
+being verified or streamed to the banks. Those buffers drain without any
+further fill or fetch, so a waiting fill is always taken.
+
+How many misses are served per cycle, in terms of the DRAM latency ``D`` and
+the MAC latency ``M``, is stated in the specification, section Performance.
 
 Taurage-ICC never writes DRAM itself. Dirty nodes leave through the MAC engine
 (below).
@@ -322,9 +340,31 @@ back, the MAC engine computes the MAC in the same way, writes the 512-bit node
 (counters and MAC, laid out as above) to the node line address, and returns the
 result. It must return that result only once the DRAM controller orders the
 write ahead of every later fetch, because Taurage-ICC may fetch the same node
-again as soon as the result arrives. At most one MAC request is outstanding.
-All eight tag bits are compared, and a result whose tag matches no outstanding
-request is accepted and discarded.
+again as soon as the result arrives.
+
+Up to five MAC requests are outstanding at once: one verify for each of the
+four landing buffers and one request of the sequencer (a verify, or a sign and
+write back). A request is outstanding from the edge that transfers it to the
+edge that transfers its result, and the MAC engine may return results in any
+order.
+
+.. list-table:: MAC tags
+   :header-rows: 1
+
+   * - tag
+     - request
+   * - ``1 00000 k[1:0]``
+     - verify of the leaf in landing buffer ``k``
+   * - ``0 n[6:0]``
+     - request of the sequencer, ``n`` counting up with every such request
+
+No two outstanding requests carry the same tag. All eight tag bits are
+compared, and a result whose tag matches no outstanding request is accepted
+and discarded. ``mac_rsp_ready`` is high whenever the core is out of reset.
+
+Only the sequencer signs and writes back, one node at a time, and it starts
+nothing else until the result of a sign and write back has arrived. A leaf's
+fetch is never issued while a write back of that leaf is outstanding.
 
 A parent and its child may be written back in either order, but every write
 back of a node carries a parent counter larger than any that node was signed

@@ -405,15 +405,31 @@ take every grant in flight.
 Walk tracker
 ~~~~~~~~~~~~
 
-The walk tracker takes one job at a time from its job FIFO and runs it to the
-end. Each fetch and each MAC request waits one extra cycle in its issue state
-for the registered node address and parent counter.
+The walk tracker has two parts. The sequencer takes jobs in order from the job
+FIFO and runs each to the end; it owns the ancestor slots and the root, the
+NODE bus, signing and writing back, and the fetches and verifies of ancestors
+and of re-MAC children. The leaf path owns the leaf fetches that are in
+flight: a record for each bank's fill/evict entries, four landing buffers, the
+verifies of the leaves and the FILL bus. A ``MISS`` job ends in the sequencer
+as soon as its leaf fetch has been issued, so the sequencer takes the next job
+while the leaf path waits for the fill, verifies it and streams it.
+
+Each fetch and each MAC request of the sequencer waits one extra cycle in its
+issue state for the registered node address and parent counter.
 
 ``MISS`` of leaf X for bank b, entry e:
 
-1. Bring X's ancestors into the slots (below).
-2. Fetch X, verify it with the parent counter from slot 1.
-3. Stream it to entry e on the FILL bus, with the error flag on the last beat.
+1. Bring X's ancestors into the slots (below). When slot 1 already holds X's
+   parent, this is a single look-up and the job goes straight to step 2.
+2. Issue X's leaf fetch with tag ``1 0 b e`` and write the record of
+   (b, e): leaf index, X's minor in slot 1 and the number of the parent
+   register that holds slot 1's major (below). The job ends here.
+3. In the leaf path: the fill lands in a free landing buffer, takes over the
+   record, is verified with the recorded parent counter and is streamed to
+   entry e on the FILL bus, with the error flag on the last beat.
+
+A ``MISS`` whose parent is in slot 1 takes four cycles of the sequencer: the
+job FIFO pop, the look-up, and the two cycles of the fetch issue state.
 
 ``EVICT`` of leaf V from bank b, entry e:
 
@@ -433,7 +449,8 @@ level 1 to k - 1, write back each slot that is valid and dirty: increment its
 minor in its parent (slot L + 1, or the root), then sign and write back the slot
 with the parent's new counter, and mark it invalid. Then going down from k - 1
 to 1, fetch N's ancestor, verify it with its parent's counter and put it in the
-slot, clean.
+slot, clean. Leaf fetches already in flight keep their records, so slot 1 may
+change under them.
 
 Incrementing a minor of 63 in slot L or the root re-MACs the node's other 63
 children first: each is fetched, verified with the old counter (old major, its
@@ -443,14 +460,69 @@ re-MAC goes on, because ending the job there would leave the siblings already
 signed under a major that the parent never reaches. Then the major is
 incremented and every minor cleared. The child that caused the increment is
 written with (old major + 1, 0) by its own step. The child buffer for re-MAC is
-the landing buffer, which is free at that point because jobs run one at a time.
+the sequencer's own landing register. Before a re-MAC of the children of slot
+1, which are leaves, the sequencer waits until no leaf fetch is outstanding
+(rule W3).
 
-Any other verification that fails ends the job. For ``MISS`` the fill carries
-the error. For ``EVICT`` and a write-back the node's update is lost. A slot
-that failed verification stays invalid.
+Any other verification that fails ends the job. For ``MISS`` the leaf path
+streams a fill with the error flag to entry e without fetching the leaf. For
+``EVICT`` and a write-back the node's update is lost. A slot that failed
+verification stays invalid.
 
-Fetch tags and MAC tags count up with every request, and a fill or result whose
-tag is not the outstanding one is discarded.
+Leaf path
+~~~~~~~~~
+
+* Records: one per (bank, entry), 40 in all, each with a valid bit, leaf index
+  bits 23:3, the parent minor and a parent register number. A record is valid
+  from the issue of its leaf fetch to the transfer of its fill.
+* Parent registers: four, each holding a level 1 node's major and a count of
+  the records that point to it. One of them is current: it holds the major of
+  the node now in slot 1. A leaf fetch points its record at the current
+  register, and when there is none it makes a free register (count zero)
+  current and copies slot 1's major into it, or waits in its issue state until
+  a register is free. Installing a node in slot 1, clearing slot 1's valid bit
+  and a change of slot 1's major end the current register, which stays in use
+  until its count reaches zero.
+* Landing buffers: four, each 512 bits of node with the fill's tag, the
+  record's fields and the parent major, a MAC pass bit and a state (free,
+  landed, waiting for its verify, verifying, verified, streaming). A fill
+  with a tag ``1 0 b e`` is written into the buffer chosen at the previous edge.
+  In the next cycle the buffer looks up record (b, e): if it is valid, the
+  buffer takes the record's fields and the parent major, the record is
+  cleared and the parent register's count falls; otherwise the buffer is freed
+  and the fill is discarded. A fill with a sequencer tag goes to the
+  sequencer's landing register if the tag is the outstanding one, and is
+  discarded otherwise.
+* Verify: the lowest-numbered buffer that waits for its verify loads the MAC
+  request register when it is free; the leaf path goes before the sequencer
+  when both are ready. The result, found by its tag, sets the buffer's pass bit
+  (the result against the MAC field of the fetched node) and makes it verified.
+  A failed verify pulses the integrity error to the register file.
+* FILL bus: one streamer sends one node in eight beats. The sequencer's error
+  fill (a ``MISS`` whose ancestor failed) goes first; otherwise the
+  lowest-numbered verified buffer goes next. The buffer is free after its last
+  beat.
+
+Rules that order the walk tracker:
+
+* W1. The sequencer takes jobs in order and ends an ``EVICT`` only when the
+  result of its sign and write back has arrived, so a leaf's fetch never
+  passes the write back of the same leaf (the bank sends a victim's ``EVICT``
+  before any later ``MISS`` of the same leaf).
+* W2. A leaf is verified with the parent counter that was in slot 1 when its
+  fetch was issued. That counter cannot change while the fetch is in flight: a
+  leaf whose fetch is outstanding is not cached, so no ``EVICT`` increments its
+  minor, and the only other change, a minor overflow in slot 1, waits for W3.
+* W3. A re-MAC of the children of slot 1 starts only when no leaf fetch is
+  outstanding, so no fill can carry a MAC that the re-MAC wrote after the
+  fetch was issued, and no leaf is fetched twice at once.
+* W4. A record and its tag are used again only after the fill of the earlier
+  fetch has been transferred, since the bank frees an entry only after its
+  fill is installed.
+* W5. Sign and write back stay in the sequencer, one at a time, so updates
+  along one chain stay in the order of the jobs.
+* W6. Until ``ENABLE`` every fill and MAC result is accepted and discarded; no
+  record is valid and no sequencer request is outstanding then.
 
 Registers
 ~~~~~~~~~

@@ -74,25 +74,39 @@ Counter request and response.
 Misses
 ~~~~~~
 
-The walk tracker runs one job at a time, and the miss bandwidth that follows
-from it is stated in the interface specification, section Node fetch and fill.
-In RTL simulation with fixed latencies, a leaf miss with its path in the slots
-spends 24 cycles besides the DRAM latency ``D`` and the MAC latency ``M``. It
-takes 6 cycles from taking the job to the transfer of the fetch, 4 from the
-fill to the transfer of the verify, and 14 from the result through the eight
-FILL beats to taking the next job. The FILL and NODE buses, which carry one
-node every eight cycles, therefore never limit the miss rate.
+Each bank keeps up to ``FILL_ENTRIES`` leaf misses in flight, and the walk
+tracker issues their fetches as the jobs arrive, so the block has up to 40
+leaf fetches outstanding. Let ``D`` be the DRAM latency and ``M`` the MAC
+latency, in cycles, as defined in the interface specification, section Node
+fetch and fill. The miss bandwidth depends on what a miss needs besides its
+leaf.
 
-Other cases add to that figure.
+* A leaf whose parent is in slot 1 and whose victim is clean or invalid takes
+  four cycles of the sequencer, then ``D`` in DRAM, then ``M`` plus about 16
+  cycles in the leaf path (landing, verify, eight FILL beats). Such misses
+  overlap, so the block serves one every ``max(8, (M + 14) / 4)`` cycles: the
+  FILL bus carries one node every eight cycles, and the four landing buffers
+  are each held for about ``M + 14`` cycles. A bank with its ``FILL_ENTRIES``
+  misses outstanding serves at most ``FILL_ENTRIES`` every ``D + M + 20``
+  cycles or so.
+* A change of level 1 node costs the sequencer ``D + M + 10`` cycles to fetch
+  and verify the new level 1 node, plus a sign and write back of ``M + 10``
+  cycles when the node it displaces is dirty, and ``D + M + 10`` more for each
+  further level it fetches. Leaf fetches already in flight go on meanwhile, so
+  misses to random leaves are served about one every ``D + M + 14`` cycles,
+  limited by the sequencer.
+* A dirty victim adds an ``EVICT`` job of about ``M + 27`` cycles in the
+  sequencer (the ``SEND_ENTRY`` command, eight NODE beats, the increment in
+  slot 1, and the sign and write back), during which the sequencer issues no
+  fetch.
+* A minor overflow in slot 1 first waits until no leaf fetch is outstanding,
+  up to ``D`` cycles, and then re-MACs the other 63 children, each with a
+  fetch, a verify and a sign and write back, about ``63 (D + 2M + 20)``
+  cycles. An overflow above slot 1 re-MACs level 1 to 3 nodes in the same way
+  without the wait.
 
-* A dirty victim adds an ``EVICT`` job, which takes ``M + 27`` cycles when
-  its path is in the slots, for the ``SEND_ENTRY`` command, the eight NODE
-  beats, the increment in slot 1 and the sign and write-back.
-* A miss that changes the level 1 node adds ``D + M + 10`` cycles for each
-  ancestor that it fetches and verifies, and a write-back for each dirty
-  ancestor that it displaces.
-* A minor overflow in a slot or the root adds a fetch, a verify and a write
-  back for each of the other 63 children.
+The testbench measures these figures in run ``outstanding`` (section
+Performance, figures measured by the testbench).
 
 Sizes
 -----

@@ -97,15 +97,37 @@ module icc_top (
   logic         command_ack;
   logic         node_done;
   logic [447:0] assembly;
+  logic         fetch_free;
   logic         fetch_issue;
+  logic         fetch_leaf;
+  logic [5:0]   fetch_entry;
   logic [31:0]  node_address;
   logic         fetch_done;
   logic [511:0] landing;
-  logic         stream_start;
-  logic [2:0]   stream_bank;
-  logic [2:0]   stream_entry;
-  logic         stream_error;
-  logic         stream_done;
+  logic         record_write;
+  logic [20:0]  record_leaf;
+  logic [5:0]   record_minor;
+  logic [63:0]  slot_major;
+  logic         parent_end;
+  logic         record_ready;
+  logic         fetches_outstanding;
+  logic         leaf_sent;
+  logic [5:0]   leaf_sent_entry;
+  logic         verify_sent;
+  logic [1:0]   verify_sent_buffer;
+  logic         error_request;
+  logic         error_ack;
+  logic         leaf_fill_ready;
+  logic         verify_request;
+  logic [1:0]   verify_buffer;
+  logic [31:0]  verify_address;
+  logic [69:0]  verify_parent;
+  logic [447:0] verify_counters;
+  logic         verify_grant;
+  logic         leaf_result;
+  logic [1:0]   leaf_result_buffer;
+  logic [63:0]  leaf_result_mac;
+  logic         mac_slot;
   logic         mac_issue;
   logic         mac_sign;
   logic [69:0]  mac_parent;
@@ -116,8 +138,11 @@ module icc_top (
   logic [23:0]  reenc_page;
   logic [5:0]   reenc_key;
   logic         reenc_done;
+  logic         sequencer_error;
+  logic         leaf_error;
   logic         integrity_error;
   logic         tracker_idle;
+  logic         leaf_idle;
   logic         dram_idle;
   logic         mac_idle;
   logic         reenc_idle;
@@ -404,15 +429,23 @@ module icc_top (
     .command_ack     (command_ack),
     .node_done       (node_done),
     .assembly        (assembly),
+    .fetch_free      (fetch_free),
     .fetch_issue     (fetch_issue),
+    .fetch_leaf      (fetch_leaf),
+    .fetch_entry     (fetch_entry),
     .node_address    (node_address),
     .fetch_done      (fetch_done),
     .landing         (landing),
-    .stream_start    (stream_start),
-    .stream_bank     (stream_bank),
-    .stream_entry    (stream_entry),
-    .stream_error    (stream_error),
-    .stream_done     (stream_done),
+    .record_write    (record_write),
+    .record_leaf     (record_leaf),
+    .record_minor    (record_minor),
+    .slot_major      (slot_major),
+    .parent_end      (parent_end),
+    .record_ready    (record_ready),
+    .fetches_outstanding (fetches_outstanding),
+    .error_request   (error_request),
+    .error_ack       (error_ack),
+    .mac_slot        (mac_slot),
     .mac_issue       (mac_issue),
     .mac_sign        (mac_sign),
     .mac_parent      (mac_parent),
@@ -423,9 +456,54 @@ module icc_top (
     .reenc_page      (reenc_page),
     .reenc_key       (reenc_key),
     .reenc_done      (reenc_done),
-    .integrity_error (integrity_error),
+    .integrity_error (sequencer_error),
     .idle            (tracker_idle)
   );
+
+  // leaf fetches in flight, their verifies and the FILL bus
+  icc_leaf_path #(
+    .FILL_ENTRIES (5)
+  ) u_leaf_path (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .dram_base           (dram_base),
+    .record_write        (record_write),
+    .record_bank         (fetch_entry[5:3]),
+    .record_entry        (fetch_entry[2:0]),
+    .record_leaf         (record_leaf),
+    .record_minor        (record_minor),
+    .slot_major          (slot_major),
+    .parent_end          (parent_end),
+    .record_ready        (record_ready),
+    .fetches_outstanding (fetches_outstanding),
+    .fetch_sent          (leaf_sent),
+    .fetch_sent_entry    (leaf_sent_entry),
+    .dram_fill_valid     (dram_fill_valid),
+    .dram_fill_data      (dram_fill_data),
+    .fill_ready          (leaf_fill_ready),
+    .verify_request      (verify_request),
+    .verify_buffer       (verify_buffer),
+    .verify_address      (verify_address),
+    .verify_parent       (verify_parent),
+    .verify_counters     (verify_counters),
+    .verify_grant        (verify_grant),
+    .verify_sent         (verify_sent),
+    .verify_sent_buffer  (verify_sent_buffer),
+    .result_valid        (leaf_result),
+    .result_buffer       (leaf_result_buffer),
+    .result_mac          (leaf_result_mac),
+    .error_request       (error_request),
+    .error_bank          (fetch_entry[5:3]),
+    .error_entry         (fetch_entry[2:0]),
+    .error_ack           (error_ack),
+    .fill_valid          (fill_valid),
+    .fill_data           (fill_data),
+    .integrity_error     (leaf_error),
+    .idle                (leaf_idle)
+  );
+
+  assign integrity_error = sequencer_error || leaf_error;
 
   // NODE bus assembly
   icc_assembly_buffer u_assembly_buffer (
@@ -449,17 +527,16 @@ module icc_top (
     .dram_fill_valid (dram_fill_valid),
     .dram_fill_ready (dram_fill_ready),
     .dram_fill_data  (dram_fill_data),
+    .fill_ready      (leaf_fill_ready),
+    .fetch_free      (fetch_free),
     .fetch_issue     (fetch_issue),
+    .fetch_leaf      (fetch_leaf),
+    .fetch_entry     (fetch_entry),
     .fetch_address   (node_address),
     .fetch_done      (fetch_done),
     .landing         (landing),
-    .stream_start    (stream_start),
-    .stream_bank     (stream_bank),
-    .stream_entry    (stream_entry),
-    .stream_error    (stream_error),
-    .stream_done     (stream_done),
-    .fill_valid      (fill_valid),
-    .fill_data       (fill_data),
+    .leaf_sent       (leaf_sent),
+    .leaf_sent_entry (leaf_sent_entry),
     .idle            (dram_idle)
   );
 
@@ -473,6 +550,7 @@ module icc_top (
     .mac_rsp_valid  (mac_rsp_valid),
     .mac_rsp_ready  (mac_rsp_ready),
     .mac_rsp_data   (mac_rsp_data),
+    .sequencer_slot (mac_slot),
     .issue          (mac_issue),
     .sign           (mac_sign),
     .address        (node_address),
@@ -481,6 +559,17 @@ module icc_top (
     .expected_mac   ({landing[511:480], landing[383:352]}),
     .done           (mac_done),
     .pass           (mac_pass),
+    .verify_request (verify_request),
+    .verify_buffer  (verify_buffer),
+    .verify_address (verify_address),
+    .verify_parent  (verify_parent),
+    .verify_counters (verify_counters),
+    .verify_grant   (verify_grant),
+    .verify_sent    (verify_sent),
+    .verify_sent_buffer (verify_sent_buffer),
+    .leaf_result    (leaf_result),
+    .leaf_result_buffer (leaf_result_buffer),
+    .leaf_result_mac (leaf_result_mac),
     .idle           (mac_idle)
   );
 
@@ -519,7 +608,7 @@ module icc_top (
     .access_rdata   (access_rdata)
   );
 
-  assign block_idle = return_idle && credits_full && tracker_idle && dram_idle && mac_idle && reenc_idle;
+  assign block_idle = return_idle && credits_full && tracker_idle && leaf_idle && dram_idle && mac_idle && reenc_idle;
 
   icc_reg_file u_reg_file (
     .clk             (clk),

@@ -28,19 +28,29 @@ module icc_walk_tracker (
   input  logic [447:0] assembly,
 
   // DRAM end
+  input  logic         fetch_free,
   output logic         fetch_issue,
+  output logic         fetch_leaf,
+  output logic [5:0]   fetch_entry,
   output logic [31:0]  node_address,
   input  logic         fetch_done,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [511:0] landing,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic         stream_start,
-  output logic [2:0]   stream_bank,
-  output logic [2:0]   stream_entry,
-  output logic         stream_error,
-  input  logic         stream_done,
+
+  // leaf path
+  output logic         record_write,
+  output logic [20:0]  record_leaf,
+  output logic [5:0]   record_minor,
+  output logic [63:0]  slot_major,
+  output logic         parent_end,
+  input  logic         record_ready,
+  input  logic         fetches_outstanding,
+  output logic         error_request,
+  input  logic         error_ack,
 
   // MAC end
+  input  logic         mac_slot,
   output logic         mac_issue,
   output logic         mac_sign,
   output logic [69:0]  mac_parent,
@@ -84,8 +94,7 @@ module icc_walk_tracker (
     SIGN,
     SIGN_WAIT,
     FAIL,
-    STREAM,
-    STREAM_WAIT,
+    ERROR_FILL,
     DONE
   } walk_state_t;
 
@@ -107,7 +116,6 @@ module icc_walk_tracker (
   logic [23:0] node_index_q;
   logic        remac_q;
   logic [6:0]  child_q;
-  logic        failed_q;
   logic        armed_q;
 
   // ancestor slots and root, entry 3 is the root
@@ -140,6 +148,7 @@ module icc_walk_tracker (
   logic [23:0]  address_index;
   logic [24:0]  node_line;
 
+  logic         leaf_fetch;
   logic         install;
   logic         apply_increment;
   logic         apply_overflow;
@@ -235,9 +244,13 @@ module icc_walk_tracker (
     endcase
   end
 
-  // register the address, so every issue state waits one cycle for it
+  // register the address, so every issue state waits one cycle for it. A miss whose
+  // parent is in slot 1 takes its leaf's address from the job register at once.
   always_ff @(posedge clk) begin
-    node_address <= dram_base + {7'b0, node_line};
+    if (state_q == DISPATCH)
+      node_address <= dram_base + {8'b0, job_leaf_q};
+    else
+      node_address <= dram_base + {7'b0, node_line};
   end
 
   // MAC request fields, the parent counter registered during the first cycle of an issue state
@@ -302,6 +315,10 @@ module icc_walk_tracker (
 
   assign root_major = node_counters[3][447:384];
 
+  // end the leaf path's current parent register when slot 1 changes
+  assign parent_end = (install && slot_number == 2'd0) || (apply_overflow && node_level_q == 2'd0)
+                   || slot_valid_clear[0];
+
   // slot state
   always_comb begin
     slot_valid_clear = '0;
@@ -343,7 +360,6 @@ module icc_walk_tracker (
       node_index_q    <= '0;
       remac_q         <= 1'b0;
       child_q         <= '0;
-      failed_q        <= 1'b0;
       armed_q         <= 1'b0;
       command_code    <= SEND_ENTRY;
       integrity_error <= 1'b0;
@@ -356,12 +372,18 @@ module icc_walk_tracker (
         end
 
         DISPATCH: begin
-          failed_q <= 1'b0;
           remac_q  <= 1'b0;
           case (job_kind_q)
             JOB_MISS: begin
-              level_q <= 3'd1;
-              state_q <= UP;
+              if (slot_match[0]) begin
+                node_level_q <= 2'd0;
+                node_index_q <= job_leaf_q;
+                armed_q      <= 1'b1;
+                state_q      <= FETCH;
+              end else begin
+                level_q <= 3'd1;
+                state_q <= UP;
+              end
             end
             JOB_EVICT: begin
               command_code <= SEND_ENTRY;
@@ -429,10 +451,14 @@ module icc_walk_tracker (
             state_q <= FETCH;
         end
 
+        // a leaf fetch of a miss ends the job, the leaf path takes over
         FETCH: begin
-          armed_q <= !armed_q;
-          if (armed_q)
-            state_q <= FETCH_WAIT;
+          if (!armed_q) begin
+            armed_q <= 1'b1;
+          end else if (fetch_issue) begin
+            armed_q <= 1'b0;
+            state_q <= leaf_fetch ? IDLE : FETCH_WAIT;
+          end
         end
 
         FETCH_WAIT: begin
@@ -441,9 +467,12 @@ module icc_walk_tracker (
         end
 
         VERIFY: begin
-          armed_q <= !armed_q;
-          if (armed_q)
+          if (!armed_q) begin
+            armed_q <= 1'b1;
+          end else if (mac_issue) begin
+            armed_q <= 1'b0;
             state_q <= VERIFY_WAIT;
+          end
         end
 
         VERIFY_WAIT: begin
@@ -457,16 +486,11 @@ module icc_walk_tracker (
                 child_q <= child_q + 7'd1;
                 state_q <= REMAC_NEXT;
               end
-            end else if (node_level_q != 2'd0) begin
-              if (mac_pass) begin
-                level_q <= level_q - 3'd1;
-                state_q <= DOWN;
-              end else begin
-                state_q <= FAIL;
-              end
+            end else if (mac_pass) begin
+              level_q <= level_q - 3'd1;
+              state_q <= DOWN;
             end else begin
-              failed_q <= !mac_pass;
-              state_q  <= STREAM;
+              state_q <= FAIL;
             end
           end
         end
@@ -476,8 +500,11 @@ module icc_walk_tracker (
           state_q <= INCREMENT;
         end
 
+        // a re-MAC of leaves waits until no leaf fetch is outstanding
         INCREMENT: begin
-          if (minor_full) begin
+          if (minor_full && node_level_q == 2'd0 && fetches_outstanding) begin
+            state_q <= INCREMENT;
+          end else if (minor_full) begin
             remac_q <= 1'b1;
             child_q <= '0;
             state_q <= REMAC_NEXT;
@@ -499,9 +526,12 @@ module icc_walk_tracker (
         end
 
         SIGN: begin
-          armed_q <= !armed_q;
-          if (armed_q)
+          if (!armed_q) begin
+            armed_q <= 1'b1;
+          end else if (mac_issue) begin
+            armed_q <= 1'b0;
             state_q <= SIGN_WAIT;
+          end
         end
 
         SIGN_WAIT: begin
@@ -519,16 +549,11 @@ module icc_walk_tracker (
         end
 
         FAIL: begin
-          failed_q <= 1'b1;
-          state_q  <= (job_kind_q == JOB_MISS) ? STREAM : DONE;
+          state_q <= (job_kind_q == JOB_MISS) ? ERROR_FILL : DONE;
         end
 
-        STREAM: begin
-          state_q <= STREAM_WAIT;
-        end
-
-        STREAM_WAIT: begin
-          if (stream_done)
+        ERROR_FILL: begin
+          if (error_ack)
             state_q <= DONE;
         end
 
@@ -540,12 +565,16 @@ module icc_walk_tracker (
   end
 
   // requests to the link ends
-  assign fetch_issue     = (state_q == FETCH) && armed_q;
-  assign mac_issue       = ((state_q == VERIFY) || (state_q == SIGN)) && armed_q;
-  assign stream_start    = (state_q == STREAM);
-  assign stream_bank     = job_bank_q;
-  assign stream_entry    = job_entry_q;
-  assign stream_error    = failed_q;
+  assign leaf_fetch    = (node_level_q == 2'd0) && !remac_q;
+  assign fetch_issue   = (state_q == FETCH) && armed_q && fetch_free && (record_ready || !leaf_fetch);
+  assign fetch_leaf    = leaf_fetch;
+  assign fetch_entry   = {job_bank_q, job_entry_q};
+  assign mac_issue     = ((state_q == VERIFY) || (state_q == SIGN)) && armed_q && mac_slot;
+  assign record_write  = fetch_issue && leaf_fetch;
+  assign record_leaf   = node_index_q[23:3];
+  assign record_minor  = parent_minor;
+  assign slot_major    = parent_major;
+  assign error_request = (state_q == ERROR_FILL);
   assign reenc_start     = (state_q == COLLECT) && node_done && (job_kind_q == JOB_REENC);
   assign reenc_page      = job_leaf_q;
   assign reenc_key       = job_key_q;
