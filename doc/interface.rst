@@ -7,7 +7,8 @@ This page specifies what you see at its ports and registers. Every interface
 except the register port is a valid/ready pair: a transfer happens at a rising
 edge of ``clk`` where valid and ready are both high. A valid, once raised, must
 stay high with its data unchanged until the transfer. Taurage-ICC keeps the
-same rule on its own outputs, and its ready outputs never depend
+same rule on its own outputs, except that a core reset lowers its valid
+outputs at once (section Resets), and its ready outputs never depend
 combinationally on an input.
 
 Ports
@@ -292,9 +293,23 @@ compared, and a fill whose tag matches no outstanding fetch is accepted and
 discarded.
 
 ``dram_fill_ready`` is a register. Out of reset it is high while one of the
-four landing buffers is free, whatever the tag of the fill, so a fill can wait at the port while all four hold fills that are
-being verified or streamed to the banks. Those buffers drain without any
-further fill or fetch, so a waiting fill is always taken.
+four landing buffers is free, whatever the tag of the fill, so a fill can
+wait at the port while all four hold fills that are being verified or
+streamed to the banks. A fill with a leaf tag holds a landing buffer for two
+cycles even when it is discarded. The buffers drain through the MAC link and
+the banks, without any further fill or fetch, so a waiting fill is taken as
+long as the memory system keeps these two rules:
+
+* ``mac_req_ready`` and the MAC results must not wait for ``dram_fill_ready``
+  or for the memory controller's read return. In particular the memory
+  controller must accept the MAC engine's writes while a fill waits at this
+  port.
+* A verify result must not wait behind the DRAM write of a sign and write
+  back.
+
+With them, ``dram_fill_ready`` is low for at most about ``M + 30`` cycles at
+a time: one request of the sequencer ahead of the verifies on the MAC link,
+one verify, and the eight FILL beats of a node.
 
 How many misses are served per cycle, in terms of the DRAM latency ``D`` and
 the MAC latency ``M``, is stated in the specification, section Performance.
@@ -362,13 +377,24 @@ No two outstanding requests carry the same tag. All eight tag bits are
 compared, and a result whose tag matches no outstanding request is accepted
 and discarded. ``mac_rsp_ready`` is high whenever the core is out of reset.
 
-Only the sequencer signs and writes back, one node at a time, and it starts
-nothing else until the result of a sign and write back has arrived. A leaf's
-fetch is never issued while a write back of that leaf is outstanding.
+Only the sequencer signs and writes back, one node at a time, and it issues
+no fetch or MAC request of its own until the result of a sign and write back
+has arrived. Verifies of the landing buffers go on meanwhile. Two ordering
+rules hold for every node: a fetch of a node is transferred only after the
+result of every earlier sign and write back of that node, and no sign and
+write back of a node is transferred while a fetch of that node is
+outstanding. The memory controller may therefore reorder accesses to
+different addresses freely.
 
 A parent and its child may be written back in either order, but every write
 back of a node carries a parent counter larger than any that node was signed
-with before, so no counter is ever rolled back or reused.
+with before, so no counter is rolled back or reused while every
+verification passes. A failed verification means that DRAM was altered. The
+update that the failing walk carried is then lost, and the counters of that
+leaf can be handed out again once the altered node is restored, so you must
+treat ``STATUS.INTEGRITY_ERROR`` as fatal for the keys in use. The same holds
+after a core reset, which loses the protected contents: use new keys before
+the tree is initialized again.
 
 Re-encryption request
 ---------------------
@@ -474,8 +500,8 @@ eight ``reg_clk`` cycles.
      - root major bits 63:32
 
 Reads of other addresses return zero, and writes to them have no effect.
-Bits of ``CTRL`` and ``STATUS`` that the table does not name read 0. Write
-``DRAM_BASE`` and set ``ROOT_CLEAR`` only while ``ENABLE`` is 0.
+Bits of ``CTRL`` and ``STATUS`` that the table does not name read 0. The
+rules for writing ``DRAM_BASE`` and ``ROOT_CLEAR`` are in section Start-up.
 
 ``ERROR_COUNT`` counts failed verifications, so requests that share one failing
 fetch count once, and a child that fails during a re-MAC counts as well.
@@ -494,15 +520,31 @@ After a core reset you must:
 1. Wait until ``STATUS.INIT_DONE`` is 1 (the 64-cycle tag clear and a few
    cycles more after the reset ends).
 2. Let the DRAM and MAC links drain, including write-backs that the MAC engine
-   accepted before the reset.
+   accepted before the reset. Taurage-ICC cannot see replies to requests that
+   it made before the reset, so take the drain from the memory controller and
+   the MAC engine: each must have no request of this block outstanding.
 3. Write ``DRAM_BASE`` and initialize DRAM so that every node has zero counters
    and a MAC computed with a parent counter of zero, then write ``CTRL`` with
    ``ROOT_CLEAR`` set.
 4. Write ``CTRL.ENABLE``.
 
-Until ``ENABLE`` is set, ``cnt_req_ready`` is low and every fill and MAC result
-is accepted and discarded, so replies to requests made before the reset have
-no effect.
+From the core reset until ``ENABLE`` is first set, no fetch or MAC request is
+outstanding, so every fill and MAC result is accepted and discarded, and
+replies to requests made before the reset have no effect. A reply that
+arrives after ``ENABLE`` is set is matched by its tag, which is why step 2
+must come first.
+
+``ENABLE`` gates only ``cnt_req_ready``. Clearing it stops new counter
+requests, and the requests, fetches, MAC requests and re-encryption requests
+already in flight complete as usual, after which ``STATUS.IDLE`` rises. Write
+``DRAM_BASE`` only while ``ENABLE`` is 0 and ``STATUS.IDLE`` is 1, and set
+``ROOT_CLEAR`` only between a core reset and the first ``ENABLE``, because the
+walk tracker's slots keep the nodes that were verified under the old root.
+
+``cnt_rsp_ready`` must not wait for any output other than ``cnt_rsp_valid``.
+While it is low, the response return fills and the banks stop sending jobs
+too, so fetches, write backs and re-encryption requests stop with the
+responses.
 
 Resets
 ------

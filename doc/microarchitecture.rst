@@ -310,8 +310,11 @@ drain has not yet written.
 A dirty victim is read into the entry's buffer. If its newest copy is in the
 line or write-back register it is taken from there and that register is
 cleared. The bank then sends an ``EVICT`` job and a ``MISS`` job for the same
-entry. The walk tracker takes jobs in order, so the buffer is streamed out
-before the fill arrives.
+entry. Both travel as one item of the job queue, which is first in, first
+out and takes each item in the cycle after tag compare, so jobs leave in the
+order of tag compare. A later miss of the victim's own leaf therefore leaves
+the bank after the victim's ``EVICT``. The walk tracker takes jobs in order,
+so the buffer is streamed out before the fill arrives.
 
 The missing request is the first of up to four requests that wait in the
 entry. Later requests to the same leaf join the entry in arrival order. When
@@ -474,7 +477,8 @@ Leaf path
 
 * Records: one per (bank, entry), 40 in all, each with a valid bit, leaf index
   bits 23:3, the parent minor and a parent register number. A record is valid
-  from the issue of its leaf fetch to the transfer of its fill.
+  from the issue of its leaf fetch to the transfer of its fill, and takes a
+  fill only once its fetch has been transferred.
 * Parent registers: four, each holding a level 1 node's major and a count of
   the records that point to it. One of them is current: it holds the major of
   the node now in slot 1. A leaf fetch points its record at the current
@@ -485,18 +489,22 @@ Leaf path
   until its count reaches zero.
 * Landing buffers: four, each 512 bits of node with the fill's tag, the
   record's fields and the parent major, a MAC pass bit and a state (free,
-  landed, waiting for its verify, verifying, verified, streaming). A fill
-  with a tag ``1 0 b e`` is written into the buffer chosen at the previous edge.
-  In the next cycle the buffer looks up record (b, e): if it is valid, the
-  buffer takes the record's fields and the parent major, the record is
-  cleared and the parent register's count falls; otherwise the buffer is freed
-  and the fill is discarded. A fill with a sequencer tag goes to the
-  sequencer's landing register if the tag is the outstanding one, and is
-  discarded otherwise.
+  landed, waiting for its verify, granted the MAC request register, verifying,
+  verified, streaming). A fill with a tag ``10xxxxxx`` is written into the
+  buffer chosen at the previous edge. In the next cycle the buffer looks up
+  record (b, e) of tag ``1 0 b e``: if the record is valid and its fetch has
+  been transferred, the buffer takes the record's fields and the parent major,
+  the record is cleared and the parent register's count falls. Otherwise
+  (``e`` of 5 to 7, no record, or a fetch still in the fetch register) the
+  buffer is freed and the fill is discarded. A fill with a sequencer tag goes
+  to the sequencer's landing register if the tag is the outstanding one. Every
+  other fill (tags ``11xxxxxx``) is discarded without taking a buffer.
 * Verify: the lowest-numbered buffer that waits for its verify loads the MAC
   request register when it is free; the leaf path goes before the sequencer
-  when both are ready. The result, found by its tag, sets the buffer's pass bit
-  (the result against the MAC field of the fetched node) and makes it verified.
+  when both are ready. A result whose tag names a buffer in the verifying
+  state (its verify transferred and not yet answered) sets the buffer's pass
+  bit (the result against the MAC field of the fetched node) and makes it
+  verified. A result with any other tag is discarded.
   A failed verify pulses the integrity error to the register file.
 * FILL bus: one streamer sends one node in eight beats. The sequencer's error
   fill (a ``MISS`` whose ancestor failed) goes first; otherwise the

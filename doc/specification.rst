@@ -34,8 +34,8 @@ instances ``u_bank0`` to ``u_bank7``) under a top partition (``icc_top``).
        buffer and the bus ends
    * - ``icc_top``
      - ingress and bank steering, response return and the RSP arbiter, the
-       channel gather, the walk tracker with three ancestor slots and the root,
-       the DRAM and MAC link ends, the re-encryption queue, the register port
+       channel gather, the walk tracker with three ancestor slots, the root
+       and the leaf path for the fetches in flight, the DRAM and MAC link ends, the re-encryption queue, the register port
        with its clock crossing and the register file
 
 A leaf lives in bank ``index[2:0]``, which is byte address bits 14:12, so
@@ -76,36 +76,50 @@ Misses
 
 Each bank keeps up to ``FILL_ENTRIES`` leaf misses in flight, and the walk
 tracker issues their fetches as the jobs arrive, so the block has up to 40
-leaf fetches outstanding. Let ``D`` be the DRAM latency and ``M`` the MAC
-latency, in cycles, as defined in the interface specification, section Node
-fetch and fill. The miss bandwidth depends on what a miss needs besides its
-leaf.
+leaf fetches outstanding. Let ``D`` be the number of edges from the transfer
+of a fetch to the first edge at which its fill is presented, and ``M`` the
+same for a MAC request and its result. The figures below assume that the
+memory controller and the MAC engine take one request per cycle.
 
-* A leaf whose parent is in slot 1 and whose victim is clean or invalid takes
-  four cycles of the sequencer, then ``D`` in DRAM, then ``M`` plus about 16
-  cycles in the leaf path (landing, verify, eight FILL beats). Such misses
-  overlap, so the block serves one every ``max(8, (M + 14) / 4)`` cycles: the
-  FILL bus carries one node every eight cycles, and the four landing buffers
-  are each held for about ``M + 14`` cycles. A bank with its ``FILL_ENTRIES``
-  misses outstanding serves at most ``FILL_ENTRIES`` every ``D + M + 20``
-  cycles or so.
-* A change of level 1 node costs the sequencer ``D + M + 10`` cycles to fetch
-  and verify the new level 1 node, plus a sign and write back of ``M + 10``
-  cycles when the node it displaces is dirty, and ``D + M + 10`` more for each
-  further level it fetches. Leaf fetches already in flight go on meanwhile, so
-  misses to random leaves are served about one every ``D + M + 14`` cycles,
-  limited by the sequencer.
-* A dirty victim adds an ``EVICT`` job of about ``M + 27`` cycles in the
-  sequencer (the ``SEND_ENTRY`` command, eight NODE beats, the increment in
-  slot 1, and the sign and write back), during which the sequencer issues no
-  fetch.
-* A minor overflow in slot 1 first waits until no leaf fetch is outstanding,
-  up to ``D`` cycles, and then re-MACs the other 63 children, each with a
-  fetch, a verify and a sign and write back, about ``63 (D + 2M + 20)``
-  cycles. An overflow above slot 1 re-MACs level 1 to 3 nodes in the same way
-  without the wait.
+A miss costs the sequencer, which serves the whole block in job order:
 
-The testbench measures these figures in run ``outstanding`` (section
+* 3 cycles when slot 1 already holds the leaf's parent,
+* plus ``M + 10`` for each dirty slot that it writes back, and
+  ``D + M + 10`` for each ancestor that it fetches and verifies,
+* plus, for a dirty victim, an ``EVICT`` job of about ``M + 27`` cycles
+  (``SEND_ENTRY``, eight NODE beats, the increment in slot 1, and the sign
+  and write back) with its own ancestor walk.
+
+After its fetch, a leaf spends ``D`` in DRAM and about ``M + 16`` cycles in
+the leaf path (landing, verify, eight FILL beats) while the sequencer goes on.
+The block serves one miss every ``T`` cycles, where ``T`` is the largest of
+the sequencer's cost, 9 (one node on the FILL bus), ``(M + 22) / 4`` (the four
+landing buffers) and ``(D + M + 27) / 40`` (the forty fill/evict entries,
+each held from tag compare to its last replay).
+
+.. list-table:: sequencer cost per miss
+   :header-rows: 1
+
+   * - traffic
+     - cycles per miss
+   * - leaves under a level 1 node in slot 1, clean victims
+     - 3, so ``T`` is set by the FILL bus, the landing buffers or the entries
+   * - random reads, clean victims (about three ancestors fetched)
+     - ``3 (D + M + 10) + 4``
+   * - random writes, dirty victims (the ``EVICT`` walks three ancestors and
+       the ``MISS`` writes three dirty slots back and fetches three)
+     - about ``6 D + 10 M + 116``
+
+Two stalls come on top. A fill that is late keeps its parent register in
+use, and once four level 1 nodes have leaf fetches in flight, a miss under a
+fifth waits in the sequencer until one of them is free. A minor overflow in
+slot 1 waits until no leaf fetch of the block is outstanding, up to about
+``D + 300`` cycles with forty in flight, and then re-MACs the other 63
+children, each with a fetch, a verify and a sign and write back, about
+``63 (D + 2 M + 20)`` cycles. An overflow above slot 1 re-MACs level 1 to 3
+nodes in the same way without the wait.
+
+The testbench measures the first case in run ``outstanding`` (section
 Performance, figures measured by the testbench).
 
 Sizes
