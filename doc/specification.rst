@@ -185,12 +185,16 @@ Each bank builds one clock tree for its registers and SRAMs from its clock pin
 in the middle of its port edge. The flow uses SLVT buffers from x4 to x12 with
 a skew target of 30 ps, and checks that every SRAM clock pin hangs on the
 register tree below its root and behind no clock gate. The top builds its tree
-from the corner pin with SLVT buffers from x8 to x24 and a skew target of
-20 ps. It reads each bank's insertion from the bank's timing view, so the bank
-clock pins are reached that much earlier and the top's registers come out
-level with the banks' registers. The trunk, which is every net from the clock
-port to a bank clock pin, is routed at double spacing on M6 along the channel
-and M7 up the west region.
+from the corner pin with a skew target of 20 ps. Its leaf buffers are chosen
+from SLVT x8 to x24, and its root and every level above the leaves are SLVT
+BUFx12f. The way from the port to the far column of banks is about 730 um
+long, and at the slow corner BUFx12f repeats it fastest. In stages of 100 to
+150 um, x16 and x24 lose more in their own delay than their drive saves, and
+x8 is too weak. The tree reads each bank's insertion from the bank's timing
+view, so the bank clock pins are reached that much earlier and the top's
+registers come out level with the banks' registers. The trunk, which is every
+net from the clock port to a bank clock pin, is routed at double spacing on M6
+along the channel and M7 up the west region.
 
 The budgets at the slow corner are 340 ps from the port to every bank pin,
 within 20 ps of each other, and 250 ps from a bank pin to every register and
@@ -198,7 +202,8 @@ SRAM clock pin, with at most 40 ps of skew. Insertion then stays below
 340 + 250 = 590 ps against the limit of 600 ps, and skew below 20 + 40 = 60 ps
 against 100 ps. The clock reports of the flow check these budgets on each
 partition. The first bank sign-off measured 172 ps of insertion and 16 ps of
-skew. The trunk has not been measured yet.
+skew. At the top's clock-tree stage the trunk reaches the bank pins at 312 to
+323 ps, within 11 ps of each other.
 
 Clock gates (``icc_clock_gate``) gate the fill/evict entry buffers, the line
 register, the write-back register, the overflow buffer, the ancestor slots

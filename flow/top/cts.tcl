@@ -8,11 +8,14 @@ set block [ord::get_db_block]
 # Build the trees
 # The banks count with their own latency from their timing views, so the
 # top's registers come out level with the banks' registers, and the bank
-# clock pins level with each other that much earlier. The trunk to the far
-# columns is over 700 um long, and the x16 and x24 buffers take about 35 ps
-# off it.
+# clock pins level with each other that much earlier. The root and every
+# level above the leaves are x12f, the fastest repeater at the slow corner on
+# the 730 um from the port to the far columns. On stages of 100 to 150 um the
+# x16 and x24 buffers lose more in their own delay than their drive saves,
+# and x8 is too weak.
 set clock_buffers [lmap size $clock_buffer_sizes { string cat $size _ASAP7_75t_SL }]
-clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
+set tree_buffer ${clock_tree_buffer}_ASAP7_75t_SL
+clock_tree_synthesis -root_buf $tree_buffer -tree_buf $tree_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew
 
 # Find the trunk, the clock nets from the port to the bank clock pins

@@ -31,6 +31,7 @@ set place_density 0.60
 # Clock tree
 set clock_max_skew 20
 set clock_buffer_sizes {BUFx8 BUFx12f BUFx16f BUFx24}
+set clock_tree_buffer BUFx12f
 
 # Repair
 set hold_margin 10
