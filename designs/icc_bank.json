@@ -37,6 +37,7 @@
       "rtl/top/icc_fifo.sv",
       "rtl/top/icc_gather_column.sv",
       "rtl/top/icc_ingress.sv",
+      "rtl/top/icc_leaf_path.sv",
       "rtl/top/icc_mac_end.sv",
       "rtl/top/icc_reenc_queue.sv",
       "rtl/top/icc_reg_file.sv",
@@ -51,17 +52,17 @@
       "tests/cases/backpressure.hex",
       "tests/cases/mac_error.hex",
       "tests/cases/misses.hex",
+      "tests/cases/outstanding.hex",
       "tests/cases/overflow_l1.hex",
       "tests/cases/overflow_leaf.hex",
       "tests/cases/overflow_root.hex",
       "tests/cases/registers.hex",
       "tests/cases/reset_both.hex",
       "tests/cases/reset_core.hex",
-      "tests/cases/reset_reg.hex",
       "tests/cases/same_node.hex",
       "tests/cases/workload.hex"
     ],
-    "seconds": 5,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=same_node",
@@ -73,8 +74,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=outstanding"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0"

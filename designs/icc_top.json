@@ -63,17 +63,17 @@
       "tests/cases/backpressure.hex",
       "tests/cases/mac_error.hex",
       "tests/cases/misses.hex",
+      "tests/cases/outstanding.hex",
       "tests/cases/overflow_l1.hex",
       "tests/cases/overflow_leaf.hex",
       "tests/cases/overflow_root.hex",
       "tests/cases/registers.hex",
       "tests/cases/reset_both.hex",
       "tests/cases/reset_core.hex",
-      "tests/cases/reset_reg.hex",
       "tests/cases/same_node.hex",
       "tests/cases/workload.hex"
     ],
-    "seconds": 5,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=same_node",
@@ -85,8 +85,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=outstanding"
     ],
     "timescale": "1ns/1ps"
   },

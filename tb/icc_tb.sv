@@ -30,6 +30,12 @@ module icc_tb;
   localparam int REG_ID = 'h00, REG_CTRL = 'h04, REG_STATUS = 'h08, REG_BASE = 'h0C;
   localparam int REG_ERRORS = 'h10, REG_MISSES = 'h14, REG_ROOT_LO = 'h18, REG_ROOT_HI = 'h1C;
 
+  // node fetch and MAC ports
+  localparam int FILL_ENTRIES = 5;
+  localparam int FETCH_LIMIT  = 41;
+  localparam int MAC_LIMIT    = 5;
+  localparam int QUEUE_DEPTH  = 64;
+
   // clocks and resets
   real period_ns = 1.25;
   real reg_half_ns = 5.0;
@@ -196,33 +202,57 @@ module icc_tb;
 
   // DRAM and MAC models
   logic [511:0] dram_mem [bit [31:0]];
-  logic [511:0] fetched [bit [31:0]];
   logic [69:0]  signed_pc [bit [31:0]];
   bit           corrupted [bit [31:0]];
 
-  bit           fq_valid [0:15];
-  int           fq_epoch [0:15];
-  logic [7:0]   fq_tag   [0:15];
-  logic [511:0] fq_node  [0:15];
-  logic [31:0]  fq_addr  [0:15];
-  int unsigned  fq_due   [0:15];
+  bit           fq_valid [0:QUEUE_DEPTH-1];
+  int           fq_epoch [0:QUEUE_DEPTH-1];
+  logic [7:0]   fq_tag   [0:QUEUE_DEPTH-1];
+  logic [511:0] fq_node  [0:QUEUE_DEPTH-1];
+  logic [31:0]  fq_addr  [0:QUEUE_DEPTH-1];
+  int unsigned  fq_due   [0:QUEUE_DEPTH-1];
+  int unsigned  fq_order [0:QUEUE_DEPTH-1];
   int           fill_cur = -1;
   bit           fill_bogus = 1'b0;
   int           dut_fetches = 0;
-  logic [7:0]   fetch_tag = '0;
+  int unsigned  fetch_order = 0;
 
-  bit           mq_valid [0:15];
-  int           mq_epoch [0:15];
-  logic [7:0]   mq_tag   [0:15];
-  logic [63:0]  mq_mac   [0:15];
-  bit           mq_sign  [0:15];
-  logic [31:0]  mq_addr  [0:15];
-  logic [511:0] mq_node  [0:15];
-  int unsigned  mq_due   [0:15];
+  bit           mq_valid [0:QUEUE_DEPTH-1];
+  int           mq_epoch [0:QUEUE_DEPTH-1];
+  logic [7:0]   mq_tag   [0:QUEUE_DEPTH-1];
+  logic [63:0]  mq_mac   [0:QUEUE_DEPTH-1];
+  bit           mq_sign  [0:QUEUE_DEPTH-1];
+  logic [31:0]  mq_addr  [0:QUEUE_DEPTH-1];
+  logic [511:0] mq_node  [0:QUEUE_DEPTH-1];
+  int unsigned  mq_due   [0:QUEUE_DEPTH-1];
+  int unsigned  mq_order [0:QUEUE_DEPTH-1];
   int           mac_cur = -1;
   bit           mac_bogus = 1'b0;
   int           dut_macs = 0;
-  logic [7:0]   mac_tag = '0;
+  int unsigned  mac_order = 0;
+
+  // fetched copies waiting for their verify
+  bit           landed_valid [0:QUEUE_DEPTH-1];
+  logic [31:0]  landed_addr  [0:QUEUE_DEPTH-1];
+  logic [511:0] landed_node  [0:QUEUE_DEPTH-1];
+
+  // tag sequences, concurrency and reordering
+  bit           sequencer_fetch_seen = 1'b0;
+  logic [6:0]   sequencer_fetch_last = '0;
+  bit           sequencer_mac_seen = 1'b0;
+  logic [6:0]   sequencer_mac_last = '0;
+  int           bank_fetches [0:7];
+  int           bank_fetches_max [0:7];
+  int           fetches_max = 0, macs_max = 0;
+  int           fills_reordered = 0, results_reordered = 0;
+  int           fill_wait = 0;
+  int unsigned  fill_held_off = 0;
+  bit           mac_ready_flagged = 1'b0;
+  bit           tag_at_reset [0:255];
+  int           tags_at_reset = 0, tags_reused = 0;
+  int           rate_in_flight = 0, rate_served = 0;
+  int           leaf_fetches_peak = 0;
+  int unsigned  rate_cycles = 0;
 
   int fetch_count = 0, verify_count = 0, sign_count = 0, verify_fail_count = 0;
 
@@ -274,6 +304,13 @@ module icc_tb;
       11: return "victim choice";
       12: return "five entries busy";
       13: return "writes after a change of node";
+      14: return "write-back before fetch under load";
+      15: return "requests to leaves being fetched";
+      16: return "sibling eviction under leaf fetches";
+      17: return "level-1 overflow under leaf fetches";
+      18: return "core reset with every entry fetching";
+      19: return "forty fills held";
+      20: return "every entry of every bank missing";
       default: return "directed";
     endcase
   endfunction
@@ -383,6 +420,34 @@ module icc_tb;
         && !mac_req_valid && !mac_rsp_ready && !reenc_req_valid;
   endfunction
 
+  // fetches and MAC requests of the current epoch in flight, by tag form (0 sequencer, 1 leaf, 2 both)
+  function automatic int fetches_in_flight(int form);
+    int count = 0;
+    for (int k = 0; k < QUEUE_DEPTH; k++)
+      if (fq_valid[k] && fq_epoch[k] == epoch && (form == 2 || int'(fq_tag[k][7]) == form)) count++;
+    return count;
+  endfunction
+
+  function automatic int macs_in_flight(int form);
+    int count = 0;
+    for (int k = 0; k < QUEUE_DEPTH; k++)
+      if (mq_valid[k] && mq_epoch[k] == epoch && (form == 2 || int'(mq_tag[k][7]) == form)) count++;
+    return count;
+  endfunction
+
+  // Stray replies carry a tag one bit away from a tag in flight, in a form
+  // that no request of the next few can carry, so no fetch or MAC request
+  // issued while the stray reply waits can take it.
+  function automatic logic [7:0] stray_fill_tag(logic [7:0] near);
+    if (near[7:6] == 2'b10) return ($urandom % 2) ? (near | 8'h40) : {near[7:3], 3'(5 + $urandom % 3)};
+    return near[6] ? (near ^ 8'h80) : (near ^ 8'h40);
+  endfunction
+
+  function automatic logic [7:0] stray_mac_tag(logic [7:0] near);
+    if (near[7]) return near ^ (8'h04 << ($urandom % 5));
+    return (near[6:2] != 0) ? (near ^ 8'h80) : (near ^ 8'h40);
+  endfunction
+
   // clocks
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns))
@@ -440,13 +505,28 @@ module icc_tb;
 
   // clear bench state behind a core reset
   task automatic core_reset_state();
+    int fetches, macs;
+    fetches = fetches_in_flight(2);
+    macs = macs_in_flight(2);
+    for (int t = 0; t < 256; t++) tag_at_reset[t] = 1'b0;
+    for (int k = 0; k < QUEUE_DEPTH; k++)
+      if (fq_valid[k] && fq_epoch[k] == epoch) tag_at_reset[fq_tag[k]] = 1'b1;
+    tags_at_reset += fetches;
+    if (fetches + macs > 0)
+      $display("core reset at cycle %0d with %0d fetches and %0d MAC requests in flight", cycle, fetches, macs);
     epoch++;
     enable_issued = 1'b0;
     for (int i = 0; i < 8192; i++)
       if (issued[i] && !answered[i]) lost[i] = 1'b1;
     outstanding = 0;
     leaf_pending.delete();
-    fetched.delete();
+    for (int k = 0; k < QUEUE_DEPTH; k++) landed_valid[k] = 1'b0;
+    for (int b = 0; b < 8; b++) bank_fetches[b] = 0;
+    sequencer_fetch_seen = 1'b0;
+    sequencer_mac_seen = 1'b0;
+    mac_ready_flagged = 1'b0;
+    fill_wait = 0;
+    rate_in_flight = 0;
     dut_fetches = 0;
     dut_macs = 0;
     reenc_record = -1;
@@ -494,6 +574,19 @@ module icc_tb;
     prev_mreq_data  = mac_req_data;
     prev_reenc_data = reenc_req_data;
 
+    // MAC results are always taken, and a fill that waits is taken once the landing buffers drain
+    if (checks_on && !core_reset_seen && enable_issued && !mac_rsp_ready && !mac_ready_flagged) begin
+      mac_ready_flagged = 1'b1;
+      fail("mac_rsp_ready low while the core is out of reset");
+    end
+    if (!core_reset_seen && dram_fill_valid && !dram_fill_ready) begin
+      fill_held_off++;
+      if (!(mac_hold || cycle < mac_hold_until)) fill_wait++;
+      if (fill_wait == 2000) fail("a fill waited 2,000 cycles at the port while the MAC results flowed");
+    end else
+      fill_wait = 0;
+    if (rate_in_flight > 0) rate_cycles++;
+
     if (reset_new) begin
       core_reset_state();
       reset_handled = 1'b1;
@@ -524,6 +617,7 @@ module icc_tb;
           if (accepted_word[89]) mac_hold_until = cycle + 4 * int'(accepted_word[87:80]);
           if (accepted_word[90]) reenc_hold_until = cycle + 4 * int'(accepted_word[87:80]);
         end
+        if (accepted_word[95]) rate_in_flight++;
         if (accepted_word[103:96] != 0) begin
           case_marks++;
           $display("case %0d (%s) from request %0d at cycle %0d, %0d answered so far",
@@ -566,6 +660,10 @@ module icc_tb;
         end
         latency = int'(cycle - accept_cycle[id]);
         word = stim_of(id);
+        if (word[95]) begin
+          rate_in_flight--;
+          rate_served++;
+        end
 
         // predicted hit or miss, and the victim written back
         if (word[91]) begin
@@ -649,77 +747,103 @@ module icc_tb;
       end
     end
 
-    // fill transfer
-    if (dram_fill_valid && dram_fill_ready && !core_reset_seen) begin
-      if (!fill_bogus && fill_cur >= 0) begin
-        if (fq_epoch[fill_cur] == epoch) begin
-          logic [23:0] fill_index;
-          dut_fetches--;
-          if (node_level(fq_addr[fill_cur], fill_index) == 0) event_count[EVENT_LEAF_FILL]++;
-        end else
-          old_replies_after_reset++;
-        fq_valid[fill_cur] = 1'b0;
-      end
-      fill_cur = -1;
-      fill_bogus = 1'b0;
-    end
-
-    // MAC result transfer, at which a write-back lands in DRAM
-    if (mac_rsp_valid && mac_rsp_ready && !core_reset_seen) begin
-      if (!mac_bogus && mac_cur >= 0) begin
-        if (mq_sign[mac_cur]) dram_mem[mq_addr[mac_cur]] = mq_node[mac_cur];
-        if (mq_epoch[mac_cur] == epoch) begin
-          logic [23:0] result_index;
-          dut_macs--;
-          if (mq_sign[mac_cur]) event_count[EVENT_WRITE_BACK]++;
-          else if (node_level(mq_addr[mac_cur], result_index) == 0) event_count[EVENT_LEAF_VERIFY]++;
-        end else old_replies_after_reset++;
-        mq_valid[mac_cur] = 1'b0;
-      end
-      mac_cur = -1;
-      mac_bogus = 1'b0;
-    end
-
-    // fetch accepted
+    // fetch accepted, checked against what is in flight before this edge's replies
     if (!core_reset_seen && dram_req_valid && dram_req_ready) begin
       logic [31:0] address;
       logic [23:0] index;
+      logic [7:0] tag;
       int level, slot, pending_here;
       address = dram_req_data[31:0];
+      tag = dram_req_data[39:32];
       level = node_level(address, index);
       fetch_count++;
       if (level == 0) begin
         leaf_fetch_total++;
         last_leaf_fetch = index;
       end
-      if (dut_fetches != 0) fail("second fetch while one is outstanding");
       if (level < 0) fail($sformatf("fetch of %h outside the tree (DRAM_BASE %h)", address, dram_base));
+
+      // tag forms
+      if (tag[7:6] == 2'b11)
+        fail($sformatf("fetch of %h with tag %h, which has no form", address, tag));
+      else if (tag[7]) begin
+        if (level != 0)
+          fail($sformatf("leaf fetch tag %h on node %h of level %0d", tag, address, level));
+        else if (tag[5:3] != index[2:0])
+          fail($sformatf("leaf %h of bank %0d fetched with tag %h of bank %0d", index, index[2:0], tag, tag[5:3]));
+        if (tag[2:0] >= FILL_ENTRIES)
+          fail($sformatf("fetch tag %h names entry %0d", tag, tag[2:0]));
+      end else begin
+        if (sequencer_fetch_seen && tag[6:0] != sequencer_fetch_last + 7'd1)
+          fail($sformatf("sequencer fetch tag %h after %h", tag, sequencer_fetch_last));
+        sequencer_fetch_seen = 1'b1;
+        sequencer_fetch_last = tag[6:0];
+      end
+
+      // against the fetches and write-backs in flight
+      for (int k = 0; k < QUEUE_DEPTH; k++)
+        if (fq_valid[k] && fq_epoch[k] == epoch) begin
+          if (fq_tag[k] == tag)
+            fail($sformatf("fetch of %h with tag %h while the fetch of %h with that tag is in flight", address, tag, fq_addr[k]));
+          if (fq_addr[k] == address)
+            fail($sformatf("second fetch of node %h (level %0d) while one is in flight", address, level));
+        end
+      if (fetches_in_flight(2) >= FETCH_LIMIT)
+        fail($sformatf("fetch of %h with %0d fetches in flight", address, fetches_in_flight(2)));
+      if (!tag[7] && fetches_in_flight(0) > 0)
+        fail($sformatf("sequencer fetch of %h (tag %h) while another sequencer fetch is in flight", address, tag));
+      for (int k = 0; k < QUEUE_DEPTH; k++)
+        if (mq_valid[k] && mq_sign[k] && mq_epoch[k] == epoch) begin
+          if (mq_addr[k] == address)
+            fail($sformatf("fetch of node %h (level %0d) before the result of its write-back", address, level));
+          if (!tag[7])
+            fail($sformatf("sequencer fetch of %h while the write-back of %h is in flight", address, mq_addr[k]));
+        end
+
+      // a leaf by a request to it, or as a child of a re-MAC
       pending_here = 0;
       if (leaf_pending.exists(index)) pending_here = leaf_pending[index];
-      if (level == 0 && leaf_fetch_check && pending_here <= 0)
+      if (level == 0 && tag[7] && pending_here <= 0)
         fail($sformatf("fetch of leaf %h with no request to it in flight", index));
-      for (int k = 0; k < 16; k++)
-        if (mq_valid[k] && mq_sign[k] && mq_epoch[k] == epoch && mq_addr[k] == address)
-          fail($sformatf("fetch of node %h (level %0d) before the result of its write-back", address, level));
+      if (level == 0 && !tag[7]) begin
+        if (leaf_fetch_check)
+          fail($sformatf("sequencer fetch of leaf %h in a run without a re-MAC of leaves", index));
+        if (fetches_in_flight(1) > 0)
+          fail($sformatf("re-MAC fetch of leaf %h while %0d leaf fetches are in flight", index, fetches_in_flight(1)));
+      end
+
       slot = -1;
-      for (int k = 15; k >= 0; k--) if (!fq_valid[k]) slot = k;
+      for (int k = QUEUE_DEPTH - 1; k >= 0; k--) if (!fq_valid[k]) slot = k;
       if (slot < 0) fail("fill queue full");
       else begin
         fq_valid[slot] = 1'b1;
         fq_epoch[slot] = epoch;
-        fq_tag[slot] = dram_req_data[39:32];
+        fq_tag[slot] = tag;
         fq_node[slot] = read_node(address);
         fq_addr[slot] = address;
         fq_due[slot] = cycle + between(dram_lat_min, dram_lat_max);
-        fetched[address] = fq_node[slot];
+        fq_order[slot] = fetch_order++;
       end
       dut_fetches++;
-      fetch_tag = dram_req_data[39:32];
+      if (dut_fetches > fetches_max) fetches_max = dut_fetches;
+      if (level == 0) begin
+        int leaves;
+        bank_fetches[index[2:0]]++;
+        if (bank_fetches[index[2:0]] > bank_fetches_max[index[2:0]]) bank_fetches_max[index[2:0]] = bank_fetches[index[2:0]];
+        leaves = 0;
+        for (int b = 0; b < 8; b++) leaves += bank_fetches[b];
+        if (leaves > leaf_fetches_peak) leaf_fetches_peak = leaves;
+      end
+      if (tag_at_reset[tag]) begin
+        tag_at_reset[tag] = 1'b0;
+        tags_reused++;
+      end
     end
 
     // MAC request accepted
     if (!core_reset_seen && mac_req_valid && mac_req_ready) begin
       logic [1:0] operation;
+      logic [7:0] tag;
       logic [31:0] address;
       logic [63:0] parent_major;
       logic [5:0] parent_minor;
@@ -728,32 +852,68 @@ module icc_tb;
       logic [23:0] index;
       int level, slot;
       operation = mac_req_data[559:558];
+      tag = mac_req_data[557:550];
       address = mac_req_data[549:518];
       parent_major = mac_req_data[517:454];
       parent_minor = mac_req_data[453:448];
       counters = mac_req_data[447:0];
       mac = mac_of(address, parent_major, parent_minor, counters);
       level = node_level(address, index);
-      if (dut_macs != 0) fail("second MAC request while one is outstanding");
       if (operation > 1) fail($sformatf("MAC operation %0d", operation));
       if (level < 0) fail($sformatf("MAC request for %h outside the tree", address));
+
+      // tag forms
+      if (tag[7]) begin
+        if (tag[6:2] != 0)
+          fail($sformatf("MAC request for %h with tag %h, which has no form", address, tag));
+        else if (operation != 0)
+          fail($sformatf("leaf verify tag %h on the write-back of node %h of level %0d", tag, address, level));
+        else if (level != 0)
+          fail($sformatf("leaf verify tag %h on the verify of node %h of level %0d", tag, address, level));
+      end else begin
+        if (sequencer_mac_seen && tag[6:0] != sequencer_mac_last + 7'd1)
+          fail($sformatf("sequencer MAC tag %h after %h", tag, sequencer_mac_last));
+        sequencer_mac_seen = 1'b1;
+        sequencer_mac_last = tag[6:0];
+        if (macs_in_flight(0) > 0)
+          fail($sformatf("sequencer MAC request for %h (tag %h) while another sequencer request is in flight", address, tag));
+      end
+      for (int k = 0; k < QUEUE_DEPTH; k++)
+        if (mq_valid[k] && mq_epoch[k] == epoch && mq_tag[k] == tag)
+          fail($sformatf("MAC request for %h with tag %h while the request for %h with that tag is in flight", address, tag, mq_addr[k]));
+      if (macs_in_flight(2) >= MAC_LIMIT)
+        fail($sformatf("MAC request for %h with %0d requests in flight", address, macs_in_flight(2)));
+
       if (operation == 0) begin
+        int copy;
+        bit any_copy;
         verify_count++;
-        if (!fetched.exists(address))
-          fail($sformatf("verify of node %h that was not fetched", address));
+        copy = -1;
+        any_copy = 1'b0;
+        for (int k = 0; k < QUEUE_DEPTH; k++)
+          if (landed_valid[k] && landed_addr[k] == address) begin
+            any_copy = 1'b1;
+            if (copy < 0 && counters === node_counters(landed_node[k])) copy = k;
+          end
+        if (!any_copy)
+          fail($sformatf("verify of node %h (level %0d) with no fetched copy waiting for a verify", address, level));
+        else if (copy < 0)
+          fail($sformatf("verify of node %h (level %0d) with counters other than those fetched", address, level));
         else begin
-          if (counters !== node_counters(fetched[address]))
-            fail($sformatf("verify of node %h (level %0d) with counters other than those fetched", address, level));
-          if (mac != node_mac(fetched[address])) begin
+          landed_valid[copy] = 1'b0;
+          if (mac != node_mac(landed_node[copy])) begin
             verify_fail_count++;
             if (!corrupted.exists(address))
               fail($sformatf("verify of intact node %h (level %0d index %h) with parent counter %0d/%0d fails (MAC %h, stored %h)",
-                             address, level, index, parent_major, parent_minor, mac, node_mac(fetched[address])));
+                             address, level, index, parent_major, parent_minor, mac, node_mac(landed_node[copy])));
           end
         end
       end else begin
         logic [69:0] last;
         sign_count++;
+        for (int k = 0; k < QUEUE_DEPTH; k++)
+          if (fq_valid[k] && fq_epoch[k] == epoch && fq_addr[k] == address)
+            fail($sformatf("write-back of node %h (level %0d) while a fetch of it is in flight", address, level));
         if (level == 0) begin
           event_count[EVENT_LEAF_SIGN]++;
           leaf_sign_total++;
@@ -790,35 +950,98 @@ module icc_tb;
         if (level == 3 && parent_major > level3_parent_major_max) level3_parent_major_max = parent_major;
       end
       slot = -1;
-      for (int k = 15; k >= 0; k--) if (!mq_valid[k]) slot = k;
+      for (int k = QUEUE_DEPTH - 1; k >= 0; k--) if (!mq_valid[k]) slot = k;
       if (slot < 0) fail("MAC queue full");
       else begin
         mq_valid[slot] = 1'b1;
         mq_epoch[slot] = epoch;
-        mq_tag[slot] = mac_req_data[557:550];
+        mq_tag[slot] = tag;
         mq_mac[slot] = mac;
         mq_sign[slot] = operation == 1;
         mq_addr[slot] = address;
         mq_node[slot] = make_node(counters, mac);
         mq_due[slot] = cycle + between(mac_lat_min, mac_lat_max);
+        mq_order[slot] = mac_order++;
       end
       dut_macs++;
-      mac_tag = mac_req_data[557:550];
+      if (dut_macs > macs_max) macs_max = dut_macs;
     end
 
-    // present the next fill
+    // fill transfer
+    if (dram_fill_valid && dram_fill_ready && !core_reset_seen) begin
+      if (!fill_bogus && fill_cur >= 0) begin
+        if (fq_epoch[fill_cur] == epoch) begin
+          logic [23:0] fill_index;
+          int copy;
+          dut_fetches--;
+          for (int k = 0; k < QUEUE_DEPTH; k++)
+            if (fq_valid[k] && fq_epoch[k] == epoch && fq_order[k] < fq_order[fill_cur]) begin
+              fills_reordered++;
+              break;
+            end
+          copy = -1;
+          for (int k = QUEUE_DEPTH - 1; k >= 0; k--) if (!landed_valid[k]) copy = k;
+          if (copy < 0) fail("more fetched copies waiting for a verify than the model holds");
+          else begin
+            landed_valid[copy] = 1'b1;
+            landed_addr[copy] = fq_addr[fill_cur];
+            landed_node[copy] = fq_node[fill_cur];
+          end
+          if (node_level(fq_addr[fill_cur], fill_index) == 0) begin
+            event_count[EVENT_LEAF_FILL]++;
+            bank_fetches[fill_index[2:0]]--;
+          end
+        end else
+          old_replies_after_reset++;
+        fq_valid[fill_cur] = 1'b0;
+      end
+      fill_cur = -1;
+      fill_bogus = 1'b0;
+    end
+
+    // MAC result transfer, at which a write-back lands in DRAM
+    if (mac_rsp_valid && mac_rsp_ready && !core_reset_seen) begin
+      if (!mac_bogus && mac_cur >= 0) begin
+        if (mq_sign[mac_cur]) dram_mem[mq_addr[mac_cur]] = mq_node[mac_cur];
+        if (mq_epoch[mac_cur] == epoch) begin
+          logic [23:0] result_index;
+          dut_macs--;
+          for (int k = 0; k < QUEUE_DEPTH; k++)
+            if (mq_valid[k] && mq_epoch[k] == epoch && mq_order[k] < mq_order[mac_cur]) begin
+              results_reordered++;
+              break;
+            end
+          if (mq_sign[mac_cur]) event_count[EVENT_WRITE_BACK]++;
+          else if (node_level(mq_addr[mac_cur], result_index) == 0) event_count[EVENT_LEAF_VERIFY]++;
+        end else old_replies_after_reset++;
+        mq_valid[mac_cur] = 1'b0;
+      end
+      mac_cur = -1;
+      mac_bogus = 1'b0;
+    end
+
+    // present a fill, chosen at random among those due, or a stray one
     if (fill_cur < 0 && !fill_bogus) begin
-      int pick;
+      int pick, due, near, live;
       pick = -1;
-      for (int k = 15; k >= 0; k--)
-        if (fq_valid[k] && fq_due[k] <= cycle && !((dram_hold || cycle < dram_hold_until) && fq_epoch[k] == epoch)
-            && (pick < 0 || fq_due[k] <= fq_due[pick]))
-          pick = k;
-      if (dut_fetches == 1 && bogus_per_mille > 0 && int'($urandom % 1000) < bogus_per_mille) begin
+      due = 0;
+      near = -1;
+      live = 0;
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        if (fq_valid[k] && fq_due[k] <= cycle && !((dram_hold || cycle < dram_hold_until) && fq_epoch[k] == epoch)) begin
+          due++;
+          if ($urandom % due == 0) pick = k;
+        end
+        if (fq_valid[k] && fq_epoch[k] == epoch) begin
+          live++;
+          if ($urandom % live == 0) near = k;
+        end
+      end
+      if (near >= 0 && bogus_per_mille > 0 && int'($urandom % 1000) < bogus_per_mille) begin
         fill_bogus = 1'b1;
         bogus_sent++;
         dram_fill_valid_d <= 1'b1;
-        dram_fill_data_d <= {fetch_tag ^ (8'h1 << ($urandom % 8)), random_node()};
+        dram_fill_data_d <= {stray_fill_tag(fq_tag[near]), random_node()};
       end else if (pick >= 0 && chance(fill_valid_pct)) begin
         fill_cur = pick;
         dram_fill_valid_d <= 1'b1;
@@ -827,19 +1050,28 @@ module icc_tb;
         dram_fill_valid_d <= 1'b0;
     end
 
-    // present the next MAC result
+    // present a MAC result, chosen at random among those due, or a stray one
     if (mac_cur < 0 && !mac_bogus) begin
-      int pick;
+      int pick, due, near, live;
       pick = -1;
-      for (int k = 15; k >= 0; k--)
-        if (mq_valid[k] && mq_due[k] <= cycle && !((mac_hold || cycle < mac_hold_until) && mq_epoch[k] == epoch)
-            && (pick < 0 || mq_due[k] <= mq_due[pick]))
-          pick = k;
-      if (dut_macs == 1 && bogus_per_mille > 0 && int'($urandom % 1000) < bogus_per_mille) begin
+      due = 0;
+      near = -1;
+      live = 0;
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        if (mq_valid[k] && mq_due[k] <= cycle && !((mac_hold || cycle < mac_hold_until) && mq_epoch[k] == epoch)) begin
+          due++;
+          if ($urandom % due == 0) pick = k;
+        end
+        if (mq_valid[k] && mq_epoch[k] == epoch) begin
+          live++;
+          if ($urandom % live == 0) near = k;
+        end
+      end
+      if (near >= 0 && bogus_per_mille > 0 && int'($urandom % 1000) < bogus_per_mille) begin
         mac_bogus = 1'b1;
         bogus_sent++;
         mac_rsp_valid_d <= 1'b1;
-        mac_rsp_data_d <= {mac_tag ^ (8'h1 << ($urandom % 8)), $urandom, $urandom};
+        mac_rsp_data_d <= {stray_mac_tag(mq_tag[near]), $urandom, $urandom};
       end else if (pick >= 0 && chance(mac_valid_pct)) begin
         mac_cur = pick;
         mac_rsp_valid_d <= 1'b1;
@@ -1106,7 +1338,7 @@ module icc_tb;
     bit busy;
     do begin
       busy = 1'b0;
-      for (int k = 0; k < 16; k++) busy |= fq_valid[k] | mq_valid[k];
+      for (int k = 0; k < QUEUE_DEPTH; k++) busy |= fq_valid[k] | mq_valid[k];
       if (busy) begin
         @(posedge clk);
         waited++;
@@ -1131,7 +1363,6 @@ module icc_tb;
     wait_links_empty();
     dram_mem.delete();
     signed_pc.delete();
-    fetched.delete();
     corrupted.delete();
     for (int k = 0; k < corrupt_count; k++)
       if (phase == 0) corrupted[case_mem[CORRUPT_BASE + k][31:0]] = 1'b1;
@@ -1229,11 +1460,64 @@ module icc_tb;
   endtask
 
   task automatic run_overflow_l1();
+    int signs_before;
     leaf_fetch_check = 1'b0;
     drv_enable = 1'b1;
     wait_sync(1);
     $display("level-1 nodes signed with a non-zero major: %0d", level1_major_signs);
     if (level1_major_signs == 0) fail("no level-1 minor overflowed");
+    signs_before = level1_major_signs;
+    leaf_fetches_peak = 0;
+    release_sync();
+
+    // parent counter changes under leaf fetches
+    wait_sync(2);
+    $display("level-1 nodes signed with a non-zero major since: %0d, most leaf fetches in flight at once: %0d",
+             level1_major_signs - signs_before, leaf_fetches_peak);
+    if (level1_major_signs == signs_before) fail("the level-1 minor under leaf fetches did not overflow");
+    release_sync();
+  endtask
+
+  task automatic run_backpressure();
+    int unsigned held_off_before;
+    int waited, in_flight;
+    drv_enable = 1'b1;
+    wait_sync(1);
+    held_off_before = fill_held_off;
+    release_sync();
+
+    // fetches in flight when the held fills are let in
+    waited = 0;
+    while (cycle >= dram_hold_until && waited < 5000) begin @(posedge clk); waited++; end
+    while (cycle < dram_hold_until) @(posedge clk);
+    in_flight = fetches_in_flight(2);
+    $display("forty fills: %0d fetches in flight when the fills were let in at cycle %0d, MAC results held until cycle %0d",
+             in_flight, cycle, mac_hold_until);
+    wait_sync(2);
+    $display("forty fills: a fill waited at the port in %0d cycles", fill_held_off - held_off_before);
+    if (in_flight > 4 && fill_held_off == held_off_before)
+      fail($sformatf("%0d fills let in with the MAC results held, and the fill port never held one off", in_flight));
+    release_sync();
+  endtask
+
+  task automatic run_outstanding();
+    logic [31:0] misses_before, misses_after;
+    drv_enable = 1'b1;
+    wait_sync(1);
+    reg_read_word(REG_MISSES, misses_before);
+    dram_lat_min = 200; dram_lat_max = 400;
+    mac_lat_min = 8; mac_lat_max = 40;
+    $display("every entry of every bank missing: DRAM latency %0d to %0d cycles, MAC latency %0d to %0d cycles, replies in random order",
+             dram_lat_min, dram_lat_max, mac_lat_min, mac_lat_max);
+    for (int b = 0; b < 8; b++) bank_fetches_max[b] = 0;
+    release_sync();
+    wait_sync(2);
+    reg_read_word(REG_MISSES, misses_after);
+    if (misses_after - misses_before !== case_mem[PARAM_BASE + P_EXPECT + 1][31:0])
+      fail($sformatf("MISS_COUNT moved by %0d over the blocks of misses, expected %0d",
+                     misses_after - misses_before, case_mem[PARAM_BASE + P_EXPECT + 1][31:0]));
+    dram_lat_min = 4; dram_lat_max = 10;
+    mac_lat_min = 2; mac_lat_max = 6;
     release_sync();
   endtask
 
@@ -1382,15 +1666,34 @@ module icc_tb;
       int waited;
       logic [31:0] value;
       bit done;
+      bit every_entry;
       drv_enable = 1'b1;
+      every_entry = phase + 1 == int'(case_mem[PARAM_BASE + P_EXPECT + 4][7:0]);
       waited = 0;
-      while (drv_index < int'(case_mem[PARAM_BASE + P_RESET_AT + phase][15:0]) && waited < 200000) begin @(posedge clk); waited++; end
+      while (drv_index < int'(case_mem[PARAM_BASE + P_RESET_AT + phase][15:0]) && waited < 200000) begin
+        if (sync_at != 0) begin
+          wait_drain();
+          dram_lat_min = 300; dram_lat_max = 700;
+          mac_lat_min = 100; mac_lat_max = 250;
+          $display("every entry fetching: DRAM latency 300 to 700 cycles, MAC latency 100 to 250 cycles");
+          release_sync();
+        end
+        @(posedge clk);
+        waited++;
+      end
 
       // leave old replies in flight across the reset
-      dram_lat_min = 60; dram_lat_max = 200;
-      mac_lat_min = 40; mac_lat_max = 120;
+      if (!every_entry) begin
+        dram_lat_min = 60; dram_lat_max = 200;
+        mac_lat_min = 40; mac_lat_max = 120;
+      end
       waited = 0;
-      while (dut_fetches == 0 && dut_macs == 0 && waited < 3000) begin @(posedge clk); waited++; end
+      if (every_entry) begin
+        while (fetches_in_flight(2) < 8 * FILL_ENTRIES && waited < 600) begin @(posedge clk); waited++; end
+        waited = 0;
+        while (macs_in_flight(1) < 4 && waited < 800) begin @(posedge clk); waited++; end
+      end else
+        while (dut_fetches == 0 && dut_macs == 0 && waited < 3000) begin @(posedge clk); waited++; end
       wait_cycles(between(0, 12));
       fork
         begin
@@ -1409,12 +1712,9 @@ module icc_tb;
     if (old_replies_after_reset == 0) fail("no reply from before a reset reached the design after it");
   endtask
 
-  task automatic run_reset_reg();
+  // reg_rst_n at each reg_clk cycle of a register access, with core traffic running
+  task automatic register_reset_trials();
     int unsigned answered_before;
-    int waited;
-    drv_enable = 1'b1;
-    waited = 0;
-    while (answered_total < 150 && waited < 100000) begin @(posedge clk); waited++; end
     answered_before = answered_total;
     for (int trial = 0; trial < 12; trial++) begin
       logic [31:0] value;
@@ -1446,6 +1746,14 @@ module icc_tb;
     if (answered_total == answered_before) fail("core traffic did not run across the register resets");
   endtask
 
+  task automatic run_reset_reg();
+    int waited;
+    drv_enable = 1'b1;
+    waited = 0;
+    while (answered_total < 150 && waited < 100000) begin @(posedge clk); waited++; end
+    register_reset_trials();
+  endtask
+
   task automatic run_reset_both();
     for (int phase = 0; phase + 1 < phase_count; phase++) begin
       int waited;
@@ -1474,6 +1782,7 @@ module icc_tb;
       check_cleared("after both resets");
       start_up(phase + 1);
     end
+    register_reset_trials();
   endtask
 
   // configuration of each run
@@ -1536,6 +1845,10 @@ module icc_tb;
         rsp_ready_pct = 80;
         watchdog_cycles = 200000;
       end
+      "outstanding": begin
+        dram_lat_min = 4; dram_lat_max = 10;
+        watchdog_cycles = 300000;
+      end
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);
         $finish;
@@ -1559,10 +1872,18 @@ module icc_tb;
       if (!reenc_consumed[k] && issued[int'(case_mem[REENC_BASE + 8*k + 5][12:0])]
           && !lost[int'(case_mem[REENC_BASE + 8*k + 5][12:0])]) missing_reenc++;
     if (unanswered) fail($sformatf("%0d accepted requests never answered", unanswered));
+    begin
+      int unverified;
+      unverified = 0;
+      for (int k = 0; k < QUEUE_DEPTH; k++) if (landed_valid[k]) unverified++;
+      if (unverified) fail($sformatf("%0d fetched nodes never verified", unverified));
+    end
     if (missing_reenc) fail($sformatf("%0d re-encryption requests never sent", missing_reenc));
     $display("run %s: %0d cycles, %0d requests accepted, %0d answered, %0d fetches, %0d verifies (%0d failing), %0d write-backs, %0d re-encryptions, %0d stale replies",
              test_name, cycle, accepted_total, answered_total, fetch_count, verify_count, verify_fail_count,
              sign_count, reenc_seen, bogus_sent);
+    $display("most in flight at once: %0d fetches, %0d MAC requests; replies out of order: %0d fills, %0d MAC results",
+             fetches_max, macs_max, fills_reordered, results_reordered);
     if (reg_accesses > 0)
       $display("register accesses: %0d, %0.1f reg_clk cycles each", reg_accesses, real'(reg_cycles_total) / reg_accesses);
     if (fails == 0) $display("BENCH PASS");
@@ -1582,7 +1903,9 @@ module icc_tb;
       accept_cycle[i] = 0; accept_seq[i] = 0;
     end
     for (int k = 0; k < 1024; k++) reenc_consumed[k] = 0;
-    for (int k = 0; k < 16; k++) begin fq_valid[k] = 0; mq_valid[k] = 0; end
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin fq_valid[k] = 0; mq_valid[k] = 0; landed_valid[k] = 0; end
+    for (int b = 0; b < 8; b++) begin bank_fetches[b] = 0; bank_fetches_max[b] = 0; end
+    for (int t = 0; t < 256; t++) tag_at_reset[t] = 1'b0;
     for (int k = 0; k < 8; k++) begin burst_active[k] = 0; isolated_seen[k] = 0; end
     for (int k = 0; k < 32768; k++) case_mem[k] = '0;
     $readmemh({"tests/cases/", test_name, ".hex"}, case_mem);
@@ -1630,6 +1953,8 @@ module icc_tb;
       "reset_core":    run_reset_core();
       "reset_reg":     run_reset_reg();
       "reset_both":    run_reset_both();
+      "backpressure":  run_backpressure();
+      "outstanding":   run_outstanding();
       default:         drv_enable = 1'b1;
     endcase
 
@@ -1655,6 +1980,23 @@ module icc_tb;
       if (pct < 100) fail($sformatf("throughput %0d%% in the sustained hit phase", pct));
       if (isolated_latency_max > 9) fail($sformatf("hit latency %0d cycles", isolated_latency_max));
       for (int b = 0; b < 8; b++) if (!isolated_seen[b]) fail($sformatf("no isolated hit measured in bank %0d", b));
+    end
+    if (test_name == "outstanding") begin
+      int smallest;
+      smallest = bank_fetches_max[0];
+      for (int b = 1; b < 8; b++) if (bank_fetches_max[b] < smallest) smallest = bank_fetches_max[b];
+      $display("most leaf fetches in flight at once in banks 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d",
+               bank_fetches_max[0], bank_fetches_max[1], bank_fetches_max[2], bank_fetches_max[3],
+               bank_fetches_max[4], bank_fetches_max[5], bank_fetches_max[6], bank_fetches_max[7]);
+      if (rate_cycles > 0)
+        $display("misses served: %0d in %0d cycles with a miss of the blocks in flight, %0.1f per 1,000 cycles",
+                 rate_served, rate_cycles, 1000.0 * rate_served / rate_cycles);
+      if (rate_served == 0) fail("no miss of the blocks was served");
+      $display("FIGURE outstanding_misses_per_bank %0d", smallest);
+    end
+    if (test_name == "reset_core") begin
+      $display("tags of fetches in flight at the core resets: %0d, used again after ENABLE: %0d", tags_at_reset, tags_reused);
+      if (tags_reused == 0) fail("no tag of a fetch lost in a core reset was used again after ENABLE");
     end
     if (test_name == "same_node") begin
       $display("FIGURE same_node_bubbles %0d", bubbles);

@@ -55,6 +55,15 @@ CASE_WAITING_LISTS = 10
 CASE_REPLACEMENT = 11
 CASE_FIVE_ENTRIES = 12
 CASE_NODE_CHANGE = 13
+CASE_WRITE_BACK_LOADED = 14
+CASE_JOIN_IN_FLIGHT = 15
+CASE_SIBLING_EVICTION = 16
+CASE_L1_OVERFLOW_IN_FLIGHT = 17
+CASE_RESET_IN_FLIGHT = 18
+CASE_FORTY_FILLS = 19
+CASE_OUTSTANDING = 20
+
+FILL_ENTRIES = 5
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 
@@ -128,6 +137,7 @@ class Case:
         word |= ((hold_cycles + 3) // 4 & 0xFF) << 80
         word |= (hold & 7) << 88
         word |= (mark & 0xFF) << 96
+        word |= (1 if merged.get("rate") else 0) << 95
         word |= outcome
         self.entries.append(word)
 
@@ -605,6 +615,230 @@ def case_five_entries(case, sets):
                 case.read(leaf, slots[leaf], drain=(leaf == everything[0]))
 
 
+# misses kept in flight together
+
+def modelled(case, plru, write, leaf, slot, **kwargs):
+    """A request whose effect on the victim choice the generator follows; (kind, victim, dirty)."""
+    outcome = plru.access(leaf, write)
+    case.request(write, line_address(leaf, slot), **kwargs)
+    return outcome
+
+
+def assert_fresh(case, places):
+    for place in places:
+        assert place not in case.used_sets, place
+
+
+def give_counters(case, plru, targets, reader_tag):
+    """Write each target on a line of its own, then evict it dirty with clean reads.
+
+    `targets` maps (bank, set) to at most three leaves, with at most five sets
+    in a bank. DRAM then holds a distinct counter for every target, and each
+    set holds four clean leaves, so a later miss to a target has a clean
+    victim and a fill that lands in the wrong entry reads back wrong. Returns
+    the written line of each target.
+    """
+    slots, count = {}, {}
+    depth = max(len(leaves) for leaves in targets.values())
+    for level in range(depth):
+        first = True
+        for (bank, set_index), leaves in sorted(targets.items()):
+            if level < len(leaves):
+                slot = (7 * count.get(bank, 0) + 3 * bank + 1) % 64
+                count[bank] = count.get(bank, 0) + 1
+                slots[leaves[level]] = slot
+                modelled(case, plru, True, leaves[level], slot, drain=first)
+                first = False
+        plru.install()
+
+    # four reads per set sent back to back claim every way, so all residents leave
+    by_bank = {}
+    for bank, set_index in sorted(targets):
+        by_bank.setdefault(bank, []).append(set_index)
+    for position in range(max(len(sets) for sets in by_bank.values())):
+        first = True
+        for bank, sets in sorted(by_bank.items()):
+            if position < len(sets):
+                for n in range(4):
+                    modelled(case, plru, False, leaf_index(bank, sets[position], reader_tag + n), 0, drain=first)
+                    first = False
+        plru.install()
+    for (bank, set_index), leaves in targets.items():
+        state = plru.state(leaf_index(bank, set_index, 0))
+        assert not any(state["dirty"]) and not set(leaves) & set(state["ways"]), (bank, set_index)
+    return slots
+
+
+def miss_block(case, plru, order, slots, holds=(), mark=0, rate=False, gap=None):
+    """Misses with clean or invalid victims sent back to back; holds[n] is the hold of request n.
+
+    The first request waits until nothing is in flight, or `gap` cycles when given.
+    """
+    for n, leaf in enumerate(order):
+        kind, _, dirty = plru.access(leaf, False)
+        assert kind == "miss" and not dirty, (hex(leaf), kind)
+        hold, hold_cycles = holds[n] if n < len(holds) else (0, 0)
+        case.read(leaf, slots.get(leaf, 0), drain=(n == 0 and gap is None), gap=gap if n == 0 and gap else 0,
+                  hold=hold, hold_cycles=hold_cycles, mark=mark if n == 0 else 0, rate=rate)
+
+
+def warm_path(case, plru, leaf):
+    """A miss alone in flight that leaves the leaf's ancestors in the slots."""
+    kind, _, dirty = modelled(case, plru, False, leaf, 0, drain=True)
+    assert kind == "miss" and not dirty
+    plru.install()
+
+
+def block_order(tag, sets_of_bank, banks=range(8)):
+    """Leaves of every bank's sets, entry by entry, so every bank fills its entries at the same pace."""
+    order = []
+    for position in range(FILL_ENTRIES):
+        for bank in banks:
+            order.append(leaf_index(bank, sets_of_bank(bank)[position], tag))
+    return order
+
+
+def case_write_back_loaded(case, first_set):
+    """A dirty leaf evicted and requested again at once while fetches of other banks are in flight.
+
+    The other banks miss under the same level-1 node with their fills or
+    their MAC results held, then four misses to the leaf's set evict it, and
+    the leaf is requested again 0 to 3 cycles later or after its
+    sign-and-write-back request.
+    """
+    for number in range(16):
+        bank, row = number % 8, number // 8
+        tag = 0x3A0 + 8 * number
+        own_set, load_set = first_set + row, first_set + 2 + row
+        own = leaf_index(bank, own_set, tag)
+        assert_fresh(case, [(bank, own_set)])
+        case.write(own, 13, drain=True, mark=CASE_WRITE_BACK_LOADED if number == 0 else 0)
+        case.write(own, 14, drain=True)
+        others = [(bank + 1 + n) % 8 for n in range(5)]
+        for n, other in enumerate(others):
+            case.read(leaf_index(other, load_set, tag), 2,
+                      hold=(HOLD_FILLS if number % 2 == 0 else HOLD_MAC) if n == 0 else 0, hold_cycles=160)
+        for n in range(4):
+            case.read(leaf_index(bank, own_set, tag + 1 + n), 0)
+        if row == 0:
+            case.read(own, 13, gap=number % 4)
+        else:
+            case.read(own, 13, trigger=EVENT_LEAF_SIGN, gap=number % 4)
+        case.write(own, 14)
+        case.read(own, 13, drain=True)
+
+
+def case_join_in_flight(case, tag, group):
+    """Requests to leaves whose fetches are in flight, while every entry of every bank is busy."""
+    plru = ref.ReplacementModel()
+    base = 8 * group
+    free = {bank: [set_index for set_index in range(base, base + 8) if (bank, set_index) not in case.used_sets]
+            for bank in range(8)}
+    assert all(len(free[bank]) >= FILL_ENTRIES for bank in range(8)) and len(free[1]) > FILL_ENTRIES, free
+    sets = lambda bank: free[bank][:FILL_ENTRIES]
+    rng = random.Random(tag)
+
+    # the fills held while two or three requests join each fetch
+    warm_path(case, plru, leaf_index(1, free[1][FILL_ENTRIES], tag))
+    order = block_order(tag, sets)
+    miss_block(case, plru, order, {}, holds=[(HOLD_FILLS, 300)], mark=CASE_JOIN_IN_FLIGHT)
+    joiners = [(leaf, n) for leaf in order for n in range(2 + (leaf >> 3) % 2)]
+    rng.shuffle(joiners)
+    for leaf, n in joiners:
+        kind, _, _ = modelled(case, plru, n != 1, leaf, 10 + (n % 2))
+        assert kind == "join"
+    plru.install()
+    for leaf in order:
+        case.read(leaf, 10, drain=(leaf == order[0]))
+        case.read(leaf, 11)
+
+    # one request to each leaf near the fill of some leaf of the block, with dirty victims
+    case.read(leaf_index(1, free[1][FILL_ENTRIES], tag + 1), 0, drain=True)
+    order = block_order(tag + 1, sets)
+    for leaf in order:
+        case.read(leaf, 12, drain=(leaf == order[0]))
+    for n, leaf in enumerate(order):
+        case.write(leaf, 12, trigger=EVENT_LEAF_FILL, gap=n % 6)
+    for leaf in order:
+        case.read(leaf, 12, drain=(leaf == order[0]))
+
+
+def case_sibling_eviction(case, plru, bank, tag, group, spacing, mark):
+    """A sibling of leaves being fetched is evicted dirty, and slot 1 moves on while they are in flight.
+
+    Leaves under one level-1 node in the seven other banks miss with their
+    fills held. Then a miss evicts a dirty leaf under the same node, which
+    increments its minor in slot 1, and the miss itself takes a leaf under
+    another node into slot 1. The held leaves must verify with their own
+    counters, and the evicted leaf with its new one.
+    """
+    base = 8 * group
+    targets = {(other, base + 2 + n): [leaf_index(other, base + 2 + n, tag)]
+               for other in range(8) if other != bank for n in range(2)}
+    slots = give_counters(case, plru, targets, tag + 0x40)
+    sibling = leaf_index(bank, base + 1, tag)
+    modelled(case, plru, True, sibling, 20, drain=True)
+    plru.install()
+    filler = tag + 0x50
+    state = plru.state(sibling)
+    while plru.victim(state) != state["ways"].index(sibling):
+        modelled(case, plru, False, leaf_index(bank, base + 1, filler), 0, drain=True)
+        plru.install()
+        filler += 1
+    warm_path(case, plru, leaf_index(bank, base + 4, tag))
+    order = [leaf_index(other, base + 2 + n, tag) for n in range(2) for other in range(8) if other != bank]
+    miss_block(case, plru, order, slots, holds=[(HOLD_FILLS, 300)], mark=mark)
+    kind, victim, dirty = modelled(case, plru, False, leaf_index(bank, base + 1, filler), 0, gap=spacing)
+    assert kind == "miss" and victim == sibling and dirty
+    plru.install()
+    modelled(case, plru, False, sibling, 20, drain=True)
+    for leaf in order:
+        modelled(case, plru, False, leaf, slots[leaf])
+    plru.install()
+
+
+def case_level1_overflow(case, plru, bank, tag, group):
+    """A level-1 minor overflows while leaf fetches under the same node are in flight.
+
+    One leaf is evicted dirty 64 times, each request alone. Before the last
+    eviction, leaves under the same node in the other banks miss with their
+    fills held, so the re-MAC of the node's children is due while their
+    fetches are outstanding. Every child of the node is read afterwards,
+    with slot 1 moving to a node of another major while half of them are
+    being fetched.
+    """
+    base = 8 * group
+    child = leaf_index(bank, base + 1, tag)
+    filler = tag + 0x40
+    order = [leaf_index(other, base + 2 + n, tag) for n in range(2) for other in range(8) if other != bank]
+    for eviction in range(64):
+        modelled(case, plru, True, child, eviction % 64, drain=True)
+        plru.install()
+        state = plru.state(child)
+        while plru.victim(state) != state["ways"].index(child):
+            modelled(case, plru, False, leaf_index(bank, base + 1, filler), 0, drain=True)
+            plru.install()
+            filler += 1
+        last = eviction == 63
+        if last:
+            warm_path(case, plru, leaf_index(bank, base + 4, tag))
+            miss_block(case, plru, order, {}, holds=[(HOLD_FILLS, 400)], mark=CASE_L1_OVERFLOW_IN_FLIGHT)
+        kind, victim, dirty = modelled(case, plru, False, leaf_index(bank, base + 1, filler), 0, drain=not last)
+        assert kind == "miss" and victim == child and dirty
+        plru.install()
+        filler += 1
+
+    # Half the children, whose parent now has major 1, with their fills held,
+    # then misses under another node of major 0, so slot 1 changes under them.
+    children = [((child >> 6) << 6) | n for n in range(64)]
+    for n, leaf in enumerate(children[:32]):
+        case.read(leaf, n, drain=(n == 0), hold=HOLD_FILLS if n == 0 else 0, hold_cycles=300)
+    for other in range(8):
+        case.read(leaf_index(other, base + 5, tag + 1), 0)
+    for n, leaf in enumerate(children[32:]):
+        case.read(leaf, 32 + n)
+
+
 # runs
 
 def run_workload():
@@ -809,6 +1043,10 @@ def run_misses():
     case_side_register(case, 56)
     case_write_back_first(case, 4)
 
+    # write-back before fetch and requests joining fetches, with many fetches in flight
+    case_write_back_loaded(case, 36)
+    case_join_in_flight(case, 0x3D0, 2)
+
     # random misses over a few sets
     tags = [0x0A0, 0x2A1, 0x4A2, 0x6A3, 0x8A4, 0xAA5]
     for _ in range(120):
@@ -916,6 +1154,15 @@ def run_overflow_l1():
     for child in range(64):
         case.read(first_child + child, child, mark=CASE_REMAC_CORRUPT if child == 0 else 0)
     case.readback()
+
+    # changes of the parent counter while leaf fetches are in flight
+    plru = ref.ReplacementModel()
+    assert_fresh(case, [(bank, set_index) for bank in range(8) for set_index in range(8, 32)])
+    case_sibling_eviction(case, plru, 5, 0x1C7, 2, 0, CASE_SIBLING_EVICTION)
+    case_sibling_eviction(case, plru, 2, 0x1CB, 3, 30, 0)
+    case_level1_overflow(case, plru, 6, 0x1E3, 1)
+    case.sync(2)
+    case.read(leaf, 0, drain=True)
     assert not case.reenc
     return case
 
@@ -1047,6 +1294,18 @@ def run_backpressure():
         leaf = leaf_index(rng.randrange(8), rng.randrange(3), rng.choice(tags))
         case.request(rng.random() < 0.5, line_address(leaf, rng.randrange(64)), gap=rng.choice([0, 0, 0, 1, 4]))
     case_waiting_lists(case, 0x2A, 0x1555, 24, 0xC00)
+
+    # forty fills held, then let in while the MAC results are still held
+    plru = ref.ReplacementModel()
+    tag, sets = 0x3E5, [40 + n for n in range(FILL_ENTRIES)]
+    assert_fresh(case, [(bank, set_index) for bank in range(8) for set_index in range(40, 48)])
+    slots = give_counters(case, plru, {(bank, set_index): [leaf_index(bank, set_index, tag)]
+                                       for bank in range(8) for set_index in sets}, 0x3F0)
+    case.sync(1)
+    warm_path(case, plru, leaf_index(0, 47, tag))
+    miss_block(case, plru, block_order(tag, lambda bank: sets), slots,
+               holds=[(HOLD_FILLS, 400), (HOLD_MAC, 1000)], mark=CASE_FORTY_FILLS)
+    case.sync(2)
     case.readback(limit=150)
     assert len(case.reenc) >= 42
     return case
@@ -1093,14 +1352,28 @@ def random_traffic(case, count, tags, sets, gaps=(0, 0, 1, 2)):
 def run_reset_core():
     case = Case("reset_core", 20, 0x00200000)
     tags = [0x011, 0x222, 0x433, 0x644, 0x855, 0xA66]
+    sets = [16 + n for n in range(FILL_ENTRIES)]
     for phase in range(4):
         if phase:
             case.new_phase([0x00200000, 0x31000000, 0x00000003, 0x7FFF0000][phase])
+        if phase == 3:
+            # the same banks and entries again, so the tags of the lost fetches come back
+            plru = ref.ReplacementModel()
+            warm_path(case, plru, leaf_index(0, 23, 0x3C1))
+            for leaf in block_order(0x3C1, lambda bank: sets):
+                case.write(leaf, (leaf >> 3) % 64)
         random_traffic(case, 100, tags, (0, 1))
+        if phase == 2:
+            # every entry of every bank fetching when the reset hits, with long latencies
+            case.sync(1)
+            plru = ref.ReplacementModel()
+            warm_path(case, plru, leaf_index(0, 23, 0x3C1))
+            miss_block(case, plru, block_order(0x3C1, lambda bank: sets), {}, mark=CASE_RESET_IN_FLIGHT)
+            case.params[P_EXPECT + 4] = phase + 1
         if phase < 3:
             case.reset_point()
             random_traffic(case, 60, tags, (0, 1))
-    case.readback(limit=60)
+    case.readback(limit=100)
     assert not case.reenc
     return case
 
@@ -1124,6 +1397,51 @@ def run_reset_both():
         if phase < 8:
             case.reset_point()
             random_traffic(case, 40, tags, (0, 1))
+
+    # traffic that runs across the register resets of the last phase
+    random_traffic(case, 700, tags + [0x857], (0, 1, 2), gaps=(0, 1, 2, 3))
+    case.readback(limit=40)
+    assert not case.reenc
+    return case
+
+
+def run_outstanding():
+    case = Case("outstanding", 23, 0x00C00000)
+    plru = ref.ReplacementModel()
+    rounds = 3
+    tags = [0x2C1 + 2 * number for number in range(rounds)]
+
+    # Banks 0 to 3 miss under level-1 node (tag, sets 0 to 7) and banks 4 to 7
+    # under (tag, sets 8 to 15). Four sets of each bank hold clean leaves, and
+    # the fifth set of a round is empty.
+    def prepared(bank):
+        return [(0 if bank < 4 else 8) + n for n in range(4)]
+
+    def round_sets(number):
+        return lambda bank: prepared(bank) + [(4 if bank < 4 else 12) + number]
+
+    assert_fresh(case, [(bank, set_index) for bank in range(8) for set_index in range(16)])
+    slots = give_counters(case, plru, {(bank, set_index): [leaf_index(bank, set_index, tag) for tag in tags]
+                                       for bank in range(8) for set_index in prepared(bank)}, 0x6E0)
+
+    # Every bank's entries busy at once, three times. The top grants the
+    # banks' jobs round robin, so the second node's misses come 120 cycles
+    # later, when the first node's leaf fetches have been issued. Otherwise
+    # slot 1 would change between the misses of one bank, each change costing
+    # a DRAM and a MAC latency.
+    case.sync(1)
+    measured = 0
+    for number, tag in enumerate(tags):
+        warm_path(case, plru, leaf_index(0, 7, tag))
+        for half, banks in enumerate((range(4), range(4, 8))):
+            order = block_order(tag, round_sets(number), banks)
+            miss_block(case, plru, order, slots, mark=CASE_OUTSTANDING if number + half == 0 else 0, rate=True,
+                       gap=120 if half else None)
+            measured += len(order)
+        plru.install()
+        measured += 1
+    case.params[P_EXPECT + 1] = measured
+    case.sync(2)
     case.readback(limit=40)
     assert not case.reenc
     return case
@@ -1142,6 +1460,7 @@ RUNS = {
     "reset_core": run_reset_core,
     "reset_reg": run_reset_reg,
     "reset_both": run_reset_both,
+    "outstanding": run_outstanding,
 }
 
 
