@@ -15,8 +15,9 @@ CASE_FILES := $(wildcard tests/cases/*.hex)
 
 PERIOD_NS ?= 1.25
 SIM_THREADS ?= 4
+# sign-off's twelve runs, then reset_reg, which reset_both contains
 BENCH_RUNS ?= workload same_node misses overflow_leaf overflow_l1 overflow_root mac_error \
-	backpressure registers reset_core reset_reg reset_both
+	backpressure registers reset_core reset_both outstanding reset_reg
 
 # the core reset run also starts from random flop and memory contents
 RANDOM_START := +verilator+rand+reset+2 +verilator+seed+5
