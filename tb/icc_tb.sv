@@ -311,6 +311,7 @@ module icc_tb;
       18: return "core reset with every entry fetching";
       19: return "forty fills held";
       20: return "every entry of every bank missing";
+      21: return "parked write after a change of node";
       default: return "directed";
     endcase
   endfunction

@@ -62,6 +62,7 @@ CASE_L1_OVERFLOW_IN_FLIGHT = 17
 CASE_RESET_IN_FLIGHT = 18
 CASE_FORTY_FILLS = 19
 CASE_OUTSTANDING = 20
+CASE_PARKED_WRITE = 21
 
 FILL_ENTRIES = 5
 
@@ -404,6 +405,39 @@ def case_write_back_first(case, first_set):
             case.read(own, 11, trigger=EVENT_LEAF_SIGN, gap=number - 8)
         case.write(own, 12)
         case.read(own, 12, drain=True)
+
+
+def case_parked_write(case, bank, first_set):
+    """Replays to B move the line register to B while requests wait in the side register."""
+    third = leaf_index(bank, first_set - 1, 0x9C0)
+    for set_index in range(first_set - 1, first_set + 4):
+        assert (bank, set_index) not in case.used_sets, (bank, set_index)
+    for variant in range(2):
+        own = leaf_index(bank, first_set + 2 * variant, 0x9C0)
+        other = leaf_index(bank, first_set + 2 * variant + 1, 0x9C0)
+        if variant == 1:
+            case.read(third, 0, drain=True)
+        case.write(other, 0, drain=True, mark=CASE_PARKED_WRITE if variant == 0 else 0)
+
+        # fill the waiting list with writes and park a fifth
+        if variant == 0:
+            case.write(own, 0, drain=True, hold=HOLD_FILLS, hold_cycles=120, burst=7)
+            for n in range(1, 5):
+                case.write(own, n, burst=7)
+
+        # write only in the last replay and park a write to C behind a read
+        else:
+            case.read(own, 0, drain=True, hold=HOLD_FILLS, hold_cycles=120)
+            case.read(own, 1)
+            case.read(own, 2)
+            case.write(own, 3)
+            case.read(own, 4)
+            case.write(third, 5)
+
+        case.read(other, 0, drain=True)
+        for n in range(5):
+            case.read(own, n)
+    case.read(third, 5)
 
 
 def bring_to_63(case, leaf, slot, key=None):
@@ -970,6 +1004,7 @@ def run_same_node():
     case_claimed_hit(case, 20)
     case_stale_dirty(case, 24)
     case_claim_replay(case, 44)
+    case_parked_write(case, 2, 28)
 
     # victim choice, with MISS_COUNT read before and after
     case.sync(1)
