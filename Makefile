@@ -5,6 +5,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include flow/handoff.mk
 include tools/sim.mk
 include model/model.mk
 include scripts/checks.mk

@@ -11,36 +11,138 @@ the specification.
 Handover
 --------
 
+You receive two revisions of the block, the base and the final, each with
+both levels. The base is built from the RTL of the commit in its manifest. The
+final is built later by a variant of the flow, and where its bank RTL is
+unchanged it reuses the base bank. ``make handoff`` gathers both into
+``build/handoff/<revision>/<level>/``, the base from ``build/icc_bank`` and
+``build/icc_top``, the final from ``FINAL_BANK_DIR`` and ``FINAL_TOP_DIR``
+(``build/final/icc_bank`` and ``build/final/icc_top`` unless you set them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make handoff``
+     - both revisions (``HANDOFF_REVISIONS=base`` for the base alone)
+   * - ``make handoff-base``
+     - brings every flow stage of the base up to date, then gathers it
+   * - ``make handoff-final``
+     - gathers the final, and fails with a list of the missing files while
+       its build is absent
+   * - ``make compare-macros``
+     - compares the macros of ``BASE_DIR`` and ``FINAL_DIR`` (``build`` and
+       ``build/final`` unless you set them)
+   * - ``make compare-macros-fixture``
+     - shows that the comparison rejects a bank moved by 1.08 um
+
+The handoff stays under ``build/`` and is not committed.
+
+Views
+~~~~~
+
+Each level has the files below, named after the level (``icc_bank.gds``,
+``icc_top_slow.lib`` and so on).
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``icc_bank``
-     - ``icc_top``
+     - files
+     - how it is made
    * - GDS
-     - routed layout
-     - routed layout with the banks' GDS in place
+     - ``<level>.gds``
+     - Streamed from the final DEF with the kit's cell layouts. The top's GDS
+       holds the bank's GDS in every bank instance, so it is complete by
+       itself.
    * - LEF
-     - abstract written after routing
-     - not written yet
+     - ``<level>.lef``
+     - Abstract of the final database with its occupied layers bloated,
+       written at the bank's final stage and in the top's slow view session.
    * - Liberty
-     - one timing view per corner (slow, typical, fast), each written with
-       its own corner alone
-     - not written yet
+     - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing model of the extracted final database in the functional mode.
+       Each corner is written in a session of its own, because a model written
+       with several corners loaded takes the slow corner's clock-to-output at
+       every corner. The constraints have no ``set_driving_cell``, which the
+       model would otherwise count into every arc. The top's model includes
+       its banks through the bank's views.
    * - netlist
-     - final netlist without fillers and taps
-     - final netlist without fillers and taps
+     - ``<level>.v``
+     - The final database written without fillers, taps and supply pins. The
+       top instantiates ``icc_bank``, whose module is in the bank's netlist.
    * - SPEF
-     - slow and fast corners, from sign-off
-     - slow and fast corners, from sign-off, which has not run yet
+     - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Extracted from the final database with coupling capacitance, one
+       corner a session, by the platform's ``rcx_patterns.rules``, as the flow
+       extracts. The top's SPEF covers its own nets up to the bank pins, so
+       read the bank's SPEF once for each bank instance (``read_spef -path
+       u_bank0``).
    * - SDC
-     - functional and shift modes in one file, chosen by ``SIGNOFF_MODE``
-     - functional and shift modes in one file, chosen by ``SIGNOFF_MODE``
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - ``constraints/<level>.sdc`` read on the extracted final database with
+       the mode set and all three corners loaded, then written by
+       ``write_sdc``. The mode sets the core clock (1.25 ns or 10 ns) and holds
+       ``scan_en`` and ``test_mode`` at 0 or 1.
+
+The rules file holds a single model, so the three SPEF files rest on the same
+rules and none of them is a corner extraction. They differ only in a few
+resistor values, in fewer than 100 of the top's 2.6 million lines. Scale the
+wires yourself where your corners need it.
+
+The port budgets in the constraints count from the mean clock arrival at the
+block's registers (see Timing at the ports). In the written SDC they refer to
+the register whose clock pin lies nearest that mean at all three corners
+(``-reference_pin``). ``set_driving_cell`` is written without a library, so the
+file serves at every corner.
+
+Each revision's ``MANIFEST`` lists every file with its sha256, the make target
+that made it, the stamp of that flow stage (the hash of its inputs), the commit
+and state (``clean`` or ``dirty``) of the tree when it was gathered, and its
+source. For the base, make reruns any stage whose inputs have changed before it
+gathers, so every file matches the tree that the commit and state describe. For the final, the stamps are
+those of the variant's own stages. To check a copy, run this in the revision's
+folder::
+
+    awk -F'\t' 'NR > 1 {print $2 "  " $1}' MANIFEST | sha256sum -c
+
+The handoff runs no sign-off. The README gives the sign-off state and the
+commit that it was run on.
+
+SRAM views and LVS
+~~~~~~~~~~~~~~~~~~
 
 The SRAMs are the placeholder macros of the ASAP7 platform (``fakeram_256x128``
 and ``fakeram7_64x21``). They have no layout of their own, so their cells are
-empty in the GDS, and their Liberty is a typical view that is read at every
-corner. Timing and power figures that rest on them are estimates.
+empty in the GDS. Their Liberty is a typical view that is read at every corner,
+and the bank's constraints derate its cell delays by 10% each way. These
+figures rest on that view and are estimates:
+
+* the setup and hold slack of every SRAM path, at every corner
+* any arc of the slow and fast Liberty views that passes through an SRAM
+* power and the IR drop that the SRAMs draw
+
+LVS traced metal and vias to the cells' pins and extracted no device, because
+the kit has no LVS deck for ASAP7. Nothing inside the empty SRAM cells was seen
+by DRC or LVS.
+
+Falling back to the base
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision is required to keep the base's outline, pins and ports, so
+the base views can replace the final ones without a change on your side. Fall back by
+revision, never file by file: take every file of both levels from
+``build/handoff/base``, because the top's GDS holds its own bank and its
+Liberty, SPEF and SDC were made with its own bank views. Check the copies
+against the base ``MANIFEST`` and time the block again, since the base's arcs
+differ from the final's.
+
+Before you rely on the exchange, check that the two LEF files give the same
+``SIZE`` and the same pins. ``make compare-macros`` shows whether the final
+keeps every macro of the base (the eight bank instances at the top and the
+eight SRAMs in the bank) with the same master, location and orientation, and
+names each difference.
 
 Clocks and resets
 -----------------
