@@ -9,6 +9,7 @@ include flow/handoff.mk
 include tools/sim.mk
 include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: ci function-ci function-bank function-top signoff-bank signoff-top
 

@@ -577,3 +577,134 @@ at which the reset is seen.
 A register access whose ``reg_req`` rises after both resets have ended is
 performed normally. A write aborted by ``reg_rst_n`` may or may not have taken
 effect.
+
+Final revision: key-ID way reservation
+--------------------------------------
+
+The final revision lets you reserve cache ways for key IDs. A table of 64
+entries, one for each key ID, holds the ways that a miss of that key ID may
+replace, and sixteen counters count the misses of each group of four key IDs.
+The ports, the bank partition and everything else on this page are the same
+as in the base revision. With every mask zero, which is the state after a
+core reset, the final revision behaves as the base revision apart from its new
+registers, and it keeps the hit latency, the throughput and the credit loop of
+the base revision.
+
+Way masks
+~~~~~~~~~
+
+When Taurage-ICC accepts a counter request, it looks up the mask of the
+request's key ID (``cnt_req_data`` bits 54:49), and the request carries that
+mask to its bank. Bit ``w`` of the mask allows way ``w``. A mask of zero
+allows every way, and so does 0xF.
+
+The mask restricts only the choice of a victim. A way outside the mask is not
+eligible (section Replacement), so a miss takes the lowest-numbered empty way
+among the eligible ways that its mask allows, and otherwise follows the
+pseudo-LRU tree among them. The tree is used and updated as in the base
+revision. A request finds its leaf in any way, whatever its mask, and the mask
+of a request that hits or joins a miss has no effect. A leaf that sits in a
+way that its key ID no longer allows therefore stays there until it is
+replaced. The leaf of a page that several key IDs use goes to a way that the
+mask of the request that missed allows.
+
+Registers
+~~~~~~~~~
+
+The final revision adds these registers to those of the section Register
+port. The other rules of that section hold for them, and addresses that
+neither table names still read zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x60 + 4n, n = 0 to 7
+     - ``KEY_WAYS0`` to ``KEY_WAYS7``
+     - RW
+     - 0
+     - masks of key IDs ``8n`` to ``8n+7``, the mask of key ID ``8n+i`` at bits ``4i+3 : 4i``
+   * - 0x84 + 4g, g = 0 to 15
+     - ``GROUP_MISS0`` to ``GROUP_MISS15``
+     - RW
+     - 0
+     - misses of key-ID group ``g`` (key IDs ``4g`` to ``4g+3``), wrapping
+
+For example, the mask of key ID 13 is in ``KEY_WAYS1`` (0x64) at bits 23:20.
+A write replaces the eight masks of its word, so to change one key ID you
+write the other seven masks back unchanged.
+
+Changing a mask in traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You can write the table at any time, also while ``ENABLE`` is 1 and requests
+are in flight. The write takes effect at the rising edge of ``clk`` at which
+Taurage-ICC performs the access, which is the edge at which its acknowledge
+starts back across the crossing. A counter request accepted at that edge or
+earlier uses the old mask, and one accepted at a later edge uses the new mask.
+Requests already accepted keep their old mask up to their tag compare, also
+while they wait in their bank.
+
+At the ports, a request accepted before the ``reg_clk`` edge that first
+samples ``reg_req`` high for the write uses the old mask, and a request
+accepted after ``reg_ack`` rises uses the new mask.
+
+When every allowed way is busy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A miss has no eligible way when each way that its mask allows is claimed by an
+outstanding miss in the same set, or is in use by a hit in the same set one or
+two cycles earlier. The miss then waits in its bank, and the requests behind it
+in that bank wait too, so that each leaf keeps its order. The waiting miss goes
+on once one of its allowed ways is released. A claimed way is released
+when the miss that claimed it has installed its fill and the last request
+waiting for that fill has been replayed. The wait always ends, because a fill
+needs no further counter request.
+
+While the miss waits, its bank returns no credit. Once that bank's credits are
+spent, ``cnt_req_ready`` stays low, so requests to the other banks wait as
+well, although their responses still leave. With a mask of one way, the
+misses of a key ID to one set are therefore served one at a time.
+
+Miss counts by key-ID group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``GROUP_MISSg`` counts the responses that ``MISS_COUNT`` counts whose request
+has a key ID in group ``g``, that is with key ID bits 5:2 equal to ``g``. Each
+such response counts once, in the group of its own key ID, so a request that
+joins the miss of another key ID counts in its own group. As long as you write
+none of the counts, the sixteen counts add up to ``MISS_COUNT`` modulo 2^32.
+
+A count wraps from 0xFFFF_FFFF to 0 at the next miss of its group, as
+``MISS_COUNT`` does. You can write a count, for example to clear it or to start
+it near its limit. The written value holds from the edge that performs the
+write, and a miss of the same group counted at that edge is lost. A write
+leaves the other counts and ``MISS_COUNT`` unchanged.
+
+A read returns the count as it stood just before the ``clk`` edge that
+performs the access. It includes every miss counted at an earlier edge, and
+all 32 bits come from that one edge, so a read never mixes an old and a new
+value. A response is counted no later than the edge that transfers it at the
+counter response port, so a read whose ``reg_req`` rises after that transfer
+includes it.
+
+Resets and start-up
+~~~~~~~~~~~~~~~~~~~
+
+A core reset (``rst_n``) clears every mask and every count. A register domain
+reset (``reg_rst_n``) alone keeps them, and a write that it aborts may or may
+not have taken effect. To reserve ways from the first request on, write the
+table before you set ``ENABLE`` (step 4 of the section Start-up).
+
+Identification
+~~~~~~~~~~~~~~
+
+The final revision reads 0x1CC0_0100 in ``ID``, the same value as the base
+revision, because it changes no register of the base revision and software
+written for the base revision runs on it unchanged. To tell the two revisions
+apart, write a nonzero value to ``KEY_WAYS0`` during start-up and read it back.
+The base revision reads zero there.
