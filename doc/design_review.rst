@@ -33,9 +33,11 @@ Plan review
        before the parent's fill, which then has nowhere to go.
      - high
      - A fetch is issued only when its fill has a place to land. In the
-       design the walk tracker issues one fetch at a time and streams the
-       victim out of the entry before the fill arrives.
-     - ``walk_protocol.m``, bench runs ``misses`` and ``backpressure``
+       design the walk tracker streams the victim out of the entry before the
+       leaf fetch is issued, ancestors land in the sequencer's own register,
+       and leaves in four landing buffers that drain without any fetch.
+     - ``walk_protocol.m``, ``walk_concurrent.m``, bench runs ``misses``,
+       ``backpressure`` and ``outstanding``
    * - DR-3
      - The 64th write to a line clears the minors, and a 100-bit request
        cannot carry the old minors that re-encryption needs. A child fetched
@@ -58,7 +60,7 @@ Plan review
      - medium
      - Every ready and valid output is gated by its domain's synchronized
        reset.
-     - bench runs ``reset_core``, ``reset_reg``, ``reset_both``
+     - bench runs ``reset_core``, ``reset_both``
    * - DR-6
      - The line register is displaced by a write to another node while a
        write to its own node is already in flight, which then reads a stale
@@ -142,33 +144,36 @@ A second reading of the plan found six more cases.
        fetches an old copy and raises a false integrity error, or waits on
        it and hangs.
      - high
-     - Ancestors are never cached in the banks. The walk tracker keeps them
-       in its slots and runs one job at a time, so a probe cannot race an
-       ancestor's eviction.
-     - ``walk_protocol.m``, bench run ``misses``
+     - Ancestors are never cached in the banks. The walk tracker's sequencer
+       keeps them in its slots and runs its jobs one at a time, so a probe
+       cannot race an ancestor's eviction. Leaf fetches in flight carry the
+       parent counter of their issue.
+     - ``walk_protocol.m``, ``walk_concurrent.m``, bench run ``misses``
    * - R2-4
      - Re-MAC of 64 children in a chain whose ancestors fill every slot has
        no place to land the children, and hangs.
      - high
-     - The landing buffer serves as the child buffer, and it is free because
-       jobs run one at a time.
+     - The sequencer's own landing register serves as the child buffer, and
+       it is free because the sequencer runs one job at a time. Leaf fills
+       land elsewhere.
      - bench run ``overflow_l1``
    * - R2-5
      - A fetch overtakes the write-back of the same node at the DRAM
        controller and returns the old copy.
      - high
      - The MAC result of a sign and write back is returned only once the
-       write is ordered ahead of later fetches, and the walk tracker starts
-       no job before it.
-     - bench run ``misses``
+       write is ordered ahead of later fetches, and the sequencer starts no
+       job before it (rule W1).
+     - bench run ``misses`` (write-back before fetch, also under load)
    * - R2-6
      - Fills and MAC results from before a core reset arrive after it and
        are taken for new requests.
      - high
-     - Until ``ENABLE`` is set every fill and MAC result is accepted and
-       discarded, and a reply whose tag is not the outstanding one is
-       discarded.
-     - bench run ``reset_core``
+     - From a core reset until ``ENABLE`` no fetch or MAC request is
+       outstanding, so every reply is discarded, and a reply whose tag
+       matches no outstanding request is discarded. The start-up drains the
+       links first.
+     - bench run ``reset_core`` (also with forty fetches in flight)
 
 Review of the design's changes
 ------------------------------
@@ -199,5 +204,165 @@ same way.
        whole chain.
      - medium
      - Accepted for the same reason. Walk commands to the banks never wait,
-       so no job can wait for another.
-     - ``walk_protocol.m``
+       so no job can wait for another. Since the concurrent misses (below),
+       only the sequencer's jobs wait for each other, and leaf fetches go on
+       meanwhile.
+     - ``walk_protocol.m``, ``walk_concurrent.m``
+
+Review of the signed-off base
+-----------------------------
+
+The base as first signed off was read against the requirements: documents,
+constraints, configurations, run records and pictures. No flow was run for
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - Misses are served one at a time for the whole block. Forty misses at
+       once with D = 200 and M = 20 take about 9,800 cycles, where the
+       requirements' five outstanding misses per bank would take under
+       1,000.
+     - high
+     - The walk tracker is split into the sequencer and the leaf path. Each
+       bank keeps ``FILL_ENTRIES`` leaf fetches in flight, 40 for the
+       block, fills and MAC results return in any order, and the
+       specification states the miss bandwidth in terms of D and M. The
+       changed protocol was reviewed (below).
+     - bench run ``outstanding`` (figure
+       ``bench_outstanding_misses_per_bank``, a goal of at least 5),
+       ``walk_concurrent.m``
+   * - R3-2
+     - The top's clock trunk reaches the bank pins at 353 to 355 ps against
+       its share of 340 ps.
+     - low
+     - The trunk's buffer size was the cause: BUFx12f repeats the 730 um
+       from the port to the far banks faster than x8, x16 or x24 at the slow
+       corner. The root and every level above the leaves are BUFx12f.
+     - trunk report of the flow (``top-clock-report``) and the flat clock
+       check of ``make signoff``
+   * - R3-3
+     - The mutant that inverts the write-back rule for the head of the side
+       register survived, with no argument given.
+     - low
+     - A parked write burst after a change of node shows the mutant as three
+       idle response cycles. The order that parks a write behind a read is
+       argued in the testbench notes.
+     - bench run ``same_node`` (parked write after a change of node), the
+       mutation run in CI
+   * - R3-4
+     - The signed-off figures came from steps run one by one, so a rebuild
+       from a clean checkout was not shown to reproduce them.
+     - medium
+     - ``make signoff`` is run once from a clean checkout with an empty
+       build folder, and the README takes its figures from that run.
+     - the run record of that run in ``runs/``
+
+Review of the concurrent misses
+-------------------------------
+
+The changed plan of R3-1 (the interface specification, the microarchitecture
+page and the performance section) was reviewed against the requirements by
+working concrete cases through it, without the RTL. Twenty cases came out
+correct, among them a sibling's eviction and a change of slot 1 under leaf
+fetches in flight, a slot 1 overflow with fetches in flight, an ancestor or a
+leaf that fails with fetches in flight, tag reuse, and the parent registers
+running out. The table keeps the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - case
+     - severity
+     - fix
+     - covered by
+   * - CM-1
+     - Four fills fill the landing buffers and a fifth waits while the MAC
+       request register holds a sign and write back. If the MAC engine can
+       take the write only once the memory controller accepts it, and the
+       memory controller accepts no write while its read return waits,
+       nothing moves.
+     - high
+     - The interface specification states the two rules that the memory
+       system must keep (MAC acceptance and results independent of
+       ``dram_fill_ready``, verify results not behind a write) and the
+       longest time ``dram_fill_ready`` is low when they hold.
+     - bench run ``backpressure`` (forty fills held), whose models keep the
+       rules
+   * - CM-2
+     - A later miss of a dirty victim's leaf reaches the walk tracker before
+       the victim's ``EVICT``, and the leaf is fetched stale.
+     - high
+     - Already so in the design, now stated: the job queue is first in,
+       first out in the order of tag compare, and an ``EVICT`` and its
+       ``MISS`` travel as one item. The ordering rules for fetches and write
+       backs of one node are stated at the ports.
+     - bench run ``misses`` (write-back before fetch, also under load), the
+       testbench's write-back ordering checks
+   * - CM-3
+     - An ancestor fails during an ``EVICT`` and the update is lost. Once
+       the altered node is restored, the stale leaf verifies and its counters
+       are handed out again.
+     - high
+     - Not changed in the design. The interface specification states that a
+       failed verification must be taken as fatal for the keys in use, and
+       that new keys are needed after a core reset.
+     - bench run ``mac_error`` (error status and counts); no test shows the
+       reuse, which the specification leaves to the integrator
+   * - CM-4
+     - The miss bandwidth was wrong for random leaves, left out the entries'
+       limit, and did not define D and M.
+     - medium
+     - The performance section defines D and M and gives the sequencer's
+       cost per miss, the block's rate as the largest of four limits, and
+       figures for random reads and writes.
+     - bench run ``outstanding`` (misses per 1,000 cycles); the random
+       traffic figures are derived, not measured
+   * - CM-5
+     - Clearing ``ENABLE`` in traffic could be read as dropping replies,
+       and ``DRAM_BASE`` or ``ROOT_CLEAR`` could be written mid-walk.
+     - medium
+     - ``ENABLE`` gates only new requests. ``DRAM_BASE`` is written only
+       while ``ENABLE`` is 0 and ``STATUS.IDLE`` is 1, ``ROOT_CLEAR`` only
+       before the first ``ENABLE``.
+     - bench run ``registers`` (requests refused while ``ENABLE`` is low);
+       no run clears ``ENABLE`` with misses in flight
+   * - CM-6
+     - Port statements that a testbench cannot hold the block to: the fetch
+       and write-back order, "starts nothing else", valids dropped in a core
+       reset, and ``cnt_rsp_ready`` that waits on other outputs.
+     - low
+     - Each statement is reworded in the interface specification.
+     - the testbench's port checks (tb/README.rst), bench runs
+       ``reset_core`` and ``backpressure``
+   * - CM-7
+     - One late fill holds its parent register, and after three more level 1
+       changes the sequencer waits for it. A slot 1 overflow waits for every
+       leaf fetch of the block.
+     - low
+     - Both stalls are stated in the performance section.
+     - bench run ``overflow_l1`` (level-1 overflow under leaf fetches); no
+       run holds one fill while four parent registers are in use
+   * - CM-8
+     - A stray MAC result could mark a landed buffer as verified, and stray
+       fill tags had no rule.
+     - low
+     - Already so in the design, now stated: results are taken only by a
+       buffer whose verify has been transferred, and fills without a valid,
+       transferred record are discarded.
+     - bench run ``backpressure`` (stray fills and results in every form)
+   * - CM-9
+     - Start-up step 2 gave no way to observe the drain of the links.
+     - low
+     - The step says that the drain is taken from the memory controller and
+       the MAC engine.
+     - bench run ``reset_core`` (replies from before a reset)

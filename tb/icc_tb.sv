@@ -107,6 +107,7 @@ module icc_tb;
 
   // run settings
   string test_name = "workload";
+  string case_dir;
   int unsigned seed = 1;
   int rsp_ready_pct = 100;
   int dram_ready_pct = 100;
@@ -1909,7 +1910,8 @@ module icc_tb;
     for (int t = 0; t < 256; t++) tag_at_reset[t] = 1'b0;
     for (int k = 0; k < 8; k++) begin burst_active[k] = 0; isolated_seen[k] = 0; end
     for (int k = 0; k < 32768; k++) case_mem[k] = '0;
-    $readmemh({"tests/cases/", test_name, ".hex"}, case_mem);
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    $readmemh({case_dir, "/", test_name, ".hex"}, case_mem);
     request_count = int'(param(P_COUNT));
     for (int n = 0; n < request_count; n++) position_of[int'(stim(n)[48:36])] = n;
     for (int k = 0; k < EVENT_KINDS; k++) begin event_count[k] = 0; event_mark[k] = 0; end
