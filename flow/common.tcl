@@ -51,6 +51,21 @@ proc set_level_routing {} {
   set_wire_rc -clock -layer M5
 }
 
+# Source a step of the router's own from the hook folder
+# A missing folder or hook stops the stage, because a step left out would
+# change the layout without a word.
+proc run_hook {name} {
+  if {![info exists ::env(LAYOUT_HOOKS)]} {
+    error "hooks: LAYOUT_HOOKS is not set, so the $name hook cannot be found"
+  }
+  set path [file join $::env(LAYOUT_HOOKS) $name.tcl]
+  if {![file isfile $path]} {
+    error "hooks: $path does not exist"
+  }
+  puts "hooks: running $name from $path"
+  uplevel #0 [list source $path]
+}
+
 proc open_stage {name} {
   global level_dir design_sdc dont_use_cells
   read_db $level_dir/$name.odb
@@ -232,13 +247,16 @@ proc check_macros {} {
               dict set tracks($layer_name) $track 1
             }
           }
-          set rect [odb::Rect]
-          $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-          $transform apply $rect
+          # Move the corners one by one, because OpenROAD's transform
+          # takes a point from Tcl but no rectangle.
+          set low [odb::new_Point [$shape xMin] [$shape yMin]]
+          set high [odb::new_Point [$shape xMax] [$shape yMax]]
+          $transform apply $low
+          $transform apply $high
           if {[$layer getDirection] eq "HORIZONTAL"} {
-            set middle [expr {([$rect yMin] + [$rect yMax]) / 2}]
+            set middle [expr {([$low getY] + [$high getY]) / 2}]
           } else {
-            set middle [expr {([$rect xMin] + [$rect xMax]) / 2}]
+            set middle [expr {([$low getX] + [$high getX]) / 2}]
           }
           if {![dict exists $tracks($layer_name) $middle]} {
             incr off_track

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 open_stage $stage
 set_propagated_clock [all_clocks]
 if {$stage in {route final}} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  run_hook extraction
 } else {
   estimate_parasitics -placement
 }

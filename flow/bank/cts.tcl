@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 # was 100 um from one and came 30 ps late. SLVT buffers keep insertion about
 # 30 ps below LVT's.
 set clock_buffers [lmap size $clock_buffer_sizes { string cat $size _ASAP7_75t_SL }]
-clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
-  -max_skew $clock_max_skew
+set clock_tree_options [list -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers]
+run_hook clock_tree
 
 # Check that each SRAM hangs on the register tree
 # Walking up from its pin, its branch must join branches that clock
@@ -79,7 +79,9 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-report_clock_latency -clock clk -corner slow > $level_dir/reports/cts_latency.rpt
-report_clock_skew -clock clk -corner slow > $level_dir/reports/cts_skew.rpt
+report_clock_latency -clocks clk -scenes slow > $level_dir/reports/cts_latency.rpt
+# The skew report names no clock, because OpenROAD's fails on -clocks, and
+# the bank has one clock.
+report_clock_skew -scenes slow > $level_dir/reports/cts_skew.rpt
 report_stage cts
 save_stage cts

@@ -6,9 +6,11 @@ open_stage route
 set_propagated_clock [all_clocks]
 
 # Time the extracted layout at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_clock_latency -clock clk -corner slow > $level_dir/reports/final_latency.rpt
-report_clock_skew -clock clk -corner slow > $level_dir/reports/final_skew.rpt
+run_hook extraction
+report_clock_latency -clocks clk -scenes slow > $level_dir/reports/final_latency.rpt
+# The skew report names no clock, because OpenROAD's fails on -clocks, and
+# the bank has one clock.
+report_clock_skew -scenes slow > $level_dir/reports/final_skew.rpt
 report_stage final
 report_limits final
 

@@ -54,4 +54,4 @@ save_stage place
 # clock port's driver into every arc.
 write_abstract_lef -bloat_occupied_layers $level_dir/$design.lef
 set_drive 0 [all_inputs]
-write_timing_model -corner slow -library_name ${design}_slow $level_dir/${design}_slow.lib
+write_timing_model -scene slow -library_name ${design}_slow $level_dir/${design}_slow.lib

@@ -43,9 +43,8 @@ global_connect
 check_placement
 
 # Count what is left
-set markers [detailed_route -check_only -output_drc $level_dir/reports/route_check.rpt -verbose 0]
-check_wiring
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+run_hook route_check
+run_hook extraction
 report_stage route
 report_limits route
 puts "route: [llength [[ord::get_db_block] getNets]] nets"

@@ -11,8 +11,8 @@ read_db $level_dir/final.odb
 read_sdc $level_dir/${design}_views.sdc
 set_propagated_clock [all_clocks]
 set_level_routing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+run_hook extraction
 
 # Write the model
-write_timing_model -corner $corner -library_name ${design}_$corner $level_dir/${design}_$corner.lib
+write_timing_model -scene $corner -library_name ${design}_$corner $level_dir/${design}_$corner.lib
 puts "views: wrote the $corner view"

@@ -15,8 +15,8 @@ set block [ord::get_db_block]
 # and x8 is too weak.
 set clock_buffers [lmap size $clock_buffer_sizes { string cat $size _ASAP7_75t_SL }]
 set tree_buffer ${clock_tree_buffer}_ASAP7_75t_SL
-clock_tree_synthesis -root_buf $tree_buffer -tree_buf $tree_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew
+set clock_tree_options [list -root_buf $tree_buffer -tree_buf $tree_buffer -buf_list $clock_buffers]
+run_hook clock_tree
 
 # Find the trunk, the clock nets from the port to the bank clock pins
 proc driver_of {net} {
@@ -54,7 +54,8 @@ create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach name $trunk {
   assign_ndr -ndr clock_trunk -net $name
 }
-set_net_routing -layers M6-M7 [get_nets $trunk]
+set trunk_layers M6-M7
+run_hook trunk_routing
 puts "cts: [llength $trunk] trunk nets on M6 and M7"
 
 # Time the ports from the built tree
@@ -70,7 +71,7 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-report_clock_latency -corner slow > $level_dir/reports/cts_latency.rpt
-report_clock_skew -corner slow > $level_dir/reports/cts_skew.rpt
+report_clock_latency -scenes slow > $level_dir/reports/cts_latency.rpt
+report_clock_skew -scenes slow > $level_dir/reports/cts_skew.rpt
 report_stage cts
 save_stage cts

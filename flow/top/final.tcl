@@ -6,9 +6,9 @@ open_stage route
 set_propagated_clock [all_clocks]
 
 # Time the extracted layout at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_clock_latency -corner slow > $level_dir/reports/final_latency.rpt
-report_clock_skew -corner slow > $level_dir/reports/final_skew.rpt
+run_hook extraction
+report_clock_latency -scenes slow > $level_dir/reports/final_latency.rpt
+report_clock_skew -scenes slow > $level_dir/reports/final_skew.rpt
 report_stage final
 report_limits final
 

@@ -40,9 +40,7 @@ detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
 # buffers, and the estimate at global route leaves them a few ps short at
 # sign-off, so the routed layout is repaired to a setup margin.
 set route_setup_margin 20
-repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer]
+run_hook route_repair
 
 # Fill the rows
 # Only plain fillers go in after routing: decaps could break spacing to wires.
@@ -52,9 +50,8 @@ global_connect
 check_placement
 
 # Count what is left
-set markers [detailed_route -check_only -output_drc $level_dir/reports/route_check.rpt -verbose 0]
-check_wiring
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+run_hook route_check
+run_hook extraction
 report_stage route
 report_limits route
 puts "route: [llength [[ord::get_db_block] getNets]] nets"
