@@ -183,8 +183,11 @@ $(TOP_DIR)/cts.stamp: $(call stale,$(TOP_DIR)/cts.stamp,$(TOP_CTS_HASH)) | $(TOP
 	echo $(TOP_CTS_HASH) > $@
 
 # Trunk insertion and balance, top clock port to every bank clock pin (slow corner)
-top-clock-report: $(TOP_DIR)/cts.stamp
-	CLOCK_SETUP=flow/top/setup.tcl CLOCK_STAGE=cts CLOCK_SINKS=macros CLOCK_LIMITS="340 20" \
+# The trunk is judged on the extracted routes. At the tree stage its wires are
+# estimated from placement with the clock wire's resistance, and the trunk,
+# which is routed on M6 and M7, read 30 to 37 ps higher there.
+top-clock-report: $(TOP_DIR)/final.stamp
+	CLOCK_SETUP=flow/top/setup.tcl CLOCK_STAGE=final CLOCK_SINKS=macros CLOCK_LIMITS="340 20" \
 	  $(call layout_session,$(TOP_DIR),scripts/clock_report.tcl,$(TOP_DIR)/clock_report.log)
 	grep '^clock_report:' $(TOP_DIR)/clock_report.log
 
