@@ -16,6 +16,11 @@ fault_case = LEVEL_DIR=$(abspath $(1)) FAULT_DIR=$(abspath $(3)) FLOW_HOME=$(FLO
 shift_simulate = (cd $(1) && $(SIM_TOOL) sim -f files.f --top scan_shift_tb -nospecify \
   --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache cache > $(2) 2>&1)
 
+# Four-state reset check of a prepared folder, from X and without delays:
+# $(call xreset_simulate,DIR,LOG)
+xreset_simulate = (cd $(1) && $(SIM_TOOL) sim -f files.f --top icc_xreset_tb -nospecify \
+  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache cache +period_ns=1.25 +netlist > $(2) 2>&1)
+
 # Flat timing, with its inputs in the environment
 flat_time = FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECK_THREADS) \
   $(PNR_TOOL) -threads $(CHECK_THREADS) -no_init -exit scripts/flat_timing.tcl
