@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?= --record
 
 include flow/flow.mk
 include flow/handoff.mk
@@ -11,13 +12,13 @@ include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
 
-.PHONY: ci function-ci function-bank function-top signoff-bank signoff-top
+.PHONY: ci function-ci function-bank function-top function-top-final signoff-bank signoff-top
 
-# Continuous integration: the function checks at both levels, then the
-# bank's flow through global placement with its checks
+# Continuous integration: the function checks at both levels and of the final
+# revision's top, then the bank's flow through global placement with its checks
 ci: function-ci ci-flow
 
-function-ci: function-bank function-top
+function-ci: function-bank function-top function-top-final
 
 function-bank:
 	signoff run signoff/icc_bank.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_bank -j $(SIGNOFF_CORES)
@@ -25,11 +26,33 @@ function-bank:
 function-top:
 	signoff run signoff/icc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top -j $(SIGNOFF_CORES)
 
-# Whole sign-off from an empty build folder
+function-top-final: final-src
+	signoff run signoff/icc_top_final.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top_final -j $(SIGNOFF_CORES)
+
+# Own checks of the final revision, on its folder and its sign-off run, and
+# the comparison of its macros with the base
+FINAL_CHECK_STEPS := scan-top xreset-netlist vt-share utilization flat-timing flat-clock
+.PHONY: final-scripts
+final-scripts:
+	@failed=""; \
+	for step in $(FINAL_CHECK_STEPS); do \
+	  $(MAKE) --no-print-directory -f scripts/checks.mk BUILD_DIR=$(FINAL_DIR) \
+	    BANK_SIGNOFF_DIR=$(SIGNOFF_OUT)/icc_bank TOP_SIGNOFF_DIR=$(SIGNOFF_OUT)/icc_top_final $$step \
+	    || failed="$$failed $$step"; \
+	done; \
+	for step in compare-macros compare-macros-fixture; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "final-scripts: failed:$$failed"; exit 1; fi; \
+	echo "final-scripts: pass"
+
+# Whole sign-off of both revisions from an empty build folder
 # The folder is emptied rather than removed, because build may be a link.
 # Each step runs whatever the earlier ones gave, and the target fails at the
-# end if any of them failed.
-SIGNOFF_STEPS := signoff-bank signoff-top top-views signoff-scripts flat-clock
+# end if any of them failed. The base's runs go first, because the final's
+# top reads the base bank's run and freezes against the base top.
+SIGNOFF_STEPS := signoff-bank signoff-top top-views top-clock-report signoff-scripts flat-clock \
+  xreset xreset-netlist signoff-top-final final-scripts
 .PHONY: signoff
 signoff:
 	rm -rf build/*

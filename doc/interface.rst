@@ -221,8 +221,9 @@ leaf is not cached misses and takes a victim way from the eligible ways of its
 set. A way is not eligible while an outstanding miss has claimed it, or while
 a request that hit it is still between tag compare and merge, which is the
 case for a hit in the same set one or two cycles earlier. A way outside the
-bank's way mask is not eligible either, and the mask that Taurage-ICC uses
-allows every way.
+request's way mask is not eligible either. In the base revision the mask
+allows every way, and the final revision takes it from a table (section
+Final revision: key-ID way reservation).
 
 The miss takes the lowest-numbered eligible way that is empty. When every
 eligible way holds a node, the miss follows the tree. The tree has three bits.
@@ -438,6 +439,14 @@ overflow. A request to another page can still be answered before the
 overflowing write when that write waits for its leaf to be fetched.
 The engine, which also issues the counter requests, must then hold its own
 reads and writes of that page until the page is re-encrypted.
+
+``reenc_req_ready`` must not wait for ``cnt_req_ready`` or for a counter
+response. The responses that a leaf overflow holds are released only once
+the fifth transfer is taken, and while they are held the bank may take no
+further request. The header carries the key ID of the overflowing write
+alone, because Taurage-ICC keeps no key ID for each line. Where a page holds
+lines under more than one key, the engine must re-encrypt each line with its
+own.
 
 Register port
 -------------
@@ -668,13 +677,32 @@ needs no further counter request.
 While the miss waits, its bank returns no credit. Once that bank's credits are
 spent, ``cnt_req_ready`` stays low, so requests to the other banks wait as
 well, although their responses still leave. With a mask of one way, the
-misses of a key ID to one set are therefore served one at a time.
+misses of a key ID to one set are therefore served one at a time, and two
+such misses are enough to close the request port for up to one miss latency
+(about ``D + M + 20`` cycles when the parent is held, more when ancestors are
+fetched). A key ID with a narrow mask can thus slow the requests of every
+other key ID, and that delay is visible to them. The base revision needs five
+misses to one set for the same stall.
+
+Limits of the reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The masks decide only where a miss of a key ID may place its leaf. Hits
+ignore them and update the pseudo-LRU tree of their set, so the hits of one
+key ID steer the victim that a miss of another key ID takes within the ways
+that both may use. A key ID whose mask is zero may replace any way, including
+ways that other key IDs reserve. For ways that no other key ID can take, give
+every key ID a nonzero mask and make the masks of the groups you separate
+disjoint. With masks of whole halves (0x3 and 0xC), and pages that the groups do not
+share, the hits of one group no longer steer the other's victims either,
+because the choice within a half depends only on the uses of that half's
+ways.
 
 Miss counts by key-ID group
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``GROUP_MISSg`` counts the responses that ``MISS_COUNT`` counts whose request
-has a key ID in group ``g``, that is with key ID bits 5:2 equal to ``g``. Each
+``GROUP_MISSg`` counts the responses that ``MISS_COUNT`` counts, integrity
+errors included, whose request has a key ID in group ``g``, that is with key ID bits 5:2 equal to ``g``. Each
 such response counts once, in the group of its own key ID, so a request that
 joins the miss of another key ID counts in its own group. As long as you write
 none of the counts, the sixteen counts add up to ``MISS_COUNT`` modulo 2^32.
@@ -695,16 +723,24 @@ includes it.
 Resets and start-up
 ~~~~~~~~~~~~~~~~~~~
 
-A core reset (``rst_n``) clears every mask and every count. A register domain
-reset (``reg_rst_n``) alone keeps them, and a write that it aborts may or may
-not have taken effect. To reserve ways from the first request on, write the
-table before you set ``ENABLE`` (step 4 of the section Start-up).
+A core reset (``rst_n``) clears every mask and every count. A register access
+in flight at a core reset completes after the reset ends (section Resets), so
+a table write in flight then takes effect after the clear. A register domain
+reset (``reg_rst_n``) alone keeps the masks and counts, and a write that it
+aborts may or may not have taken effect. To reserve ways from the first
+request on, write the table after ``STATUS.INIT_DONE`` and before you set
+``ENABLE`` (section Start-up).
+
+A mask change is complete for every request once ``reg_ack`` of the write has
+risen and ``STATUS.IDLE`` has been read as 1 after it: requests accepted
+earlier may still choose a victim with the old mask until they pass tag
+compare, up to one miss latency later.
 
 Identification
 ~~~~~~~~~~~~~~
 
-The final revision reads 0x1CC0_0100 in ``ID``, the same value as the base
-revision, because it changes no register of the base revision and software
-written for the base revision runs on it unchanged. To tell the two revisions
-apart, write a nonzero value to ``KEY_WAYS0`` during start-up and read it back.
-The base revision reads zero there.
+The final revision reads 0x1CC0_0101 in ``ID``, where the base revision reads
+0x1CC0_0100. The low byte is the revision, so software tells the two apart
+without writing any register. The final revision changes no other register
+of the base revision, and software written for the base revision runs on it
+unchanged.

@@ -543,3 +543,27 @@ pending, the return FIFO and the port register are empty, the walk tracker and
 its job FIFO are idle, and no fetch, fill stream, MAC request or re-encryption
 is in flight. The root has a valid bit that a core reset clears and
 ``ROOT_CLEAR`` sets, and ``ROOT_MAJOR`` reads 0 while it is clear.
+
+Final revision
+~~~~~~~~~~~~~~
+
+The final revision changes the top alone. The bank honours the way mask on
+REQ bus bits 11:8 in both revisions, so one hardened bank serves both tops,
+and the base top drives the mask bits to zero.
+
+* The register file holds the 64 masks in eight 32-bit words and the sixteen
+  group counts. The counts share one incrementer, because at most one
+  response passes the channel mouth per cycle, and they count where
+  ``MISS_COUNT`` counts, from the key-ID group on the RSP bus.
+* Ingress looks up the mask of the request's key ID with a 64-to-1 selection
+  of 4 bits and loads it into the REQ bus register with the request. The
+  select comes from ``cnt_req_data`` bits 54:49, whose budget leaves 0.75 ns
+  of the cycle, and the register's load enable stays that of the base, so
+  the look-up adds a selection and one gate to the port's path. Synthesis
+  gave it 192 ps of slack at the slow corner, against 195 ps for the base
+  path into the same register. The credit loop and the hit latency do not
+  change.
+
+Synthesis at the slow corner gives the final top 28,419 cells against
+25,271 for the base top, 3,148 more. Counted over the unique logic, the top
+and one bank, that is 6.5%.

@@ -122,6 +122,20 @@ nodes in the same way without the wait.
 The testbench measures the first case in run ``outstanding`` (section
 Performance, figures measured by the testbench).
 
+Revisions
+---------
+
+Two revisions are built from one repository. The base revision ships without
+key-ID way reservation, and the final revision adds it (the interface
+specification, section Final revision: key-ID way reservation). The final's
+RTL is the base's with the patch ``eco/final.patch`` applied, and it changes
+the top alone. The bank's way mask logic is in the base bank already, where
+the base top ties the mask to zero, so both tops use the same hardened bank
+and the base remains a drop-in fallback with the same outline, pins and
+ports. The requirements expected the base bank to start slightly below the
+final bank's utilization. Here both revisions share one bank, at the
+utilization given in section Floorplan.
+
 Sizes
 -----
 

@@ -155,7 +155,7 @@ $(BANK_DIR)/picture.stamp: $(call stale,$(BANK_DIR)/picture.stamp,$(BANK_PICTURE
 
 # Whole sign-off, one run at a time
 signoff-bank: $(BANK_DIR)/gds.stamp $(BANK_DIR)/views.stamp $(BANK_DIR)/picture.stamp
-	signoff run signoff/icc_bank.toml -j $(THREADS)
+	signoff run signoff/icc_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Top layout, on the routed bank's abstract and views
 $(TOP_DIR)/floorplan.stamp: $(call stale,$(TOP_DIR)/floorplan.stamp,$(TOP_FLOORPLAN_HASH)) | $(TOP_DIR)/synth.stamp $(BANK_DIR)/views.stamp
@@ -225,7 +225,7 @@ $(TOP_DIR)/picture.stamp: $(call stale,$(TOP_DIR)/picture.stamp,$(TOP_PICTURE_HA
 
 # The top's sign-off reads the bank's own run, so the bank's goes first.
 signoff-top: $(TOP_DIR)/gds.stamp $(TOP_DIR)/picture.stamp
-	signoff run signoff/icc_top.toml -j $(THREADS)
+	signoff run signoff/icc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Floorplan and scan checks
 check-floorplan: $(BANK_DIR)/place.stamp $(TOP_DIR)/place.stamp

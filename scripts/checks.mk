@@ -20,7 +20,7 @@ TOP_LAST_DB = $(call last_stage,$(TOP_DIR),odb)
 TOP_LAST_DEF = $(call last_stage,$(TOP_DIR),def)
 
 .PHONY: ci-flow check-faults early-bank early-top \
-  scan-bank scan-top scan-fixture vt-share utilization flat-timing signoff-scripts
+  scan-bank scan-top scan-fixture xreset-netlist vt-share utilization flat-timing signoff-scripts
 
 # CI flow
 # Placement stops on its own checks. The checks after it all run, and the
@@ -118,6 +118,19 @@ scan-fixture:
 	else \
 	  echo "scan-fixture: the broken chain was not rejected"; exit 1; \
 	fi
+
+# Four-state reset check of the routed netlists, the top with its banks
+XRESET_NETLIST_DIR := $(CHECK_DIR)/xreset
+xreset-netlist:
+	rm -rf $(XRESET_NETLIST_DIR)
+	mkdir -p $(XRESET_NETLIST_DIR)
+	$(call write_netlist,$(TOP_LAST_DB),$(XRESET_NETLIST_DIR)/icc_top.v,$(XRESET_NETLIST_DIR)/netlist.log)
+	$(call write_netlist,$(BANK_LAST_DB),$(XRESET_NETLIST_DIR)/icc_bank.v,$(XRESET_NETLIST_DIR)/bank_netlist.log)
+	python3 scripts/scan_shift.py models --top icc_top --netlist $(XRESET_NETLIST_DIR)/icc_top.v \
+	  --netlist $(XRESET_NETLIST_DIR)/icc_bank.v $(SCAN_MODELS) --bench tb/icc_xreset_tb.sv --out $(XRESET_NETLIST_DIR)
+	$(call xreset_simulate,$(XRESET_NETLIST_DIR),simulation.log); status=$$?; \
+	  grep -v '^- ' $(XRESET_NETLIST_DIR)/simulation.log | tail -n 5; \
+	  test $$status -eq 0 && test "$$(grep -v '^$$' $(XRESET_NETLIST_DIR)/simulation.log | grep -v '^- ' | tail -n 1)" = "BENCH PASS"
 
 # SLVT share and utilization of each level
 vt-share:

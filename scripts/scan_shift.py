@@ -184,6 +184,20 @@ def prepare(args):
     print(f"scan_shift: {args.top} has {flops} scan flops on {args.chains} chains, {cycles} cycles to shift")
 
 
+def models(args):
+    """Write the models of the other threshold voltages and a file list for a netlist simulation."""
+    modules = read_modules(args.netlist)
+    if args.top not in modules:
+        sys.exit(f"scan_shift: no module {args.top} in {', '.join(args.netlist)}")
+    os.makedirs(args.out, exist_ok=True)
+    write_flavours(used_cells(modules, args.top), args.model, os.path.join(args.out, "flavours.v"))
+    with open(os.path.join(args.out, "files.f"), "w") as target:
+        target.write("--timescale 1ns/1ps\n")
+        for path in args.model + args.extra + [os.path.join(args.out, "flavours.v")] + args.netlist + args.bench:
+            target.write(os.path.abspath(path) + "\n")
+    print(f"scan_shift: file list for {args.top} with {len(args.netlist)} netlists in {args.out}")
+
+
 def judge(args):
     with open(os.path.join(args.out, "expected.json")) as source:
         expected = json.load(source)
@@ -266,6 +280,14 @@ def main():
     command.add_argument("--seed", type=int, default=7)
     command.add_argument("--out", required=True)
 
+    command = commands.add_parser("models", help="write cell models and a file list for another bench")
+    command.add_argument("--top", required=True)
+    command.add_argument("--netlist", action="append", required=True)
+    command.add_argument("--model", action="append", default=[], help="cell models")
+    command.add_argument("--extra", action="append", default=[], help="SRAM models")
+    command.add_argument("--bench", action="append", default=[], help="testbench files")
+    command.add_argument("--out", required=True)
+
     command = commands.add_parser("judge", help="compare the recorded streams")
     command.add_argument("--out", required=True)
 
@@ -276,6 +298,8 @@ def main():
     args = parser.parse_args()
     if args.command == "prepare":
         prepare(args)
+    elif args.command == "models":
+        models(args)
     elif args.command == "judge":
         sys.exit(judge(args))
     else:

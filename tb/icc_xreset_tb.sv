@@ -59,10 +59,12 @@ module icc_xreset_tb;
   bit core_checks = 1'b0;
   bit reg_checks = 1'b0;
   int unsigned cycle = 0;
+  bit netlist_run = 1'b0;
   int responses = 0;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) ;
+    netlist_run = $test$plusargs("netlist");
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -85,7 +87,9 @@ module icc_xreset_tb;
         fail($sformatf("unknown core control output: req_ready %b rsp_valid %b dram_req %b fill_ready %b mac_req %b mac_rsp_ready %b reenc %b",
                        cnt_req_ready, cnt_rsp_valid, dram_req_valid, dram_fill_ready,
                        mac_req_valid, mac_rsp_ready, reenc_req_valid));
-      if ($isunknown(scan_out))
+      // In a routed netlist each scan output is the last flop of its chain,
+      // which has no reset and is read only while the chains shift.
+      if (!netlist_run && $isunknown(scan_out))
         fail($sformatf("unknown scan_out %b", scan_out));
       if (cnt_rsp_valid && $isunknown(cnt_rsp_data))
         fail("unknown response data");
