@@ -366,3 +366,102 @@ running out. The table keeps the findings.
      - The step says that the drain is taken from the memory controller and
        the MAC engine.
      - bench run ``reset_core`` (replies from before a reset)
+
+Review of the final revision
+----------------------------
+
+The final revision's plan (the interface specification's section for it,
+with the sections it builds on) was reviewed against the requirements by
+working concrete cases through it, without the RTL or the patch. Every
+single-way, two-way, zero and 0xF mask against every tree state, table
+writes in traffic, several key IDs on one leaf, counts at their limit and
+under a read, the sum rule, a register domain reset alone and the start-up
+order came out correct. The table keeps the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - Key ID 5 with mask 0x1 misses two leaves of one set. The second miss
+       parks, its bank returns no credit, and the request port closes for
+       every key ID for up to one miss latency.
+     - medium
+     - Accepted as the bank's behaviour and stated, with its bound and the
+       fact that other key IDs can see it, in the section When every allowed
+       way is busy.
+     - final bench (one-way mask cases); the stall's length is derived, not
+       measured
+   * - F-2
+     - A leaf overflow holds the bank's responses while a miss waits for a
+       claimed way. If the re-encryption engine waits for the request port
+       before it takes the request, nothing moves.
+     - medium
+     - The interface specification states that ``reenc_req_ready`` must not
+       wait for ``cnt_req_ready`` or a counter response. This holds for the
+       base revision as well.
+     - bench run ``overflow_leaf`` (held responses), whose sink never waits
+       for the request port
+   * - F-3
+     - ``ID`` read the same in both revisions, and the way to tell them
+       apart changed a mask.
+     - medium
+     - The final revision reads 0x1CC0_0101.
+     - final bench, run ``registers``
+   * - F-4
+     - The base bank already holds the way mask logic, where the
+       requirements expected the base to ship without it and its bank to
+       start slightly lower.
+     - medium
+     - Kept, and stated as a deviation in the specification, section
+       Revisions: one hardened bank serves both tops, so the base is a
+       drop-in fallback. The base top ties the mask to zero.
+     - macro comparison of ``make signoff`` (the same bank in both tops)
+   * - F-5
+     - The final top's look-up path, its timing and its size were not
+       planned.
+     - medium
+     - The microarchitecture page, section Final revision, places the
+       look-up ahead of the REQ bus register with its slack, the counts at
+       the channel mouth, and gives the size.
+     - sign-off of the final top (timing of the request port)
+   * - F-6
+     - A table write in flight at a core reset could leave a mask set after
+       the reset.
+     - low
+     - Stated: the access completes after the reset, and the table is
+       written after ``STATUS.INIT_DONE``.
+     - none
+   * - F-7
+     - It was not said whether error responses count in the group counts.
+     - low
+     - They count, as in ``MISS_COUNT``.
+     - final bench (sum rule against ``MISS_COUNT``)
+   * - F-8
+     - Software had no point at which a mask change is complete.
+     - low
+     - Stated: after ``reg_ack`` of the write and a read of
+       ``STATUS.IDLE`` as 1.
+     - final bench (table write in traffic)
+   * - F-9
+     - The limits of the isolation were not stated.
+     - low
+     - Section Limits of the reservation.
+     - none, a statement of what the design does not do
+   * - F-10
+     - The Replacement section said that the mask allows every way.
+     - low
+     - Reworded for both revisions.
+     - none
+   * - F-11
+     - A page written under several key IDs is re-encrypted with the key ID
+       of the overflowing write alone.
+     - low
+     - Stated at the re-encryption port for both revisions.
+     - none
+

@@ -67,8 +67,15 @@ edge.
      - 100%
    * - idle response cycles in back-to-back writes to one leaf
      - 0
+   * - leaf fetches of one bank in flight at once, smallest over the banks,
+       with every entry of every bank missing (run ``outstanding``)
+     - 5
+   * - misses served per 1,000 cycles in that run, with a DRAM latency of
+       200 to 400 cycles and a MAC latency of 8 to 40
+     - 41.4
 
-The limit on the hit latency is given in the interface specification, section
+The figures are those of the testbench at commit c4df1b3 and are repeated by
+every sign-off run's bench. The limit on the hit latency is given in the interface specification, section
 Counter request and response.
 
 Misses
