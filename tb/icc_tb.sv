@@ -155,6 +155,9 @@ module icc_tb;
   bit reset_handled = 1'b0;
   int reset_events = 0;
   logic [31:0] dram_base = '0;
+  bit enable_cleared = 1'b0;
+  int unsigned ready_while_cleared = 0;
+  int unsigned offered_while_cleared = 0;
 
   bit     issued   [0:8191];
   bit     answered [0:8191];
@@ -292,6 +295,8 @@ module icc_tb;
   // names of the directed cases, numbered as in the case generator
   function automatic string case_label(int number);
     case (number)
+      // 22 to 26 are the final revision's
+      27: return "ENABLE cleared with every entry fetching";
       1: return "replay overtaken";
       2: return "side register overflow";
       3: return "hit on a claimed way";
@@ -555,6 +560,16 @@ module icc_tb;
         && (cnt_req_ready || cnt_rsp_valid || dram_req_valid || mac_req_valid || reenc_req_valid))
       fail($sformatf("core port active before ENABLE: req_ready %b rsp_valid %b dram_req %b mac_req %b reenc %b",
                      cnt_req_ready, cnt_rsp_valid, dram_req_valid, mac_req_valid, reenc_req_valid));
+
+    // no request taken while software holds ENABLE at 0
+    if (enable_cleared && !core_reset_seen) begin
+      if (cnt_req_valid) offered_while_cleared++;
+      if (cnt_req_ready) begin
+        ready_while_cleared++;
+        if (ready_while_cleared == 1)
+          fail($sformatf("cnt_req_ready high while ENABLE is 0 (request %s)", cnt_req_valid ? "offered" : "not offered"));
+      end
+    end
 
     // valid outputs hold with stable data
     if (checks_on && !core_reset_seen) begin
@@ -1459,6 +1474,70 @@ module icc_tb;
       $display("fills held for 500 cycles: %0d requests in flight", outstanding);
       dram_hold = 1'b0;
     end
+    clear_enable_in_flight();
+  endtask
+
+  // ENABLE cleared and set again with every entry of every bank fetching
+  task automatic clear_enable_in_flight();
+    logic [31:0] value;
+    int waited, reads, in_flight, leaf_fetches;
+    int unsigned accepted_before, answered_before, cleared_at;
+    bit ready_before;
+
+    // wait at sync point 3 with the block in flight, without draining
+    waited = 0;
+    while (sync_at != 3 && waited < 400000) begin @(posedge clk); waited++; end
+    if (sync_at != 3) begin
+      fail("stimulus never reached sync point 3");
+      return;
+    end
+    while ((fetches_in_flight(1) < 8 * FILL_ENTRIES || !cnt_req_ready) && cycle < dram_hold_until) @(posedge clk);
+    ready_before = cnt_req_ready;
+    reg_write_word(REG_CTRL, 32'h0);
+    enable_cleared = 1'b1;
+    cleared_at = cycle;
+    in_flight = outstanding;
+    leaf_fetches = fetches_in_flight(1);
+    accepted_before = accepted_total;
+    answered_before = answered_total;
+    $display("ENABLE cleared at cycle %0d: %0d requests and %0d leaf fetches in flight, fills held until cycle %0d, MAC results until cycle %0d",
+             cycle, in_flight, leaf_fetches, dram_hold_until, mac_hold_until);
+    if (!ready_before) fail("cnt_req_ready low before ENABLE was cleared, so its fall was not seen");
+    if (leaf_fetches < 8 * FILL_ENTRIES)
+      fail($sformatf("only %0d leaf fetches in flight when ENABLE was cleared", leaf_fetches));
+    reg_check(REG_CTRL, 32'h0, "CTRL with ENABLE cleared");
+    release_sync();
+
+    // the requests in flight complete with ENABLE low
+    waited = 0;
+    while (outstanding > 0 && waited < 20000) begin @(posedge clk); waited++; end
+    if (outstanding > 0)
+      fail($sformatf("%0d of the %0d requests in flight at the clear unanswered %0d cycles later", outstanding, in_flight, waited));
+    $display("requests in flight at the clear: %0d answered by cycle %0d", answered_total - answered_before, cycle);
+    reads = 0;
+    do begin
+      reg_read_word(REG_STATUS, value);
+      reads++;
+    end while (!value[2] && reads < 8);
+    if (!value[2]) fail($sformatf("STATUS.IDLE not set with ENABLE low (STATUS %h)", value));
+    wait_cycles(200);
+    if (accepted_total != accepted_before)
+      fail($sformatf("%0d requests accepted while ENABLE was 0", accepted_total - accepted_before));
+    if (offered_while_cleared == 0) fail("no request offered while ENABLE was 0");
+    $display("ENABLE low for %0d cycles: STATUS %h after %0d reads, a request offered in %0d cycles, cnt_req_ready high in %0d",
+             cycle - cleared_at, value, reads, offered_while_cleared, ready_while_cleared);
+
+    // traffic after ENABLE is set again
+    enable_cleared = 1'b0;
+    answered_before = answered_total;
+    reg_write_word(REG_CTRL, 32'h1);
+    $display("ENABLE set again at cycle %0d", cycle);
+    wait_sync(4);
+    $display("after ENABLE was set again: %0d requests answered by cycle %0d", answered_total - answered_before, cycle);
+    if (answered_total - answered_before != case_mem[PARAM_BASE + P_EXPECT + 3][31:0])
+      fail($sformatf("%0d requests answered after ENABLE was set again, expected %0d",
+                     answered_total - answered_before, case_mem[PARAM_BASE + P_EXPECT + 3][31:0]));
+    release_sync();
   endtask
 
   task automatic run_overflow_l1();

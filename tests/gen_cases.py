@@ -66,6 +66,9 @@ CASE_PARKED_WRITE = 21
 
 FILL_ENTRIES = 5
 
+# The final revision numbers its own cases 22 to 26.
+CASE_ENABLE_CLEARED = 27
+
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 
 
@@ -873,6 +876,46 @@ def case_level1_overflow(case, plru, bank, tag, group):
         case.read(leaf, 32 + n)
 
 
+def case_enable_cleared(case, tag, group):
+    """ENABLE cleared while every entry of every bank fetches, and set again once all is answered.
+
+    Forty misses, with their fills and then their MAC results held, and a
+    write joining each of them are accepted before sync point 3, where the
+    testbench clears ENABLE. The requests from sync point 3 on are offered
+    while ENABLE is low and taken once it is set again, and sync point 4
+    follows them.
+    """
+    plru = ref.ReplacementModel()
+    base = 8 * group
+    free = {bank: [set_index for set_index in range(base, base + 8) if (bank, set_index) not in case.used_sets]
+            for bank in range(8)}
+    assert all(len(free[bank]) >= FILL_ENTRIES for bank in range(8)), free
+    spare = min(bank for bank in range(8) if len(free[bank]) > FILL_ENTRIES)
+    sets = lambda bank: free[bank][:FILL_ENTRIES]
+
+    # forty misses held in flight, each joined by a write to another line
+    warm_path(case, plru, leaf_index(spare, free[spare][FILL_ENTRIES], tag))
+    order = block_order(tag, sets)
+    slots = {leaf: (3 * n + 1) % 64 for n, leaf in enumerate(order)}
+    holds = [(HOLD_FILLS, 600)] + [(0, 0)] * (len(order) - 2) + [(HOLD_MAC, 800)]
+    miss_block(case, plru, order, slots, holds=holds, mark=CASE_ENABLE_CLEARED)
+    for leaf in order:
+        kind, _, _ = modelled(case, plru, True, leaf, (slots[leaf] + 32) % 64)
+        assert kind == "join"
+    plru.install()
+
+    # after ENABLE is set again: hits on every leaf, then misses under another level-1 node
+    case.sync(3)
+    first = len(case.entries)
+    for leaf in order:
+        case.read(leaf, (slots[leaf] + 32) % 64)
+        case.read(leaf, slots[leaf])
+    for n, leaf in enumerate(block_order(tag + 1, sets)):
+        case.write(leaf, (5 * n + 2) % 64)
+    case.params[P_EXPECT + 3] = len(case.entries) - first
+    case.sync(4)
+
+
 # runs
 
 def run_workload():
@@ -1087,6 +1130,9 @@ def run_misses():
     for _ in range(120):
         leaf = leaf_index(rng.randrange(8), rng.randrange(2), rng.choice(tags))
         case.request(rng.random() < 0.6, line_address(leaf, rng.randrange(64)), gap=rng.choice([0, 0, 3]))
+
+    # ENABLE cleared with every entry of every bank fetching
+    case_enable_cleared(case, 0x5C8, 3)
     case.readback()
     assert not case.reenc
     return case
