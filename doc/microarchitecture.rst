@@ -521,6 +521,10 @@ Rules that order the walk tracker:
   fetch was issued. That counter cannot change while the fetch is in flight: a
   leaf whose fetch is outstanding is not cached, so no ``EVICT`` increments its
   minor, and the only other change, a minor overflow in slot 1, waits for W3.
+  Once the fill has landed, a re-MAC may change the counter in DRAM before
+  the verify is sent. The verify is still right, because it checks the copy
+  in the landing buffer with the counter in the record, both from before the
+  re-MAC.
 * W3. A re-MAC of the children of slot 1 starts only when no leaf fetch is
   outstanding, so no fill can carry a MAC that the re-MAC wrote after the
   fetch was issued, and no leaf is fetched twice at once.

@@ -1,13 +1,17 @@
 Protocol models
 ===============
 
-Two Murphi models check the parts of Taurage-ICC where requests collide: the
-walk protocol between the banks, the walk tracker, DRAM and the MAC engine
-(``model/walk_protocol.m``), and one bank's update pipeline cycle by cycle
-(``model/bank_pipeline.m``). They are checked with rumur. You run both with
-the ``model`` target of the make include ``model/model.mk``, which generates each verifier in ``build/model/``, compiles it
-with ``-O2 -mcx16``, runs it on 4 threads and fails if a model reports an
-error, misses a cover point or runs longer than 300 s.
+Three Murphi models check the parts of Taurage-ICC where requests collide: the
+walk protocol of the serial walk tracker that ran one job at a time
+(``model/walk_protocol.m``), the concurrent miss path of the walk tracker with
+its sequencer and leaf path (``model/walk_concurrent.m``), and one bank's
+update pipeline cycle by cycle (``model/bank_pipeline.m``). They are checked
+with rumur. You run them with the ``model`` target of the make include
+``model/model.mk``, which generates each verifier in ``build/model/`` (or the
+folder that you give in ``MODEL_BUILD``), compiles it with ``-O2 -mcx16``, runs
+it on 4 threads and fails if a model reports an error, misses a cover point or
+runs longer than 300 s. The concurrent model runs twice, with two parent
+registers (``model-concurrent``) and with one (``model-concurrent-one-register``).
 
 Each model has constants that select a variant of the design. The checked-in
 values are the proposed design. Setting one of them to ``false`` gives the
@@ -15,6 +19,11 @@ variant named in the findings below, which the model is seen to fail.
 
 Walk protocol model
 -------------------
+
+This model describes the walk tracker that ran one job to its end before it
+took the next. The concurrent model below replaces it for misses. It is kept
+because it still checks the leaf overflow, the NODE bus commands and the
+re-MAC rule with the bank's messages in separate steps.
 
 The model contains two banks of one set with two ways and two fill/evict
 entries, one waiting request per entry, a one-entry side register, the
@@ -85,6 +94,109 @@ second overflow while the overflow buffer is busy is not reached. Leaves of
 one bank never share a parent at this size, unlike the design, where eight
 siblings share a bank.
 
+Concurrent walk model
+---------------------
+
+The model follows the walk tracker in which misses run concurrently. The
+sequencer takes jobs in order, owns slot 1 and the root, fetches and verifies
+ancestors and re-MAC children, signs and writes back, and ends a ``MISS`` job as
+soon as its leaf fetch has been issued. The leaf path holds a record for each
+fill/evict entry of each bank, the parent registers and the landing buffers.
+A fill lands in the lowest-numbered free buffer, takes over its record and the
+major of the record's parent register, is verified with that counter, and is
+streamed to its entry. DRAM returns fills, and the MAC engine returns results,
+in any order. The banks are those of the walk protocol model, with two waiting
+requests per entry and a victim choice that takes the first empty eligible way,
+else the way that the LRU bit names (the pseudo-LRU tree of a two-way set).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size in the model
+   * - tree
+     - 6 leaves, 2 level-1 nodes of 3 children each, the root (2 children)
+   * - bank of a leaf
+     - leaf index modulo 2, so each level-1 node has children in both banks and two children in one bank
+   * - bank
+     - one set of two ways, two fill/evict entries with two waiting requests each, a one-entry FIFO and side register, the overflow buffer
+   * - leaf path
+     - 4 records, 2 landing buffers, 2 parent registers (1 in the second run)
+   * - outstanding
+     - 4 leaf fetches and 1 sequencer fetch, 2 verifies and 1 sign and write back
+   * - node
+     - major 0 to 2, minors 0 to 3 (overflow at 3)
+   * - start values
+     - level-1 minors of children 0 and 1 and both root minors at 3, level-1 minor of child 2 at 2, leaf minor 0 at 2 and leaf minor 1 at 3
+   * - requests
+     - reads of line 0, at most 2 in flight in the whole model, one write (line 0 or 1) to a leaf of level-1 node 0
+   * - corruption
+     - none, or level-1 node 1 and leaf 1 corrupt in DRAM from the start
+
+The write goes to a leaf of level-1 node 0 because the leaves of node 1
+mirror them with the banks swapped, and are doomed in the corrupt start. With
+these start values the write's leaf overflows on line 1, its eviction
+overflows the level-1 minor (leaves 0 and 1) or only increments it (leaf 2),
+and the first write-back of slot 1 overflows the root minor.
+
+A few steps are merged where nothing else can observe the state between them:
+
+* The sequencer's fetch, its fill and its verify are one step, because no other
+  unit writes that node or reads the sequencer meanwhile. The step still needs
+  a free landing buffer, as the fill does at the DRAM port.
+* A sign and write back is a request, and a later step writes DRAM and returns
+  the result. A leaf's DRAM read happens when its fill returns.
+* Streaming a fill on the FILL bus and installing it is one step. The
+  sequencer's error fill goes first, otherwise the lowest-numbered verified
+  buffer. A verify is sent for the lowest-numbered landed buffer first.
+* ``SEND_ENTRY``, ``SEND_OVERFLOW``, the NODE bus and ``REENC_DONE`` are part
+  of the step in which the sequencer takes the job.
+* A request reaches tag compare in the step that accepts it when nothing is
+  queued ahead of it in its bank.
+
+Before ``ENABLE`` a fill and a MAC result from before the reset arrive and are
+discarded, and no request is accepted (section Start-up of the interface
+specification).
+
+The properties are those of the walk protocol model (ownership, data and per-leaf
+order, integrity, progress by deadlock detection), with the ownership places
+extended by the records and the landing buffers. A leaf's eviction counts as a
+copy until its write reaches DRAM. The model also asserts the rules directly:
+
+* no leaf fetch is issued while a write back of that leaf is outstanding (W1),
+* while a leaf fetch is outstanding and slot 1 holds its parent, the record's
+  minor and its parent register's major equal slot 1's counter for that leaf
+  (W2),
+* a re-MAC never fetches a leaf whose leaf fetch is outstanding (W3),
+* a record and its entry are used again only after the earlier fill has been
+  streamed (W4),
+* at most one sign and write back is outstanding, and it comes from the
+  sequencer (W5),
+* a reply from before the reset arrives only before ``ENABLE`` (W6),
+* each parent register's count equals the number of records that point to it,
+  and the current register holds slot 1's major.
+
+Cover points show two leaf fetches outstanding, two verifies outstanding, a
+verify and a sign and write back outstanding, both landing buffers waiting for
+the FILL bus, a request waiting in the entry of an outstanding fetch, a
+sibling's eviction incrementing slot 1 while a leaf fetch is outstanding, a
+slot-1 re-MAC waiting for an outstanding leaf fetch, a landed leaf waiting for
+its verify after its parent's major changed, a root re-MAC with a leaf fetch
+outstanding, slot 1 replaced while a leaf fetch is outstanding, a leaf's miss
+waiting behind the write back of its own eviction, a leaf fill that fails its
+verify and a response held for ``REENC_DONE``. With two parent registers, both
+are in use and a buffer takes its major from a register that is no longer
+current. With one, a leaf fetch waits for the register to free.
+
+The model leaves out the cycle timing of the sequencer and the leaf path, the
+MAC request register that the leaf path shares with the sequencer, tag values
+and fills or results with an unknown tag, more than two requests in flight
+(so at most two records are valid and the 40 records, four landing buffers and
+four parent registers of the design are not filled), more than one write, the
+ancestor slots above level 1, the bank's pipeline timing and the RSP bus
+arbitration. Corruption is present from the start, and resets other than the
+start-up are not modelled.
+
 Bank pipeline model
 -------------------
 
@@ -133,8 +245,9 @@ tag memory (tag reads and writes happen in the same cycle).
 Results
 -------
 
-Both models were run with ``make model`` on 4 threads while other jobs shared
-the machine.
+The models were run with ``make model`` on 4 threads while other jobs shared
+the machine. The whole target took about 9.5 minutes, about half of it in the
+C compiler.
 
 .. list-table::
    :header-rows: 1
@@ -147,18 +260,31 @@ the machine.
    * - ``walk_protocol.m``
      - 7,335,207
      - 17,092,682
-     - 78 to 81 s
+     - 72 to 81 s
+     - no error, every cover point reached
+   * - ``walk_concurrent.m``, two parent registers
+     - 6,855,742
+     - 16,286,962
+     - 86 to 89 s
+     - no error, every cover point reached
+   * - ``walk_concurrent.m``, one parent register
+     - 3,573,344
+     - 8,394,710
+     - 42 to 45 s
      - no error, every cover point reached
    * - ``bank_pipeline.m``
      - 10,661,923
      - 54,619,550
-     - 104 s
+     - 78 to 104 s
      - no error, every cover point reached
 
 A first walk model with two credits per bank, three requests in flight and
 three writes passed 36 million states without finishing in 300 s, and a rumur
 liveness property on the bank model took longer than the state search itself,
-so both were cut to the sizes above.
+so both were cut to the sizes above. A first concurrent model, with the write
+allowed to any leaf, a corrupt leaf and a corrupt level-1 node as separate
+start states, and a separate step for every FIFO entry and response, explored
+36,097,196 states in 456 s. Three requests in flight did not finish in 900 s.
 
 ``make model-variants`` sets each variant constant to ``false`` and expects its
 model to fail. The results are:
@@ -193,12 +319,31 @@ model to fail. The results are:
    * - ``walk_protocol.m`` ``EVICT_ENDS_AT_RESULT``
      - not seen to fail (9,497,491 states, no error)
      -
+   * - ``walk_concurrent.m`` ``EVICT_ENDS_AT_RESULT`` (W1)
+     - leaf fetch issued while its write back is outstanding
+     - 384,151
+   * - ``walk_concurrent.m`` ``REMAC_WAITS_FOR_FETCHES`` (W3)
+     - leaf fetched twice at once
+     - 110,735
+   * - ``walk_concurrent.m`` ``VERIFY_WITH_RECORD``
+     - false integrity error in verification
+     - 23,621
 
-The last variant is a listed miss. At this size the two leaves of a level-1
-node sit in different banks, so the job after an eviction always writes back
-the dirty slot first and must wait for the MAC engine. The order of a
-write-back ahead of a later fetch of the same node is therefore not shown by
-the model and must be covered by the testbench case below.
+The serial model's ``EVICT_ENDS_AT_RESULT`` is a listed miss, so
+``make model-variants`` still fails after it has run every variant. At that
+size the two leaves of a level-1 node sit in different banks, so the job after
+an eviction always writes back the dirty slot first and must wait for the MAC
+engine. The concurrent model, where two children of a level-1 node share a
+bank, shows the same rule (W1) fail, and the testbench case below covers it
+as well.
+
+The concurrent variants first fail on the assertions that state W1 and W3
+directly. With those two assertions removed they fail on the consequence:
+without W1 the fetched leaf and its eviction are two live copies at once
+(256,827 states), and without W3 a leaf's fill carries the MAC that the re-MAC
+wrote after the fetch was issued, so it fails its verify although it is intact
+(27,591 states). The verify-time variant fails although W3 holds, because a
+leaf that has landed is no longer an outstanding fetch (next section).
 
 Findings
 --------
@@ -274,6 +419,39 @@ returns the integrity error. The slot's update is lost as well. The proposed fix
 that fails verification during a re-MAC is skipped and the re-MAC completes
 (``REMAC_SKIPS_FAILED``). The failed child stays corrupt and keeps failing.
 
+Concurrent misses
+~~~~~~~~~~~~~~~~~
+
+The concurrent model found no counterexample against the proposed design at
+the sizes above. The three variants fail with these traces, which the
+testbench cases below follow.
+
+Without W1, leaf 0 is written and so dirty in bank 0, and while a miss of
+leaf 4 holds the other way, a read of its sibling leaf 2 misses in the same
+bank and evicts it. The eviction overflows the level-1 minor and re-MACs
+leaves 1 and 2. A read of leaf 0 then misses again, so its ``MISS`` job
+follows the ``EVICT``. The ``EVICT`` ends when its
+sign request is sent, and the sequencer issues leaf 0's fetch while the write
+back is still outstanding, so DRAM can return the copy from before the
+eviction.
+
+Without W3, leaf 0 is dirty in bank 0 and a read of its sibling leaf 1 misses
+in bank 1. While leaf 1's fetch is outstanding, a read of leaf 2 evicts leaf 0
+and the eviction overflows the level-1 minor. The re-MAC fetches leaf 1 and
+signs it with (1, 0) at once, and leaf 1's fill, read after that write,
+carries the new MAC. It is verified with the recorded (0, 3) and fails.
+
+With the verify-time variant, a write of leaf 0 and a read of leaf 2 both miss
+in bank 0 and both fills land. Leaf 0 is installed and written, while leaf 2
+waits for its verify. A read of leaf 4 evicts leaf 0, the eviction overflows
+the level-1 minor, and the re-MAC changes slot 1 to major 1. Leaf 2's copy was
+signed with (0, 2), so a verify with the counter now in slot 1 fails. W3 does
+not help here, because a fill that has landed is no longer an outstanding
+fetch. W2 therefore holds only until the fill lands, and from then on the
+landing buffer's copy of the counter must be used. In the design the leaf path
+has priority at the MAC request register, which makes this window short, but
+the model has no such register and shows that the copy is needed.
+
 Decisions
 ---------
 
@@ -298,9 +476,14 @@ The models settle these points that the contract leaves open:
   counter.
 * A parent probe cannot race an ancestor's eviction in this design, because
   banks never hold upper-level nodes and every ancestor update, write-back and
-  fetch runs inside the serial walk tracker. The model has no such message.
-* The child buffer for a re-MAC is the landing buffer. The model asserts that
-  it is free whenever a re-MAC fetch is issued.
+  fetch runs inside the walk tracker's sequencer. The models have no such
+  message.
+* In the serial model the child buffer for a re-MAC is the landing buffer, and
+  the model asserts that it is free whenever a re-MAC fetch is issued. In the
+  concurrent design it is the sequencer's own landing register.
+* A leaf is verified with the counter that its landing buffer took over from
+  the record and the parent register when the fill landed, never with slot 1
+  as it is at verify time (``VERIFY_WITH_RECORD``).
 
 Cases for the testbench
 -----------------------
@@ -336,8 +519,15 @@ Cases for the testbench
        then read leaves under every level-1 node. Only leaves under the
        corrupt node may return the integrity error.
    * - write-back before fetch
-     - Evict a dirty leaf and immediately miss on it again with the MAC
-       result delayed. The fetch must not be sent before the result.
+     - Evict a dirty leaf by a miss of a sibling in the same bank, so that
+       slot 1 already holds their parent, and immediately miss on the evicted
+       leaf again with the MAC result delayed. The fetch must not be sent
+       before the result.
+   * - re-MAC with a sibling fetch outstanding
+     - Bring a leaf's level-1 minor to 63 and make the leaf dirty. Miss on a
+       sibling in another bank and hold its fill, then evict the dirty leaf.
+       No re-MAC fetch may be sent before the sibling's fill has arrived, and
+       the sibling must pass its verify.
    * - overflow replayed behind a busy overflow buffer
      - Overflow a line, and while ``REENC`` is pending let a second overflowing
        write wait on a miss of another leaf of the same bank.

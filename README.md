@@ -88,7 +88,7 @@ both levels and the floorplan and scan checks.
 |---|---|
 | `make bench` | the twelve testbench runs in the simulator |
 | `make xreset` | the four-state reset check |
-| `make model` | the two protocol models (outside CI) |
+| `make model` | the three protocol models (outside CI) |
 | `make -f flow/flow.mk bank-final top-final` | both levels to GDS |
 | `make signoff` | empties `build/`, rebuilds both levels to GDS, signs both off and runs the project's own sign-off scripts |
 
