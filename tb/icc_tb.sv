@@ -297,6 +297,8 @@ module icc_tb;
     case (number)
       // 22 to 26 are the final revision's
       27: return "ENABLE cleared with every entry fetching";
+      28: return "requests queued behind a parked write";
+      29: return "STATUS.IDLE with the ports quiet";
       1: return "replay overtaken";
       2: return "side register overflow";
       3: return "hit on a claimed way";
@@ -635,6 +637,9 @@ module icc_tb;
           if (accepted_word[90]) reenc_hold_until = cycle + 4 * int'(accepted_word[87:80]);
         end
         if (accepted_word[95]) rate_in_flight++;
+        // start the bursts afresh where the stream waits for nothing in flight
+        if (accepted_word[64])
+          for (int g = 0; g < 8; g++) burst_active[g] = 1'b0;
         if (accepted_word[103:96] != 0) begin
           case_marks++;
           $display("case %0d (%s) from request %0d at cycle %0d, %0d answered so far",
@@ -1462,6 +1467,52 @@ module icc_tb;
     reg_read_word(REG_STATUS, value);
     if (value[2] !== 1'b0) fail($sformatf("STATUS.IDLE set with a re-encryption waiting (%h)", value));
     reenc_ready_pct = saved_pct;
+
+    // hold hits at the response port, with no fetch or MAC request in flight
+    wait_sync(2);
+    saved_pct = rsp_ready_pct;
+    rsp_ready_pct = 0;
+    release_sync();
+    waited = 0;
+    while ((sync_at != 3 || !cnt_rsp_valid || fetches_in_flight(2) + macs_in_flight(2) > 0) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check_idle_clear("responses held at the port", 0);
+    rsp_ready_pct = saved_pct;
+
+    // hold the fill of a leaf fetch whose parent is in slot 1
+    wait_sync(3);
+    dram_hold = 1'b1;
+    release_sync();
+    waited = 0;
+    while (fetches_in_flight(1) == 0 && waited < 5000) begin @(posedge clk); waited++; end
+    check_idle_clear("a leaf fetch held", 1);
+    dram_hold = 1'b0;
+  endtask
+
+  // Read STATUS.IDLE, which must be 0, with requests in flight and the fetch
+  // and MAC ports carrying nothing, or the leaf fetches alone, across the read.
+  task automatic check_idle_clear(string what, int leaf_fetches);
+    logic [31:0] value;
+    int unsigned answered_before, port_requests;
+    int requests;
+    bit quiet_before, quiet_after;
+    requests = outstanding;
+    answered_before = answered_total;
+    port_requests = fetch_count + verify_count + sign_count;
+    quiet_before = fetches_in_flight(1) == leaf_fetches && fetches_in_flight(0) == 0 && macs_in_flight(2) == 0;
+    reg_read_word(REG_STATUS, value);
+    quiet_after = fetches_in_flight(1) == leaf_fetches && fetches_in_flight(0) == 0 && macs_in_flight(2) == 0
+                  && fetch_count + verify_count + sign_count == port_requests;
+    $display("STATUS %h with %s: %0d requests in flight, %0d answered during the read, %0d leaf fetches, %0d other fetches and MAC requests",
+             value, what, requests, answered_total - answered_before, fetches_in_flight(1),
+             fetches_in_flight(0) + macs_in_flight(2));
+    if (requests == 0 || answered_total != answered_before || !quiet_before || !quiet_after)
+      fail($sformatf("STATUS.IDLE with %s not checked: %0d requests in flight, %0d answered during the read, ports as set up before %0d and after %0d",
+                     what, requests, answered_total - answered_before, quiet_before, quiet_after));
+    else if (value[2] !== 1'b0)
+      fail($sformatf("STATUS.IDLE set with %s and %0d requests in flight (%h)", what, requests, value));
   endtask
 
   task automatic run_misses();
@@ -2062,6 +2113,9 @@ module icc_tb;
       if (pct < 100) fail($sformatf("throughput %0d%% in the sustained hit phase", pct));
       if (isolated_latency_max > 9) fail($sformatf("hit latency %0d cycles", isolated_latency_max));
       for (int b = 0; b < 8; b++) if (!isolated_seen[b]) fail($sformatf("no isolated hit measured in bank %0d", b));
+      $display("requests queued behind a parked write: %0d responses, %0d idle cycles among those of a bank", burst_responses, bubbles);
+      if (burst_responses == 0) fail("no responses of requests queued behind a parked write");
+      if (bubbles != 0) fail($sformatf("%0d idle response cycles among requests queued behind a parked write", bubbles));
     end
     if (test_name == "outstanding") begin
       int smallest;
@@ -2075,6 +2129,8 @@ module icc_tb;
                  rate_served, rate_cycles, 1000.0 * rate_served / rate_cycles);
       if (rate_served == 0) fail("no miss of the blocks was served");
       $display("FIGURE outstanding_misses_per_bank %0d", smallest);
+      if (smallest < FILL_ENTRIES)
+        fail($sformatf("a bank never had more than %0d leaf fetches in flight, FILL_ENTRIES is %0d", smallest, FILL_ENTRIES));
     end
     if (test_name == "reset_core") begin
       $display("tags of fetches in flight at the core resets: %0d, used again after ENABLE: %0d", tags_at_reset, tags_reused);

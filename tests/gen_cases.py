@@ -68,6 +68,8 @@ FILL_ENTRIES = 5
 
 # The final revision numbers its own cases 22 to 26.
 CASE_ENABLE_CLEARED = 27
+CASE_QUEUED_BEHIND_PARKED = 28
+CASE_IDLE_STATUS = 29
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 
@@ -441,6 +443,28 @@ def case_parked_write(case, bank, first_set):
         for n in range(5):
             case.read(own, n)
     case.read(third, 5)
+
+
+def case_queued_behind_parked(case, set_index):
+    """Requests queued in the FIFO behind a parked write go ahead of the drain.
+
+    In every bank a write puts X in the line register. A read of M misses
+    with the fills held, three reads join it and a write to M is parked in
+    the side register. Eight requests to M follow 3 cycles later and queue
+    in the FIFO and at the port. After the replays the parked write issues
+    and moves X to the write-back register while the FIFO still holds
+    requests, which must issue one per cycle ahead of the drain.
+    """
+    for bank in range(8):
+        line, own = leaf_index(bank, set_index, 0xA80), leaf_index(bank, set_index + 1, 0xA80)
+        assert_fresh(case, [(bank, set_index), (bank, set_index + 1)])
+        case.write(line, 1, drain=True, mark=CASE_QUEUED_BEHIND_PARKED if bank == 0 else 0)
+        case.read(own, 0, drain=True, hold=HOLD_FILLS, hold_cycles=120)
+        for slot in range(1, 4):
+            case.read(own, slot)
+        case.write(own, 4)
+        for n in range(8):
+            case.request(n % 2 == 0, line_address(own, 8 + n), gap=3 if n == 0 else 0, burst=1)
 
 
 def bring_to_63(case, leaf, slot, key=None):
@@ -916,6 +940,28 @@ def case_enable_cleared(case, tag, group):
     case.sync(4)
 
 
+def case_idle_status(case, set_index, tag):
+    """Requests in flight with the fetch and MAC ports quiet, for reads of STATUS.IDLE.
+
+    Eight leaves under one level-1 node, one in each bank, miss alone and
+    leave that node in slot 1. From sync point 2 each is read again while the
+    testbench holds cnt_rsp_ready low, so the hits wait at the port. From
+    sync point 3 a sibling misses alone while the testbench holds the fills,
+    so its leaf fetch is the only request at the ports.
+    """
+    leaves = [leaf_index(bank, set_index, tag) for bank in range(8)]
+    sibling = leaf_index(3, set_index + 1, tag)
+    assert sibling >> 6 == leaves[0] >> 6
+    assert_fresh(case, [(bank, set_index) for bank in range(8)] + [(3, set_index + 1)])
+    for n, leaf in enumerate(leaves):
+        case.read(leaf, n, drain=True, mark=CASE_IDLE_STATUS if n == 0 else 0)
+    case.sync(2)
+    for n, leaf in enumerate(leaves):
+        case.read(leaf, n, drain=(n == 0))
+    case.sync(3)
+    case.read(sibling, 0, drain=True)
+
+
 # runs
 
 def run_workload():
@@ -967,6 +1013,9 @@ def run_workload():
                 if (leaf, slot) in case.written:
                     case.read(leaf, slot)
                     break
+
+    # requests queued in the FIFO behind a parked write
+    case_queued_behind_parked(case, 40)
     assert not case.reenc
     return case
 
@@ -1209,6 +1258,9 @@ def run_overflow_leaf():
     case_busy_overflow(case, 1, 20)
     case_five_entries(case, tuple(range(32, 44)))
     case.readback(limit=80)
+
+    # STATUS.IDLE with responses held at the port, then with a leaf fetch held
+    case_idle_status(case, 48, 0x5A0)
     assert len(case.reenc) == 8 + 4 + 6, len(case.reenc)
     return case
 
