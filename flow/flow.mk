@@ -43,7 +43,8 @@ BANK_VIEWS_HASH := $(call hash,flow/bank/views.tcl constraints/icc_bank.sdc,$(BA
 BANK_PICTURE_HASH := $(call hash,flow/picture.tcl,$(BANK_FINAL_HASH))
 
 TOP_SYNTH_HASH := $(call hash,$(TOP_RTL) constraints/icc_top.sdc tools/synth.tcl $(SIGNOFF_SDC),$(TOOL_VERSIONS) icc_gather_column)
-TOP_FLOORPLAN_HASH := $(call hash,$(FLOW_LIBRARY) flow/top/setup.tcl flow/top/floorplan.tcl,$(TOP_SYNTH_HASH) $(BANK_VIEWS_HASH))
+TOP_PIN_PLACEMENT ?=
+TOP_FLOORPLAN_HASH := $(call hash,$(FLOW_LIBRARY) flow/top/setup.tcl flow/top/floorplan.tcl $(TOP_PIN_PLACEMENT),$(TOP_SYNTH_HASH) $(BANK_VIEWS_HASH))
 TOP_PDN_HASH := $(call hash,flow/top/pdn.tcl,$(TOP_FLOORPLAN_HASH))
 TOP_PLACE_HASH := $(call hash,flow/top/place.tcl,$(TOP_PDN_HASH))
 TOP_GROUTE_HASH := $(call hash,flow/top/groute.tcl,$(TOP_PLACE_HASH))
@@ -159,7 +160,7 @@ signoff-bank: $(BANK_DIR)/gds.stamp $(BANK_DIR)/views.stamp $(BANK_DIR)/picture.
 
 # Top layout, on the routed bank's abstract and views
 $(TOP_DIR)/floorplan.stamp: $(call stale,$(TOP_DIR)/floorplan.stamp,$(TOP_FLOORPLAN_HASH)) | $(TOP_DIR)/synth.stamp $(BANK_DIR)/views.stamp
-	$(call layout_session,$(TOP_DIR),flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log)
+	TOP_PIN_PLACEMENT=$(TOP_PIN_PLACEMENT) $(call layout_session,$(TOP_DIR),flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log)
 	grep '^floorplan:' $(TOP_DIR)/floorplan.log
 	echo $(TOP_FLOORPLAN_HASH) > $@
 

@@ -124,11 +124,48 @@ set clock_x [expr {0.012 + round(($clock_pin_x - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0.1] -pin_size {0.024 0.2}
 
 # Place the other pins on their edges, within the west region's span
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$clock_pin_x + 2}]-$west_end
-set_io_pin_constraint -pin_names $north_ports -region top:0-$west_end
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} \
-  -exclude right:* -exclude bottom:$west_end-$die_width -exclude top:$west_end-$die_width
+# A revision that must keep the base's pins takes the base's placement, since
+# the pin placer follows the netlist.
+if {[info exists ::env(TOP_PIN_PLACEMENT)] && $::env(TOP_PIN_PLACEMENT) ne ""} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set pin_file [open $::env(TOP_PIN_PLACEMENT)]
+  set placed 0
+  while {[gets $pin_file line] >= 0} {
+    lassign $line name layer x_min y_min x_max y_max
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: the pin file names $name, which the netlist lacks"
+    }
+    if {[llength [$bterm getBPins]]} {
+      continue
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x_min $y_min $x_max $y_max
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  close $pin_file
+  puts "floorplan: $placed pins placed as in $::env(TOP_PIN_PLACEMENT)"
+} else {
+  set_io_pin_constraint -pin_names $west_ports -region left:*
+  set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$clock_pin_x + 2}]-$west_end
+  set_io_pin_constraint -pin_names $north_ports -region top:0-$west_end
+  place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} \
+    -exclude right:* -exclude bottom:$west_end-$die_width -exclude top:$west_end-$die_width
+}
+
+# Record every pin shape, in database units
+set pin_file [open $level_dir/pins.txt w]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $pin_file [list [$bterm getName] [[$box getTechLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+close $pin_file
 
 # Swap in scan flops
 swap_scan_flops
