@@ -276,12 +276,22 @@ an inverted output. Synchronizer stages are not on the chains.
 Open items
 ----------
 
-Both partitions are signed off. The README gives the sign-off status, the run
-behind each figure and the items that stay open. These points remain.
+The README gives the sign-off status of each revision, the run behind each
+figure and the items that stay open. These points concern integration.
 
-* The top's clock trunk reaches the bank clock pins at about 355 ps, over the
-  plan's share of 340 ps. The insertion from the clock port to every flop and
-  SRAM, measured flat, is 546 ps at most with 42 ps of skew, inside the
-  requirement's 600 ps and 100 ps.
+* An integrity error means that DRAM was altered, and the update that the
+  failing walk carried is lost. Treat ``STATUS.INTEGRITY_ERROR`` as fatal for
+  the keys in use, and use new keys after a core reset (interface
+  specification, section MAC request and result).
+* The memory controller must accept the MAC engine's writes while a fill
+  waits at the fill port, and a verify result must not wait behind a write
+  (interface specification, section Node fetch and fill). The testbench's
+  models keep these rules, and no test shows what happens without them.
+* ``reenc_req_ready`` and ``cnt_rsp_ready`` must not wait for the counter
+  request port (interface specification, sections Re-encryption request and
+  Start-up).
+* In the final revision, a key ID with a one-way mask can close the request
+  port for every key ID for up to one miss latency (interface specification,
+  section Final revision: key-ID way reservation).
 * The SRAM views are the same at every corner, so timing and IR-drop figures
   of SRAM paths are estimates.

@@ -89,3 +89,52 @@ gcell edges over real capacity. Area is the die.
      - 0
      - 0
      - 199,372 um2
+   * - `Concurrent misses <2026-12-26-concurrent-misses.rst>`_, RTL 4a3775c
+     - ``icc_top``
+     - route, partial sign-off
+     - +0.019 ns
+     - 0
+     - +0.010 ns
+     - 0
+     - 0
+     - 199,372 um2
+   * - same, final revision, first layout
+     - ``icc_top`` final
+     - route
+     - +0.024 ns
+     - 0
+     -
+     - 0
+     -
+     - 199,372 um2
+   * - `make signoff, first clean run <2026-12-26-make-signoff-1.rst>`_, 2120488
+     - ``icc_bank``
+     - whole sign-off, PASS
+     - +0.114 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 19,440 um2
+   * - same
+     - ``icc_top``
+     - whole sign-off, PASS
+     - +0.049 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 199,372 um2
+   * - same
+     - ``icc_top`` final
+     - whole sign-off, stopped after FAIL (frozen pins)
+     -
+     -
+     -
+     -
+     -
+     - 199,372 um2
+
+The pictures in ``img/`` are the flow's pictures (``flow/picture.tcl``, in
+``build/LEVEL/final.png``) scaled down for the repository with ImageMagick,
+``convert final.png -resize 1200x -colors 64`` (500 wide for a bank).
