@@ -75,6 +75,15 @@ what = "unread_input"
 names = ["cnt_req_data[0]", "cnt_req_data[1]", "cnt_req_data[2]", "cnt_req_data[3]", "cnt_req_data[4]", "cnt_req_data[5]"]
 reason = "cnt_req_data[5:0] is the byte offset inside the 64-byte line; a counter covers the whole line, so the design does not read it"
 
+# end of the register domain's scan chain
+# It comes first, because in the final's netlist the chain ends on the write
+# data register, which the qualified entry below would otherwise take.
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.*"]
+to = ["scan_out[16]"]
+reason = "scan_out[16] ends the register domain's scan chain and is read only while the chains shift; in functional use the tester does not sample it"
+
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -127,10 +136,3 @@ from = ["reg_rst_n"]
 to = ["u_reg_reset.stage1", "u_reg_reset.stage2", "u_crossing_reset.stage1", "u_crossing_reset.stage2"]
 modes = ["func"]
 reason = "reg_rst_n is released through u_reg_reset in the reg_clk domain and through u_crossing_reset for the core side of the register crossing"
-
-# end of the register domain's scan chain
-[[crossing]]
-scheme = "other"
-from = ["u_reg_port.*"]
-to = ["scan_out[16]"]
-reason = "scan_out[16] ends the register domain's scan chain and is read only while the chains shift; in functional use the tester does not sample it"
