@@ -49,7 +49,8 @@ TOP_PDN_HASH := $(call hash,flow/top/pdn.tcl,$(TOP_FLOORPLAN_HASH))
 TOP_PLACE_HASH := $(call hash,flow/top/place.tcl,$(TOP_PDN_HASH))
 TOP_GROUTE_HASH := $(call hash,flow/top/groute.tcl,$(TOP_PLACE_HASH))
 TOP_CTS_HASH := $(call hash,flow/top/cts.tcl,$(TOP_PLACE_HASH))
-TOP_ROUTE_HASH := $(call hash,flow/top/route.tcl,$(TOP_CTS_HASH))
+TOP_ROUTE_ADJUSTMENT ?=
+TOP_ROUTE_HASH := $(call hash,flow/top/route.tcl,$(TOP_CTS_HASH) $(TOP_ROUTE_ADJUSTMENT))
 TOP_FINAL_HASH := $(call hash,flow/top/final.tcl,$(TOP_ROUTE_HASH))
 TOP_GDS_HASH := $(call hash,flow/gds_merge.py,$(TOP_FINAL_HASH) $(BANK_GDS_HASH))
 TOP_VIEWS_HASH := $(call hash,flow/top/views.tcl constraints/icc_top.sdc,$(TOP_FINAL_HASH))
@@ -193,7 +194,7 @@ top-clock-report: $(TOP_DIR)/final.stamp
 	grep '^clock_report:' $(TOP_DIR)/clock_report.log
 
 $(TOP_DIR)/route.stamp: $(call stale,$(TOP_DIR)/route.stamp,$(TOP_ROUTE_HASH)) | $(TOP_DIR)/cts.stamp
-	$(call layout_session,$(TOP_DIR),flow/top/route.tcl,$(TOP_DIR)/route.log)
+	TOP_ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) $(call layout_session,$(TOP_DIR),flow/top/route.tcl,$(TOP_DIR)/route.log)
 	grep '^groute:\|^grepair:\|^route:' $(TOP_DIR)/route.log
 	echo $(TOP_ROUTE_HASH) > $@
 

@@ -6,6 +6,12 @@ open_stage cts
 set_propagated_clock [all_clocks]
 
 # Route globally, stopping on any overflow
+# A revision with more logic in the west region may leave the global router
+# more room, so that detailed routing converges at the channel mouth.
+if {[info exists ::env(TOP_ROUTE_ADJUSTMENT)] && $::env(TOP_ROUTE_ADJUSTMENT) ne ""} {
+  set route_adjustment $::env(TOP_ROUTE_ADJUSTMENT)
+}
+puts "route: global routing adjustment $route_adjustment"
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 global_route -congestion_report_file $level_dir/reports/route_congestion.rpt -verbose
 
