@@ -223,8 +223,11 @@ SRAM clock pin, with at most 40 ps of skew. Insertion then stays below
 340 + 250 = 590 ps against the limit of 600 ps, and skew below 20 + 40 = 60 ps
 against 100 ps. The clock reports of the flow check these budgets on each
 partition. The first bank sign-off measured 172 ps of insertion and 16 ps of
-skew. At the top's clock-tree stage the trunk reaches the bank pins at 312 to
-323 ps, within 11 ps of each other.
+skew. In the release run (run record of 2026-12-26, release) the routed base
+top's trunk reaches the bank pins at 317.6 to 328.7 ps, within 11.1 ps of each
+other, and the flat insertion from the port is 498.6 to 538.6 ps with 40.0 ps
+of skew. The trunk report reads the routed and extracted top, because the
+estimate at the clock-tree stage reads the trunk 30 to 37 ps high.
 
 Clock gates (``icc_clock_gate``) gate the fill/evict entry buffers, the line
 register, the write-back register, the overflow buffer, the ancestor slots
