@@ -134,7 +134,33 @@ gcell edges over real capacity. Area is the die.
      -
      -
      - 199,372 um2
-
+   * - `Release run <2026-12-26-release-1.0.rst>`_, 15fa6a4
+     - ``icc_bank``
+     - whole sign-off and release bars, PASS
+     - +0.114 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 19,440 um2
+   * - same
+     - ``icc_top``
+     - whole sign-off and release bars, PASS
+     - +0.049 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 199,372 um2
+   * - same, after 019b5ad and be177b5
+     - ``icc_top`` final
+     - whole sign-off, PASS; flat timing -0.1 ps
+     - +0.024 ns
+     - 0
+     - +0.010 ns
+     - 0
+     - 0
+     - 199,372 um2
 The pictures in ``img/`` are the flow's pictures (``flow/picture.tcl``, in
 ``build/LEVEL/final.png``) scaled down for the repository with ImageMagick,
 ``convert final.png -resize 1200x -colors 64`` (500 wide for a bank).
