@@ -161,6 +161,7 @@ gcell edges over real capacity. Area is the die.
      - 0
      - 0
      - 199,372 um2
+
 The pictures in ``img/`` are the flow's pictures (``flow/picture.tcl``, in
 ``build/LEVEL/final.png``) scaled down for the repository with ImageMagick,
 ``convert final.png -resize 1200x -colors 64`` (500 wide for a bank).
