@@ -128,8 +128,21 @@ Final revision, the project's own scripts (``make final-scripts``)::
    compare-macros-fixture: the moved bank was rejected, as it must be
 
 The final's flat timing misses setup by 0.1 ps at the slow corner, where the
-final top alone signs off at +0.024 ns. The path was not read in this run,
-and the miss stands in the pending list. ``make handoff`` then gathered 22
+final top alone signs off at +0.024 ns::
+
+   Startpoint: u_rsp_return.cnt_rsp_data[79]$_DFFE_PP_
+   Endpoint: cnt_rsp_data[79] (output port clocked by clk)
+                      551.8  551.8   clock network delay (propagated)
+     ... seven buffers ...
+                            1177.4   data arrival time
+                      443.5 1693.5   clock network delay (propagated)
+                            1677.4 ^ u_bank3/u_update.writeback_data[124]$_DFF_P_/CLK
+                     -500.0 1177.4   output external delay
+                              -0.1   slack (VIOLATED)
+
+The response register sits 526 ps of buffers away from its pin, and the port
+budget counts from a bank register that the clock reaches 108 ps before the
+launching register. The miss stands in the pending list. ``make handoff`` then gathered 22
 files for each revision with their manifests, in 272 s. The manifests name
 commit be177b5 with the tree dirty, because the sign-off runs had written
 their figures into the record.

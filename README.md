@@ -114,9 +114,11 @@ for ASAP7.
 ## Open items
 
 - **The final revision's flat timing misses setup by 0.1 ps** (functional
-  mode, slow corner), with the final top alone at +0.024 ns. The path has not
-  been read. It stands in `signoff/pending`, so the final revision is not
-  signed off.
+  mode, slow corner), with the final top alone at +0.024 ns. The path runs
+  from `u_rsp_return.cnt_rsp_data[79]` through seven buffers (526 ps) to its
+  port, whose budget counts from a bank register that the clock reaches
+  108 ps earlier, flat, than the launching register. It stands in
+  `signoff/pending`, so the final revision is not signed off.
 - The release bars (`signoff run --release`) were run on the bank and the base
   top, not yet on the final top. The final's sign-off that passed ran on the
   release build after two fixes of its own (the order of one crossing entry,
