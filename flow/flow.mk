@@ -51,14 +51,19 @@ TOP_GROUTE_HASH := $(call hash,flow/top/groute.tcl,$(TOP_PLACE_HASH))
 TOP_CTS_HASH := $(call hash,flow/top/cts.tcl,$(TOP_PLACE_HASH))
 TOP_ROUTE_ADJUSTMENT ?=
 TOP_ROUTE_HASH := $(call hash,flow/top/route.tcl,$(TOP_CTS_HASH) $(TOP_ROUTE_ADJUSTMENT))
-TOP_FINAL_HASH := $(call hash,flow/top/final.tcl,$(TOP_ROUTE_HASH))
+# A revision that sets TOP_ECO_SETUP_MARGIN (ps) repairs its routed layout
+# again in an ECO stage, and its final database is taken from that stage.
+TOP_ECO_SETUP_MARGIN ?=
+TOP_ECO_HASH := $(call hash,flow/top/eco.tcl,$(TOP_ROUTE_HASH) $(TOP_ECO_SETUP_MARGIN))
+TOP_LAST_STAGE := $(if $(TOP_ECO_SETUP_MARGIN),eco,route)
+TOP_FINAL_HASH := $(call hash,flow/top/final.tcl,$(if $(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HASH),$(TOP_ROUTE_HASH)) $(TOP_LAST_STAGE))
 TOP_GDS_HASH := $(call hash,flow/gds_merge.py,$(TOP_FINAL_HASH) $(BANK_GDS_HASH))
 TOP_VIEWS_HASH := $(call hash,flow/top/views.tcl constraints/icc_top.sdc,$(TOP_FINAL_HASH))
 TOP_PICTURE_HASH := $(call hash,flow/picture.tcl,$(TOP_FINAL_HASH))
 
 .PHONY: force flow bank-synth bank-floorplan bank-pdn bank-place bank-cts \
   bank-route bank-final bank-gds bank-views bank-picture bank-clock-report signoff-bank \
-  top-synth top-floorplan top-pdn top-place top-groute top-cts top-route top-final top-gds \
+  top-synth top-floorplan top-pdn top-place top-groute top-cts top-route top-eco top-final top-gds \
   top-views top-picture top-clock-report signoff-top \
   check-floorplan check-floorplan-fixture
 
@@ -81,6 +86,7 @@ top-place: $(TOP_DIR)/place.stamp
 top-groute: $(TOP_DIR)/groute.stamp
 top-cts: $(TOP_DIR)/cts.stamp
 top-route: $(TOP_DIR)/route.stamp
+top-eco: $(TOP_DIR)/eco.stamp
 top-final: $(TOP_DIR)/final.stamp
 top-gds: $(TOP_DIR)/gds.stamp
 top-views: $(TOP_DIR)/views.stamp
@@ -198,8 +204,13 @@ $(TOP_DIR)/route.stamp: $(call stale,$(TOP_DIR)/route.stamp,$(TOP_ROUTE_HASH)) |
 	grep '^groute:\|^grepair:\|^route:' $(TOP_DIR)/route.log
 	echo $(TOP_ROUTE_HASH) > $@
 
-$(TOP_DIR)/final.stamp: $(call stale,$(TOP_DIR)/final.stamp,$(TOP_FINAL_HASH)) | $(TOP_DIR)/route.stamp
-	$(call layout_session,$(TOP_DIR),flow/top/final.tcl,$(TOP_DIR)/final.log)
+$(TOP_DIR)/eco.stamp: $(call stale,$(TOP_DIR)/eco.stamp,$(TOP_ECO_HASH)) | $(TOP_DIR)/route.stamp
+	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(call layout_session,$(TOP_DIR),flow/top/eco.tcl,$(TOP_DIR)/eco.log)
+	grep '^eco:' $(TOP_DIR)/eco.log
+	echo $(TOP_ECO_HASH) > $@
+
+$(TOP_DIR)/final.stamp: $(call stale,$(TOP_DIR)/final.stamp,$(TOP_FINAL_HASH)) | $(TOP_DIR)/$(TOP_LAST_STAGE).stamp
+	TOP_FINAL_FROM=$(TOP_LAST_STAGE) $(call layout_session,$(TOP_DIR),flow/top/final.tcl,$(TOP_DIR)/final.log)
 	grep '^final:' $(TOP_DIR)/final.log
 	echo $(TOP_FINAL_HASH) > $@
 

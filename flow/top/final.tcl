@@ -2,7 +2,13 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-open_stage route
+# The last layout stage: route, or the ECO where a revision has one
+set last_stage route
+if {[info exists ::env(TOP_FINAL_FROM)] && $::env(TOP_FINAL_FROM) ne ""} {
+  set last_stage $::env(TOP_FINAL_FROM)
+}
+puts "final: from the $last_stage stage"
+open_stage $last_stage
 set_propagated_clock [all_clocks]
 
 # Time the extracted layout at both corners
