@@ -14,7 +14,10 @@ Handover
 You receive two revisions of the block, the base and the final, each with
 both levels. The base is built from the RTL of the commit in its manifest. The
 final is built later by a variant of the flow, and where its bank RTL is
-unchanged it reuses the base bank. ``make handoff`` gathers both into
+unchanged it reuses the base bank. The final's top adds one stage after
+routing, an ECO that repairs the routed layout again to a setup margin of
+60 ps, because some of its nets go round the crowded channel mouth over the
+banks; its final database is taken from that stage. ``make handoff`` gathers both into
 ``build/handoff/<revision>/<level>/``, the base from ``build/icc_bank`` and
 ``build/icc_top``, the final from ``FINAL_BANK_DIR`` and ``FINAL_TOP_DIR``
 (``build/final/icc_bank`` and ``build/final/icc_top`` unless you set them).
