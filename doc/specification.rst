@@ -223,7 +223,8 @@ SRAM clock pin, with at most 40 ps of skew. Insertion then stays below
 340 + 250 = 590 ps against the limit of 600 ps, and skew below 20 + 40 = 60 ps
 against 100 ps. The clock reports of the flow check these budgets on each
 partition. The first bank sign-off measured 172 ps of insertion and 16 ps of
-skew. In the release run (run record of 2026-12-26, release) the routed base
+skew. In the release runs (run records "Release run" and "Release run 2", which
+read the same figures here) the routed base
 top's trunk reaches the bank pins at 317.6 to 328.7 ps, within 11.1 ps of each
 other, and the flat insertion from the port is 498.6 to 538.6 ps with 40.0 ps
 of skew. The trunk report reads the routed and extracted top, because the

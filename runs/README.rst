@@ -161,6 +161,42 @@ gcell edges over real capacity. Area is the die.
      - 0
      - 0
      - 199,372 um2
+   * - `Final revision: ECO stage <2026-12-26-final-eco.rst>`_, 9c2d25d on the release build of be177b5
+     - ``icc_top`` final
+     - ECO, partial sign-off (slack and electrical passed); flat timing +43.7 ps
+     - +0.052 ns
+     - 0
+     - +0.010 ns
+     - 0
+     -
+     - 199,372 um2
+   * - `Release run 2 <2026-12-26-release-2.rst>`_, b1e403c
+     - ``icc_bank``
+     - whole sign-off and release bars, PASS
+     - +0.114 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 19,440 um2
+   * - same
+     - ``icc_top``
+     - whole sign-off and release bars, PASS
+     - +0.049 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 199,372 um2
+   * - same
+     - ``icc_top`` final
+     - whole sign-off and release bars, PASS
+     - +0.052 ns
+     - 0
+     - +0.010 ns
+     - 0
+     - 0
+     - 199,372 um2
 
 The pictures in ``img/`` are the flow's pictures (``flow/picture.tcl``, in
 ``build/LEVEL/final.png``) scaled down for the repository with ImageMagick,

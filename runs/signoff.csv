@@ -37,7 +37,7 @@ icc_top_final,bench_hit_latency_cycles,8
 icc_top_final,bench_outstanding_misses_per_bank,5
 icc_top_final,bench_same_node_bubbles,0
 icc_top_final,bench_throughput_pct,100
-icc_top_final,cell_area_um2,7155.69
+icc_top_final,cell_area_um2,7159.09
 icc_top_final,core_area_um2,197296
 icc_top_final,die_area_um2,199372
 icc_top_final,excepted_endpoints,3556
@@ -45,8 +45,8 @@ icc_top_final,exceptions,11
 icc_top_final,hold_slack_ns,0.009921
 icc_top_final,max_delays_ns,11.25
 icc_top_final,period_ns,1.25
-icc_top_final,power_mw,238.89
-icc_top_final,setup_slack_ns,0.02371
+icc_top_final,power_mw,238.891
+icc_top_final,setup_slack_ns,0.052297
 icc_top_final,synth_cells,28358
 icc_top_final,timed_endpoints,44221
-icc_top_final,wire_length_um,567864
+icc_top_final,wire_length_um,567956

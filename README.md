@@ -12,30 +12,29 @@ the final revision with key-ID way reservation.
 
 <img src="runs/img/top_base_release1.png" width="560" alt="icc_top routed, eight banks in two rows with the channel between them">
 
-The picture is the routed base top of the release run (`runs/2026-12-26-release-1.0.rst`).
+The picture is the routed base top of the run record "Release run"; the
+release run of release 1.0 ("Release run 2", `runs/2026-12-26-release-2.rst`)
+drew the same picture, pixel for pixel.
 
 ## Status
 
-Release 1.0 is not declared yet, because the final revision is not signed
-off. The figures come from the release run (`runs/2026-12-26-release-1.0.rst`):
-one `make signoff` from a clean checkout with an empty `build/`, at commit
-`15fa6a4`, which built both revisions to GDS, signed off every level with
-`--record` and ran the project's own scripts. The final revision's top was
-signed off again on the same build after two fixes of its own (commits
-`019b5ad` and `be177b5`, below). **The base revision is signed off: SIGNOFF
-PASS for `icc_bank` and `icc_top`, under the release bars (`signoff run
---release`) too.** **The final revision is not signed off:** its top gave SIGNOFF PASS (frozen
-against the base top included) and the macro comparison passes, but its flat
-timing with the banks misses setup by 0.1 ps at the slow corner, which stands
-in `signoff/pending`, and the release bars were not run on it.
+**Release 1.0 is declared at commit `b1e403c`: both revisions are signed
+off.** The figures come from the run record "Release run 2"
+(`runs/2026-12-26-release-2.rst`): one `make signoff` from a clean checkout
+of `b1e403c` with an empty `build/`, which built both revisions to GDS,
+signed off every level of both with `--record`, ran the project's own
+scripts and the macro comparison, and exited 0. `signoff run --release` then
+passed on all three configurations, and `make handoff` built the views of
+both revisions. `signoff/pending` is empty. The commits after `b1e403c`
+change only the records and documents.
 
 | item | base revision | final revision |
 |---|---|---|
-| whole sign-off in both modes, recorded | `icc_bank` PASS, `icc_top` PASS | `icc_top_final` PASS (with the base `icc_bank`) |
-| release bars (`--release`) | `icc_bank` PASS, `icc_top` PASS | not run |
+| whole sign-off in both modes, recorded | `icc_bank` PASS, `icc_top` PASS | `icc_top_final` PASS (with the base `icc_bank`, whose RTL is unchanged) |
+| release bars (`--release`) | `icc_bank` PASS, `icc_top` PASS | `icc_top_final` PASS |
 | frozen against the base top: ports, pins, pin order, outline | | PASS (4 of 4) |
-| macro comparison, 8 banks and 8 SRAMs in each | | PASS, 16 macros alike |
-| own scripts | pass: trunk report, scan shift (2 and 17 chains), SLVT share, utilization, flat timing, flat clock, four-state reset of RTL and netlists | scan shift, four-state reset of the netlists, SLVT share, utilization, flat clock and macro comparison pass; **flat timing fails setup by 0.1 ps** (func, slow) |
+| macro comparison, 8 banks and 8 SRAMs in each | | PASS, 16 macros alike; the fixture with a moved bank is rejected |
+| own scripts | pass: trunk report, scan shift (2 and 17 chains), SLVT share, utilization, flat timing, flat clock, four-state reset of RTL and netlists | pass: scan shift, four-state reset of the netlists, SLVT share, utilization, flat timing, flat clock, macro comparison |
 | function checks in CI | bank and top: bench, coverage, mutants | final top: bench, coverage, mutants |
 | hand-off views (`make handoff`) | built, 22 files with a manifest | built, 22 files with a manifest |
 
@@ -47,7 +46,9 @@ register port, looked up by the request's key ID, and sixteen 32-bit miss
 counts by key-ID group. The bank already honours the mask, so both tops use
 the same hardened bank, with the same outline, pins and ports, and the base is
 a drop-in fallback (`doc/integration.rst`, Hand-off). The final's top is built
-by the base top's stages on the base bank, with the base top's pin shapes;
+by the base top's stages on the base bank, with the base top's pin shapes,
+a global routing adjustment of 0.40 (0.25 for the base) and one more stage
+after routing, an ECO that repairs the routed top to a setup margin of 60 ps;
 its sign-off freezes ports, pins, pin order and outline against the base
 top, and `make compare-macros` compares all 16 macro placements.
 
@@ -75,16 +76,17 @@ placement and partition ports stayed frozen:
 
 ## Targets
 
-Figures from the release run (`runs/2026-12-26-release-1.0.rst`), commit `15fa6a4`.
+Figures from the run record "Release run 2" (`runs/2026-12-26-release-2.rst`),
+commit `b1e403c`.
 
 | target | limit | base | final | how measured |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 800 MHz | setup slack bank +0.114 ns, top +0.049 ns, flat +0.056 ns | top +0.024 ns, flat **-0.1 ps** | sign-off `slack`, flat timing |
+| core clock at SS, 0.63 V, 100 C | 800 MHz | setup slack bank +0.114 ns, top +0.049 ns, flat +0.056 ns | top +0.052 ns, flat +43.7 ps | sign-off `slack`, flat timing |
 | hold, fast corner | 0 | bank +0.009 ns, top +0.009 ns, flat +0.8 ps | top +0.010 ns, flat +6.3 ps | sign-off `slack`, flat timing |
 | register clock, scan shift | 100 MHz each | timed in `func` and `shift`, flat shift setup +4.75 ns | flat shift setup +4.72 ns | sign-off, flat timing |
 | uncertainty | 40 ps setup, 8 ps hold | in both SDCs | the same SDC | sign-off `sdc` |
 | port budgets | counter 500 ps, DRAM 625 ps, MAC 560 ps, re-encryption 680 ps, register 5 ns | met | met | sign-off `sdc`, `slack` |
-| SLVT share | at most 25% of cells | bank 1.8%, top 5.2% | top 9.0% | own script |
+| SLVT share | at most 25% of cells | bank 1.8%, top 5.2% | top 9.1% | own script |
 | clock insertion, port to any flop or SRAM | at most 600 ps | 498.6 to 538.6 ps flat | 497.7 to 554.5 ps flat | own flat clock check |
 | clock skew | at most 100 ps | 40.0 ps flat | 56.8 ps flat | own flat clock check |
 | trunk to the bank clock pins | 340 ps, 20 ps apart (plan) | 317.6 to 328.7 ps | 314.1 to 320.4 ps | own trunk report, routed |
@@ -113,22 +115,22 @@ for ASAP7.
 
 ## Open items
 
-- **The final revision's flat timing misses setup by 0.1 ps** (functional
-  mode, slow corner), with the final top alone at +0.024 ns. The path runs
-  from `u_rsp_return.cnt_rsp_data[79]` through seven buffers (526 ps) to its
-  port, whose budget counts from a bank register that the clock reaches
-  108 ps earlier, flat, than the launching register. It stands in
-  `signoff/pending`, so the final revision is not signed off.
-- The release bars (`signoff run --release`) were run on the bank and the base
-  top, not yet on the final top. The final's sign-off that passed ran on the
-  release build after two fixes of its own (the order of one crossing entry,
-  and the global routing adjustment of 0.40 for the final alone), not in the
-  single `make signoff` command, whose final part had failed `crossings`.
+No check of either revision has failed in the release run, and
+`signoff/pending` is empty.
 
 The items below are not failures of a check, but they are not closed either.
 
-- Flat hold at the fast corner has 0.8 ps left, against 9 ps at each level
-  alone. The flat path was not read further.
+- The base's flat hold at the fast corner has 0.8 ps left, against 9 ps at
+  each level alone. The path runs from the input port `dram_fill_data[514]`
+  through two hold buffers and the input buffer to
+  `u_leaf_path.g_buffer[1].tag[2]`; its minimum input delay counts from a
+  reference register that the clock reaches at 314.2 ps flat at the fast
+  corner, against 371.1 ps at the capturing register. The final's flat hold
+  is 6.3 ps.
+- The final's top reaches its setup slack through an ECO stage after
+  routing: some nets that leave the crowded channel mouth go round over the
+  banks on M7, and the ECO sizes their buffer chains for that way (run record
+  "Final revision: ECO stage for flat timing"). The detours stay.
 - SRAM timing, power and IR drop rest on the kit's typical-only SRAM views,
   and LVS traced metal only (no ASAP7 LVS deck).
 - Misses to leaves under two level-1 nodes that alternate in job order move
@@ -181,7 +183,8 @@ floorplan and scan checks.
 | `make signoff` | empties `build/`, builds both revisions to GDS, signs off every level of both with `--record`, and runs the project's own checks |
 | `make handoff` | gathers the hand-off views of both revisions under `build/handoff/` with a manifest |
 
-The project needs the `signoff` command, which is the project's sign-off, and
+The project needs the `signoff` command, which is the project's sign-off
+(version 1.6d in the run record "Release run 2"), and
 the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, with OpenROAD, Verilator, KLayout and the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `rumur` (Debian
