@@ -142,8 +142,12 @@ Base revision, the project's own scripts::
    xreset: 1158 cycles after reset, 6 responses
    BENCH PASS   (RTL, and again on the routed netlists)
 
-Final revision, the project's own scripts (``make final-scripts``)::
+Final revision, the trunk report of its flow (``top-clock-report``) and the
+project's own scripts (``make final-scripts``)::
 
+   clock_report: insertion min 314.1 ps at u_bank7/clk
+   clock_report: insertion max 320.4 ps at u_bank0/clk
+   clock_report: pass (insertion at most 340 ps, skew at most 20 ps)
    scan_shift: PASS, 17 chains shift all 61745 scan flops
    xreset: 1158 cycles after reset, 6 responses
    BENCH PASS   (routed netlists)

@@ -34,7 +34,7 @@ change only the records and documents.
 | release bars (`--release`) | `icc_bank` PASS, `icc_top` PASS | `icc_top_final` PASS |
 | frozen against the base top: ports, pins, pin order, outline | | PASS (4 of 4) |
 | macro comparison, 8 banks and 8 SRAMs in each | | PASS, 16 macros alike; the fixture with a moved bank is rejected |
-| own scripts | pass: trunk report, scan shift (2 and 17 chains), SLVT share, utilization, flat timing, flat clock, four-state reset of RTL and netlists | pass: scan shift, four-state reset of the netlists, SLVT share, utilization, flat timing, flat clock, macro comparison |
+| own scripts | pass: trunk report, scan shift (2 and 17 chains), SLVT share, utilization, flat timing, flat clock, four-state reset of RTL and netlists | pass: trunk report, scan shift, four-state reset of the netlists, SLVT share, utilization, flat timing, flat clock, macro comparison |
 | function checks in CI | bank and top: bench, coverage, mutants | final top: bench, coverage, mutants |
 | hand-off views (`make handoff`) | built, 22 files with a manifest | built, 22 files with a manifest |
 
