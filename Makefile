@@ -11,14 +11,17 @@ include tools/sim.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/release11.mk
+include eco/spares.mk
 
-.PHONY: ci function-ci function-bank function-top function-top-final signoff-bank signoff-top
+.PHONY: ci function-ci function-bank function-top function-top-final signoff-bank signoff-top \
+  function-bank-11
 
 # Continuous integration: the function checks at both levels and of the final
 # revision's top, then the bank's flow through global placement with its checks
 ci: function-ci ci-flow
 
-function-ci: function-bank function-top function-top-final
+function-ci: function-bank function-top function-top-final function-bank-11
 
 function-bank:
 	signoff run signoff/icc_bank.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_bank -j $(SIGNOFF_CORES)
@@ -28,6 +31,10 @@ function-top:
 
 function-top-final: final-src
 	signoff run signoff/icc_top_final.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top_final -j $(SIGNOFF_CORES)
+
+# Release 1.1: the bank with spares keeps the bank's RTL
+function-bank-11:
+	signoff run signoff/icc_bank_11.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_bank_11 -j $(SIGNOFF_CORES)
 
 # Own checks of the final revision, on its folder and its sign-off run, and
 # the comparison of its macros with the base
@@ -46,20 +53,19 @@ final-scripts:
 	if [ -n "$$failed" ]; then echo "final-scripts: failed:$$failed"; exit 1; fi; \
 	echo "final-scripts: pass"
 
-# Whole sign-off of both revisions from an empty build folder
+# Whole sign-off of release 1.0, both revisions, from an empty build folder
 # The folder is emptied rather than removed, because build may be a link.
 # Each step runs whatever the earlier ones gave, and the target fails at the
 # end if any of them failed. The base's runs go first, because the final's
 # top reads the base bank's run and freezes against the base top.
-SIGNOFF_STEPS := signoff-bank signoff-top top-views top-clock-report signoff-scripts flat-clock \
+SIGNOFF_10_STEPS := signoff-bank signoff-top top-views top-clock-report signoff-scripts flat-clock \
   xreset xreset-netlist signoff-top-final final-scripts
-.PHONY: signoff
-signoff:
+signoff-10:
 	rm -rf build/*
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
+	for step in $(SIGNOFF_10_STEPS); do \
+	  echo "signoff-10: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: pass"
+	if [ -n "$$failed" ]; then echo "signoff-10: failed:$$failed"; exit 1; fi; \
+	echo "signoff-10: pass"

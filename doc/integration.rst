@@ -183,9 +183,9 @@ Start-up
 2. Assert ``rst_n`` and ``reg_rst_n`` for their minimum lengths and release
    them.
 3. Follow the interface specification, section Start-up: wait for
-   ``STATUS.INIT_DONE``, let the DRAM and MAC links drain, write
-   ``DRAM_BASE``, initialize the tree in DRAM, set ``ROOT_CLEAR`` and then
-   ``ENABLE``.
+   ``STATUS.INIT_DONE``, let the DRAM and MAC links drain, replace the keys
+   of the MAC engine and of the key IDs, write ``DRAM_BASE``, initialize the
+   tree in DRAM, set ``ROOT_CLEAR`` and then ``ENABLE``.
 
 Counter requests are refused until ``ENABLE`` is set. The root holds no valid
 counters until ``ROOT_CLEAR`` has been written, so ``ENABLE`` must not be set
@@ -283,9 +283,25 @@ The README gives the sign-off status of each revision, the run behind each
 figure and the items that stay open. These points concern integration.
 
 * An integrity error means that DRAM was altered, and the update that the
-  failing walk carried is lost. Treat ``STATUS.INTEGRITY_ERROR`` as fatal for
-  the keys in use, and use new keys after a core reset (interface
-  specification, section MAC request and result).
+  failing walk carried is lost. From then until a core reset the block is in
+  the integrity stop (interface specification, section Integrity stop). The
+  encryption engine sees every request answered in the usual order and timing,
+  but every response carries the integrity error bit and no counter.
+  Re-encryption requests still come, with zero counters and the stop flag
+  set (header bit 64, bit 96 of the other transfers). Accept all five
+  transfers of such a request, because the held responses leave only after
+  the fifth, but never re-encrypt a page from it. ``STATUS.STOPPED`` (bit 3)
+  reads 1 while the stop holds. Clearing ``STATUS.INTEGRITY_ERROR`` or a
+  register domain reset does not end it, and only a core reset does.
+* Release 1.1 needs a re-encryption engine that knows the stop flag and
+  buffers all five transfers of a request before it re-encrypts, because the
+  flag may appear in the later transfers only. An engine built for release
+  1.0 must not be used with release 1.1, because it would re-encrypt pages
+  with zero counters.
+* Leaving the integrity stop takes a core reset, so software needs control
+  of ``rst_n``. The recovery steps, the keys to replace after the reset and
+  the behaviour of a driver written for release 1.0 are in the interface
+  specification, sections Integrity stop and Start-up.
 * The memory controller must accept the MAC engine's writes while a fill
   waits at the fill port, and a verify result must not wait behind a write
   (interface specification, section Node fetch and fill). The testbench's

@@ -7,9 +7,12 @@ This page specifies what you see at its ports and registers. Every interface
 except the register port is a valid/ready pair: a transfer happens at a rising
 edge of ``clk`` where valid and ready are both high. A valid, once raised, must
 stay high with its data unchanged until the transfer. Taurage-ICC keeps the
-same rule on its own outputs, except that a core reset lowers its valid
-outputs at once (section Resets), and its ready outputs never depend
-combinationally on an input.
+same rule on its own outputs, with two exceptions. A core reset lowers its
+valid outputs at once (section Resets). At the stop edge, bit 83 and bits 69:0
+of ``cnt_rsp_data`` and the stop flag and counter fields of ``reenc_req_data``
+may change while valid stays high, and the request ID, transfer number, page
+index and key ID stay stable (section Integrity stop). The ready outputs of
+Taurage-ICC never depend combinationally on an input.
 
 Ports
 -----
@@ -175,7 +178,8 @@ Counter request and response
    * - bits
      - field
    * - 83
-     - integrity error: the leaf or one of its ancestors failed verification
+     - integrity error: the leaf or one of its ancestors failed verification,
+       or the response was transferred after the stop edge
    * - 82:70
      - request ID
    * - 69:6
@@ -191,8 +195,11 @@ The page's other 63 lines are re-encrypted from the re-encryption request
 described below.
 
 With an integrity error the major and minor fields are zero and must not be
-used. The node is not installed, so a later request to it fetches and checks it
-again.
+used. A node that fails verification is not installed, so a later request to
+it fetches and checks it again. Every response transferred after the stop
+edge carries the integrity error until a core reset. The responses
+transferred between the first failing MAC result and the stop edge are not
+affected by the stop (section Integrity stop).
 
 Responses can return in any order across lines in different leaves. Requests to
 one leaf take effect and respond in the order in which they were accepted, so
@@ -236,12 +243,14 @@ chosen way is not eligible it takes the other way of the same half.
 Every use of way ``w`` points the tree away from ``w``. Bit 0 is set to the
 other half, the bit of the half of ``w`` is set to the other way of that half,
 and the third bit keeps its value. A miss uses its victim way at its tag
-compare, and a request answered from way ``w`` without an integrity error uses
-``w``, which includes each waiting request replayed after the fill. A request
-that joins the waiting list of a miss, or is answered with an integrity error,
-leaves the tree unchanged. A fill that fails verification leaves its way
-empty. Because a miss prefers an empty way, the tree's value after a reset
-never decides a victim.
+compare, and a request answered from way ``w`` uses ``w``, which includes
+each waiting request replayed after the fill. A request that joins the waiting
+list of a miss leaves the tree unchanged, and so does a request answered with
+an integrity error because its leaf or an ancestor failed verification. The
+integrity stop does not change these updates, because the bank decides them at
+tag compare and the stop only marks the responses as they leave the block. A
+fill that fails verification leaves its way empty. Because a miss prefers an
+empty way, the tree's value after a reset never decides a victim.
 
 You can follow the choice at the ports. A node is dirty once a write has
 changed it since it was installed. A miss whose victim is dirty sends the
@@ -392,10 +401,30 @@ back of a node carries a parent counter larger than any that node was signed
 with before, so no counter is rolled back or reused while every
 verification passes. A failed verification means that DRAM was altered. The
 update that the failing walk carried is then lost, and the counters of that
-leaf can be handed out again once the altered node is restored, so you must
-treat ``STATUS.INTEGRITY_ERROR`` as fatal for the keys in use. The same holds
-after a core reset, which loses the protected contents: use new keys before
-the tree is initialized again.
+leaf could be handed out again once the altered node is restored, so
+Taurage-ICC stops handing out counters (section Integrity stop). A core reset
+loses the protected contents as well and the root restarts at zero, so you
+must replace the keys before the tree is initialized again (section
+Start-up).
+
+A walk ends at the result of a failed verify of an ancestor, and nothing
+that it carried is retried. Take a miss to leaf ``Y`` whose victim ``X`` is
+dirty. The walk that signs and writes back ``X`` fetches and verifies the
+ancestors of ``X`` that the walk tracker does not hold. When one of them,
+``P``, fails, the walk ends at that result. ``P`` is not installed, and the
+node of ``X`` is discarded without a sign and write back. No fetch waits for
+that write back, because it was never transferred. The miss to ``Y`` then
+runs a walk of its own, which fetches and verifies again the ancestors of
+``Y`` that are not held, ``P`` among them if it is one, and fetches ``Y``
+only when they all pass. When one fails, that walk ends as well and every
+request waiting for ``Y`` is answered with the integrity error. A request
+``Z`` to ``X`` that reaches the bank after the miss to ``Y`` waits for a
+fetch of ``X`` of its own, which follows the walk of the miss to ``Y``. If
+``X`` and its ancestors verify then, the fill holds ``X`` as it was last
+written back, without the writes made since, which is the lost update. A
+child that fails its verify during a re-MAC does not end the walk. It is not
+signed again, the re-MAC goes on with the remaining children, and the walk
+continues as usual.
 
 Re-encryption request
 ---------------------
@@ -416,14 +445,17 @@ A leaf overflow sends one request of five transfers, in order, on
      - 72:67
      - key ID of the overflowing write
    * -
-     - 66:64
+     - 66:65
      - zero
+   * -
+     - 64
+     - stop flag (section Integrity stop)
    * -
      - 63:0
      - old major
    * - 1 to 4
      - 96
-     - zero
+     - stop flag
    * -
      - 95:0
      - old minors ``16(n-1)`` to ``16(n-1)+15``, minor ``16(n-1)+i`` at bits ``6i+5 : 6i``
@@ -438,7 +470,11 @@ taken. The bank also holds every response that it produces after the
 overflow. A request to another page can still be answered before the
 overflowing write when that write waits for its leaf to be fetched.
 The engine, which also issues the counter requests, must then hold its own
-reads and writes of that page until the page is re-encrypted.
+reads and writes of that page until the page is re-encrypted. When any
+transfer of the request carries the stop flag, the page is not re-encrypted
+and the hold ends when the fifth transfer is taken. The engine then treats
+the page's lines as lost and goes on sending requests, which are all answered
+with the integrity error (section Integrity stop).
 
 ``reenc_req_ready`` must not wait for ``cnt_req_ready`` or for a counter
 response. The responses that a leaf overflow holds are released only once
@@ -447,6 +483,92 @@ further request. The header carries the key ID of the overflowing write
 alone, because Taurage-ICC keeps no key ID for each line. Where a page holds
 lines under more than one key, the engine must re-encrypt each line with its
 own.
+
+Integrity stop
+--------------
+
+A failed verification means that counters of the failing walk's leaf can be
+handed out twice (section MAC request and result). Taurage-ICC therefore
+hands out no counter on ``cnt_rsp`` or ``reenc_req`` after the stop edge,
+until a core reset. Release 1.0 has no integrity stop.
+
+Every failed verification is recorded at the third rising edge of ``clk``
+after the edge that transfers its MAC result. This holds for the verify of a
+leaf in a landing buffer and for a verify of the sequencer (an ancestor, or a
+child during a re-MAC) alike. At that edge ``STATUS.INTEGRITY_ERROR`` is set
+and ``ERROR_COUNT`` counts the failure. A write of 1 to ``INTEGRITY_ERROR``
+that Taurage-ICC performs at the same edge leaves the bit set. The stop edge
+is the edge that records the first failure after a core reset, and
+``STATUS.STOPPED`` is set at it.
+
+Every counter response transferred at an edge after the stop edge has the
+integrity error bit set (bit 83), zero major and minor fields (bits 69:0) and
+its own request ID. This includes the responses in flight at the stop edge,
+whether one waits at the port with ``cnt_rsp_ready`` low, in the return FIFO
+or still in a bank. A response transferred at the stop edge or earlier comes
+before the stop and is not affected. Requests are accepted and answered
+exactly as before, in the same order and with the same timing, and only the
+counter fields and the error bit of the responses change. Nothing changes in
+the banks either. Hits, misses, fills, write-backs and overflows go on, and
+the pseudo-LRU trees are updated as before (section Replacement). The
+counters in the banks still advance on writes answered after the stop, but
+none of them is handed out.
+
+Every leaf overflow still sends its re-encryption request. Each transfer on
+``reenc_req`` at an edge after the stop edge has zero counter fields (header
+bits 63:0, bits 95:0 of transfers 1 to 4) and the stop flag set (header bit
+64, bit 96 of transfers 1 to 4). The transfer number, page index and key ID
+are sent as before. Transfers taken at or before the stop edge are not
+affected, so a request that is being sent at the stop edge carries the flag
+in its later transfers only. The re-encryption engine must still accept all
+five transfers, because the overflowing write's response leaves only after
+the fifth is taken and the bank holds its later responses until then. It must
+not re-encrypt any page from a request in which any transfer carries the stop
+flag. Its hold on the page ends when the fifth transfer is taken, and it then
+treats the page's lines as lost and goes on sending requests, which are all
+answered with the integrity error.
+
+Release 1.1 therefore needs a re-encryption engine that knows the stop flag
+and buffers all five transfers of a request before it re-encrypts the page,
+because the flag may appear in the later transfers only. An engine built for
+release 1.0 must not be used with release 1.1, because it would re-encrypt
+the page with zero counters.
+
+Fetches, verifies and sign-and-write-backs go on as before, so the stop never
+holds the encryption engine. The MAC requests, the nodes that the MAC engine
+writes back to DRAM and ``ROOT_MAJOR_LO`` and ``ROOT_MAJOR_HI`` still carry
+counters after the stop edge, but no pad uses them.
+
+``STATUS.STOPPED`` reads 1 from the stop edge until a core reset. Writing 1
+to ``STATUS.INTEGRITY_ERROR`` clears that bit alone and does not release the
+stop, and a register domain reset (``reg_rst_n``) alone keeps the stop as
+well. A further failed verification during the stop is recorded as above and
+changes nothing else. The update that the failing walk carried is lost, and
+Taurage-ICC cannot tell which counters it has handed out, so only a core
+reset, after which the keys are replaced and the tree is initialized again,
+makes the counters unique again.
+
+Leaving the stop
+~~~~~~~~~~~~~~~~
+
+You leave the stop with a core reset, so software needs control of
+``rst_n``. Follow these steps:
+
+1. Read ``ERROR_COUNT``, because the core reset clears it.
+2. Clear ``CTRL.ENABLE``.
+3. Wait until ``STATUS.IDLE`` is 1. The stop never prevents this, provided
+   the re-encryption engine accepts its transfers.
+4. Assert ``rst_n`` for at least its minimum length (section Resets) and
+   release it.
+5. Follow the steps of section Start-up, which include replacing the keys.
+
+A core reset ends every counter request in flight without a response, so the
+encryption engine must retire its outstanding requests at the reset.
+
+A driver written for release 1.0 that clears ``INTEGRITY_ERROR`` and carries
+on sees every response fail from the stop edge on. A driver must not retry
+requests that were answered with the integrity error while ``STATUS.STOPPED``
+is 1, because every retry fails as well.
 
 Register port
 -------------
@@ -470,8 +592,8 @@ eight ``reg_clk`` cycles.
    * - 0x00
      - ``ID``
      - RO
-     - 0x1CC0_0100
-     - block identifier and revision
+     - 0x1CC0_0110
+     - block identifier, release and revision (section Identification)
    * - 0x04
      - ``CTRL``
      - RW
@@ -481,7 +603,7 @@ eight ``reg_clk`` cycles.
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``INIT_DONE``: the tag clear has finished; bit 1 ``INTEGRITY_ERROR``: a verification has failed since the bit was last cleared (write 1 to clear); bit 2 ``IDLE``: no request, fetch, MAC request or re-encryption is in flight
+     - bit 0 ``INIT_DONE``: the tag clear has finished; bit 1 ``INTEGRITY_ERROR``: a verification has failed since the bit was last cleared (write 1 to clear); bit 2 ``IDLE``: no request, fetch, MAC request or re-encryption is in flight; bit 3 ``STOPPED``: the integrity stop holds, from a failed verification until a core reset (read-only)
    * - 0x0C
      - ``DRAM_BASE``
      - RW
@@ -532,10 +654,15 @@ After a core reset you must:
    accepted before the reset. Taurage-ICC cannot see replies to requests that
    it made before the reset, so take the drain from the memory controller and
    the MAC engine: each must have no request of this block outstanding.
-3. Write ``DRAM_BASE`` and initialize DRAM so that every node has zero counters
+3. Replace the keys. Give the MAC engine a new key, and give a new key to
+   every key ID that has encrypted lines of this channel. The root restarts at
+   zero after a core reset, so under the old MAC key a node image of the
+   earlier run would verify again, and under an old line key a counter would
+   be used a second time.
+4. Write ``DRAM_BASE`` and initialize DRAM so that every node has zero counters
    and a MAC computed with a parent counter of zero, then write ``CTRL`` with
    ``ROOT_CLEAR`` set.
-4. Write ``CTRL.ENABLE``.
+5. Write ``CTRL.ENABLE``.
 
 From the core reset until ``ENABLE`` is first set, no fetch or MAC request is
 outstanding, so every fill and MAC result is accepted and discarded, and
@@ -739,8 +866,10 @@ compare, up to one miss latency later.
 Identification
 ~~~~~~~~~~~~~~
 
-The final revision reads 0x1CC0_0101 in ``ID``, where the base revision reads
-0x1CC0_0100. The low byte is the revision, so software tells the two apart
-without writing any register. The final revision changes no other register
+In release 1.1 the final revision reads 0x1CC0_0111 in ``ID``, where the base
+revision reads 0x1CC0_0110. Bits 7:4 give the release minor and bit 0 the
+revision, so software tells the releases and revisions apart without writing
+any register. Release 1.0 read 0x1CC0_0100 in the base revision and
+0x1CC0_0101 in the final. The final revision changes no other register
 of the base revision, and software written for the base revision runs on it
 unchanged.
