@@ -16,6 +16,23 @@ icc_bank,setup_slack_ns,0.11353
 icc_bank,synth_cells,23007
 icc_bank,timed_endpoints,27488
 icc_bank,wire_length_um,257904
+icc_bank_11,bench_hit_latency_cycles,8
+icc_bank_11,bench_outstanding_misses_per_bank,5
+icc_bank_11,bench_same_node_bubbles,0
+icc_bank_11,bench_throughput_pct,100
+icc_bank_11,cell_area_um2,4370.54
+icc_bank_11,core_area_um2,18842.5
+icc_bank_11,die_area_um2,19440.2
+icc_bank_11,excepted_endpoints,8
+icc_bank_11,exceptions,4
+icc_bank_11,hold_slack_ns,0.009493
+icc_bank_11,max_delays_ns,11.25
+icc_bank_11,period_ns,1.25
+icc_bank_11,power_mw,29.0795
+icc_bank_11,setup_slack_ns,0.113715
+icc_bank_11,synth_cells,23007
+icc_bank_11,timed_endpoints,27488
+icc_bank_11,wire_length_um,258066
 icc_top,bench_hit_latency_cycles,8
 icc_top,bench_outstanding_misses_per_bank,5
 icc_top,bench_same_node_bubbles,0
