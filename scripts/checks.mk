@@ -20,12 +20,12 @@ TOP_LAST_DB = $(call last_stage,$(TOP_DIR),odb)
 TOP_LAST_DEF = $(call last_stage,$(TOP_DIR),def)
 
 .PHONY: ci-flow check-faults early-bank early-top \
-  scan-bank scan-top scan-fixture xreset-netlist vt-share utilization flat-timing signoff-scripts
+  scan-bank scan-top scan-fixture xreset-netlist vt-share utilization utilization-fixture flat-timing signoff-scripts
 
 # CI flow
 # Placement stops on its own checks. The checks after it all run, and the
 # target fails at the end if any failed.
-CI_STEPS := check-floorplan check-floorplan-fixture check-faults equiv-bank early-bank early-top
+CI_STEPS := check-floorplan check-floorplan-fixture utilization-fixture check-faults equiv-bank early-bank early-top
 ci-flow:
 	@start=$$(date +%s); failed=""; \
 	for step in bank-place top-place; do \
@@ -139,7 +139,28 @@ vt-share:
 
 utilization:
 	python3 scripts/utilization.py --level icc_bank --def $(BANK_LAST_DEF)
-	python3 scripts/utilization.py --level icc_top --def $(TOP_LAST_DEF) --lef $(BANK_DIR)/icc_bank.lef
+	python3 scripts/utilization.py --level icc_top --def $(TOP_LAST_DEF) --lef $(BANK_DIR)/icc_bank.lef \
+	  --setup flow/top/setup.tcl
+
+# The check must reject a top whose west region is drawn too small for its
+# cells (design review R4-5): the fixture moves every bank 56 um west and
+# packs the west region's cells into the 26 um left of them.
+UTILIZATION_FIXTURE_DIR := $(CHECK_DIR)/utilization
+utilization-fixture:
+	rm -rf $(UTILIZATION_FIXTURE_DIR)
+	mkdir -p $(UTILIZATION_FIXTURE_DIR)
+	awk '$$1 == "-" && $$2 ~ /^u_bank[0-7]$$/ { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i+1) -= 56000; break } } \
+	  $$1 == "-" && $$3 ~ /_ASAP7_75t_/ && $$3 !~ /^FILLER/ { for (i = 1; i <= NF; i++) \
+	    if ($$i == "(" && $$(i+1) < 81636) { $$(i+1) = int(1080 + ($$(i+1) - 1080) * 0.3); break } } { print }' \
+	  $(TOP_LAST_DEF) > $(UTILIZATION_FIXTURE_DIR)/final.def
+	@python3 scripts/utilization.py --level icc_top --def $(UTILIZATION_FIXTURE_DIR)/final.def \
+	  --lef $(BANK_DIR)/icc_bank.lef --setup flow/top/setup.tcl > $(UTILIZATION_FIXTURE_DIR)/utilization.log; \
+	status=$$?; cat $(UTILIZATION_FIXTURE_DIR)/utilization.log; \
+	if [ $$status -eq 1 ] && grep -q '^utilization: FAIL, icc_top west region' $(UTILIZATION_FIXTURE_DIR)/utilization.log; then \
+	  echo "utilization-fixture: the crowded west region was rejected, as it must be"; \
+	else \
+	  echo "utilization-fixture: the crowded west region was not rejected"; exit 1; \
+	fi
 
 # Flat timing of the top with its banks
 # It reads the final netlists and parasitics that a whole sign-off run of

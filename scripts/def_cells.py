@@ -31,8 +31,9 @@ def read_lef(paths):
     return sizes, sites
 
 
-def read_def(path):
-    """Units, rows and the master of every component."""
+def read_def(path, placement=False):
+    """Units, rows and the master of every component, and with placement
+    the die and each placed component's master and lower left corner."""
     text = open(path).read()
     match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     units = int(match.group(1)) if match else 1000
@@ -46,4 +47,14 @@ def read_def(path):
     if section:
         for match in re.finditer(r"^\s*- (\S+) (\S+)", section.group(1), re.M):
             components.append((match.group(1), match.group(2)))
-    return {"units": units, "rows": rows, "components": components}
+    design = {"units": units, "rows": rows, "components": components}
+    if placement:
+        match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        design["die"] = tuple(int(value) / units for value in match.groups())
+        design["placed"] = []
+        if section:
+            pattern = r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)"
+            for match in re.finditer(pattern, section.group(1), re.M):
+                name, master, x, y, orient = match.groups()
+                design["placed"].append((name, master, int(x) / units, int(y) / units, orient))
+    return design
