@@ -13,15 +13,16 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/release11.mk
 include eco/spares.mk
+include eco/top_eco.mk
 
 .PHONY: ci function-ci function-bank function-top function-top-final signoff-bank signoff-top \
-  function-bank-11
+  function-bank-11 function-top-11 function-top-final-11
 
 # Continuous integration: the function checks at both levels and of the final
 # revision's top, then the bank's flow through global placement with its checks
 ci: function-ci ci-flow
 
-function-ci: function-bank function-top function-top-final function-bank-11
+function-ci: function-bank function-top function-top-final function-bank-11 function-top-11 function-top-final-11
 
 function-bank:
 	signoff run signoff/icc_bank.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_bank -j $(SIGNOFF_CORES)
@@ -32,9 +33,16 @@ function-top:
 function-top-final: final-src
 	signoff run signoff/icc_top_final.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top_final -j $(SIGNOFF_CORES)
 
-# Release 1.1: the bank with spares keeps the bank's RTL
+# Release 1.1: the bank with spares keeps the bank's RTL, and each top
+# runs on its own patched copy of the sources
 function-bank-11:
 	signoff run signoff/icc_bank_11.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_bank_11 -j $(SIGNOFF_CORES)
+
+function-top-11: r11-src
+	signoff run signoff/icc_top_11.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top_11 -j $(SIGNOFF_CORES)
+
+function-top-final-11: r11f-src
+	signoff run signoff/icc_top_final_11.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top_final_11 -j $(SIGNOFF_CORES)
 
 # Own checks of the final revision, on its folder and its sign-off run, and
 # the comparison of its macros with the base
