@@ -50,6 +50,23 @@ icc_top,setup_slack_ns,0.048583
 icc_top,synth_cells,25263
 icc_top,timed_endpoints,41117
 icc_top,wire_length_um,511453
+icc_top_11,bench_hit_latency_cycles,8
+icc_top_11,bench_outstanding_misses_per_bank,5
+icc_top_11,bench_same_node_bubbles,0
+icc_top_11,bench_throughput_pct,100
+icc_top_11,cell_area_um2,6351.81
+icc_top_11,core_area_um2,197296
+icc_top_11,die_area_um2,199372
+icc_top_11,excepted_endpoints,484
+icc_top_11,exceptions,11
+icc_top_11,hold_slack_ns,0.009277
+icc_top_11,max_delays_ns,11.25
+icc_top_11,period_ns,1.25
+icc_top_11,power_mw,237.68
+icc_top_11,setup_slack_ns,0.046941
+icc_top_11,synth_cells,25072
+icc_top_11,timed_endpoints,41121
+icc_top_11,wire_length_um,525149
 icc_top_final,bench_hit_latency_cycles,8
 icc_top_final,bench_outstanding_misses_per_bank,5
 icc_top_final,bench_same_node_bubbles,0
