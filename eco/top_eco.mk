@@ -2,7 +2,9 @@
 
 # Each revision's 1.1 top is its 1.0 routed top with the changed registers'
 # new fan-in cones copied in from the 1.1 synthesized netlist, on the 1.1
-# bank with spares. Included after eco/release11.mk and eco/spares.mk.
+# bank with spares; the final's two wide port registers take a mask gate on
+# their old next-state nets instead. Included after eco/release11.mk and
+# eco/spares.mk.
 R11_TOP_DIR := $(R11_DIR)/icc_top
 R11F_TOP_DIR := $(R11F_DIR)/icc_top
 R11F_BANK_LINK := $(R11F_DIR)/icc_bank
@@ -51,9 +53,30 @@ R11_DELAY_PINS := u_leaf_path.g_buffer[1].*/D
 R11_DELAY_BELOW := 21
 R11_DELAY_CELL := HB1xp67_ASAP7_75t_R
 
+# The final's two wide port registers take their stop as a mask on the old
+# next state: a gate on each register's D net in the routed database, which
+# scripts/eco_masks.py writes and proves, so the routed logic behind it stays.
+# Only the final's other changed registers get their cones copied. One gate
+# gives "not stop_next" to both modules: with a stop cone for each module, six
+# source nets ran into the channel mouth, and the router lengthened six port
+# nets there by about 280 um each, past the slew limit.
+r11_CONE_REGISTERS := $(R11_CHANGED_REGISTERS)
+r11_CONE_UNCHANGED := $(R11_UNCHANGED_REGISTERS)
+r11f_CONE_REGISTERS := u_reg_port.rdata_core_q[4:3]
+r11f_CONE_UNCHANGED := u_reg_port.rdata_core_q[2:0] u_reg_port.rdata_core_q[31:5]
+r11f_MASKS := clear=u_rsp_return.cnt_rsp_data[69:0] set=u_rsp_return.cnt_rsp_data[83] \
+  clear=u_reenc_queue.reenc_req_data[63:0] header-flag=u_reenc_queue.reenc_req_data[64] \
+  clear-if-nonzero=u_reenc_queue.reenc_req_data[95:65] set-if-nonzero=u_reenc_queue.reenc_req_data[96]
+r11f_MASK_STOP_SET := u_walk_tracker.integrity_error u_leaf_path.integrity_error
+r11f_MASK_NONZERO := u_reenc_queue.reenc_req_data[99:97]
+r11f_MASK_UNCHANGED := u_rsp_return.cnt_rsp_data[82:70] u_reenc_queue.reenc_req_data[99:97]
+
 ECO_FILES := flow/top/eco_stop.tcl flow/top/setup.tcl flow/spares.tcl scripts/eco_cones.py $(FLOW_LIBRARY)
-R11_SOURCE_HASH := $(call hash,$(TOP_RTL) $(R11_PATCHES) constraints/icc_top.sdc tools/synth.tcl $(SIGNOFF_SDC),$(TOOL_VERSIONS))
-R11F_SOURCE_HASH := $(call hash,$(TOP_RTL) $(R11F_PATCHES) constraints/icc_top.sdc tools/synth.tcl $(SIGNOFF_SDC),$(TOOL_VERSIONS))
+# Only the patches' RTL sections enter the hash, so that a change of the
+# testbench or the model in them does not redo the layout.
+rtl_sections = $(shell awk '/^--- /{keep = ($$2 ~ /^a\/rtl\//)} keep' $(1) | sha256sum | cut -c1-16)
+R11_SOURCE_HASH := $(call hash,$(TOP_RTL) constraints/icc_top.sdc tools/synth.tcl $(SIGNOFF_SDC),$(TOOL_VERSIONS) $(call rtl_sections,$(R11_PATCHES)))
+R11F_SOURCE_HASH := $(call hash,$(TOP_RTL) constraints/icc_top.sdc tools/synth.tcl $(SIGNOFF_SDC),$(TOOL_VERSIONS) $(call rtl_sections,$(R11F_PATCHES)))
 # The final revision's 1.0 top is built by final-flow in a make of its own.
 FINAL_TOP_FINAL_HASH = $(shell cat $(FINAL_DIR)/icc_top/final.stamp 2>/dev/null)
 
@@ -76,7 +99,7 @@ r11f-bank-link:
 # ECO stage and the stages after it, for one revision:
 # $(call top_eco_rules,NAME,TOP_DIR,START_DIR,START_HASH,SOURCE_HASH,SYNTH,BANK_LINK,DELAY_PINS,ROUTE_ADJUSTMENT,DELAY_BELOW)
 define top_eco_rules
-$(1)_ECO_HASH := $$(call hash,$(ECO_FILES),$(4) $(5) $(R11_BANK_VIEWS_HASH) $(R11_ECO_SETUP_MARGIN) $(8) $(10) $(R11_DELAY_CELL) $(9) $(R11_CHANGED_REGISTERS) $(R11_NEW_REGISTERS) $(R11_UNCHANGED_REGISTERS))
+$(1)_ECO_HASH := $$(call hash,$(ECO_FILES)$(if $($(1)_MASKS), scripts/eco_masks.py),$(4) $(5) $(R11_BANK_VIEWS_HASH) $(R11_ECO_SETUP_MARGIN) $(8) $(10) $(R11_DELAY_CELL) $(9) $(R11_CHANGED_REGISTERS) $(R11_NEW_REGISTERS) $(R11_UNCHANGED_REGISTERS)$(if $($(1)_MASKS), $($(1)_CONE_REGISTERS) $($(1)_CONE_UNCHANGED) $($(1)_MASKS) $($(1)_MASK_STOP_SET) $($(1)_MASK_NONZERO) $($(1)_MASK_UNCHANGED)))
 $(1)_FINAL_HASH := $$(call hash,flow/top/final.tcl,$$($(1)_ECO_HASH) eco_stop)
 $(1)_GDS_HASH := $$(call hash,flow/gds_merge.py,$$($(1)_FINAL_HASH) $(R11_BANK_GDS_HASH))
 $(1)_VIEWS_HASH := $$(call hash,flow/top/views.tcl constraints/icc_top.sdc,$$($(1)_FINAL_HASH))
@@ -94,12 +117,19 @@ $(2)/eco_stop.stamp: $$(call stale,$(2)/eco_stop.stamp,$$($(1)_ECO_HASH)) | $(6)
 	mkdir -p $(2)/reports
 	$(PYTHON) scripts/eco_cones.py --netlist $(2)/icc_top.v --database $(3)/final.v \
 	  $(addprefix --lef ,$(CELL_LEFS) $(R11_BANK_DIR)/icc_bank.lef) \
-	  $(foreach name,$(R11_CHANGED_REGISTERS),--register '$(name)') \
+	  $(foreach name,$($(1)_CONE_REGISTERS),--register '$(name)') \
 	  $(foreach name,$(R11_NEW_REGISTERS),--new '$(name)') \
-	  $(foreach name,$(R11_UNCHANGED_REGISTERS),--unchanged '$(name)') \
+	  $(foreach name,$($(1)_CONE_UNCHANGED),--unchanged '$(name)') \
 	  --reuse-gates $(addprefix --liberty ,$(ECO_LIBERTY)) \
-	  --out $(2)/eco_stop_edits.tcl > $(2)/eco_cones.log 2>&1 || { tail -20 $(2)/eco_cones.log; exit 1; }
+	  --out $(2)/$(if $($(1)_MASKS),eco_cone_edits.tcl,eco_stop_edits.tcl) > $(2)/eco_cones.log 2>&1 || { tail -20 $(2)/eco_cones.log; exit 1; }
 	grep -v ': .* new gates$$$$' $(2)/eco_cones.log
+	$(if $($(1)_MASKS),$(PYTHON) scripts/eco_masks.py --netlist $(2)/icc_top.v --database $(3)/final.v \
+	  $(addprefix --lef ,$(CELL_LEFS) $(R11_BANK_DIR)/icc_bank.lef) $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	  --cones $(2)/eco_cone_edits.tcl --stop $(R11_NEW_REGISTERS) $(addprefix --stop-set ,$($(1)_MASK_STOP_SET)) \
+	  $(foreach name,$($(1)_MASKS),--mask '$(name)') $(foreach name,$($(1)_MASK_NONZERO),--nonzero '$(name)') \
+	  $(foreach name,$($(1)_MASK_UNCHANGED),--unchanged '$(name)') \
+	  --out $(2)/eco_stop_edits.tcl > $(2)/eco_masks.log 2>&1 || { tail -20 $(2)/eco_masks.log; exit 1; })
+	$(if $($(1)_MASKS),grep -v ' checked$$$$' $(2)/eco_masks.log)
 	TOP_ECO_START=$(abspath $(3))/final.odb TOP_ECO_EDITS=$(abspath $(2))/eco_stop_edits.tcl \
 	  TOP_ECO_SETUP_MARGIN=$(R11_ECO_SETUP_MARGIN) TOP_ECO_DELAY_PINS='$(8)' TOP_ECO_DELAY_BELOW=$(10) TOP_ECO_DELAY_CELL=$(R11_DELAY_CELL) \
 	  TOP_ROUTE_ADJUSTMENT=$(9) $(call layout_session,$(2),flow/top/eco_stop.tcl,$(2)/eco_stop.log)
