@@ -313,11 +313,11 @@ running out. The table keeps the findings.
        the altered node is restored, the stale leaf verifies and its counters
        are handed out again.
      - high
-     - Not changed in the design. The interface specification states that a
-       failed verification must be taken as fatal for the keys in use, and
-       that new keys are needed after a core reset.
-     - bench run ``mac_error`` (error status and counts); no test shows the
-       reuse, which the specification leaves to the integrator
+     - Release 1.0 left it to the integrator, who had to take a failed
+       verification as fatal for the keys in use. Release 1.1 stops handing
+       out counters from the failure to a core reset (finding R4-1).
+     - release 1.0: bench run ``mac_error`` (error status and counts).
+       Release 1.1: bench run ``cm3`` and the repeated-counter check
    * - CM-4
      - The miss bandwidth was wrong for random leaves, left out the entries'
        limit, and did not define D and M.
@@ -465,3 +465,183 @@ order came out correct. The table keeps the findings.
      - Stated at the re-encryption port for both revisions.
      - none
 
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read as it landed: the README, the release run records, the
+specification's performance section, the interface specification's integrity
+rules, this table, the final's ECO stage, the sign-off configurations,
+constraints and pictures. R4-1, R4-4, R4-5 and R4-6 are mended in release
+1.1. R4-2 and R4-3 need cells to move, so they wait for a revision that is
+laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - Row CM-3: an ancestor fails during an ``EVICT``, DRAM is put back, the
+       leaf verifies again and the counters after the lost update are handed
+       out a second time, a repeated pad.
+     - high
+     - Integrity stop (interface specification, section Integrity stop):
+       from the edge that records a failed verification to a core reset,
+       every response carries the error with zero counter fields, and
+       re-encryption transfers carry the stop flag with zero counters.
+     - bench runs ``cm3``, ``stop_in_flight`` and ``stop_reset``, which the
+       sign-off's runs ``mac_error``, ``overflow_leaf`` and ``registers``
+       carry as phases; the repeated-counter check, seen to fail with
+       ``cm3`` on the 1.0 RTL (``make r10-cm3``); the sign-off faults that
+       keep the stop register clear and let the waiting response through
+   * - R4-2
+     - Random misses are served one ancestor walk at a time: about 694
+       sequencer cycles a miss at D = 200 and M = 20, 1.4 misses per 1,000
+       cycles for the block. Five misses per bank are reached only with
+       leaves under at most four level-1 nodes.
+     - medium
+     - Open. A later revision caches ancestors of every level in the banks'
+       ways and overlaps the walks of several misses. No ECO can do it.
+     - none yet; the figure is derived in the specification, section
+       Performance, not measured over random leaves
+   * - R4-3
+     - The final top's channel mouth has more nets than tracks: 43 buffers
+       lie more than 100 um off their way (4 in the base), and the final
+       reaches its flat setup slack only by a repair after routing.
+     - medium
+     - Open. The next change of the top that may move cells plans the
+       mouth: buses over the banks on M7 as a planned path, the gathering
+       registers at the mouth, density screens in it.
+     - the utilization script now reports the mouth's density (final 51.3%
+       against a limit of 55%, base 30.1%); the off-way buffer count is not
+       yet scripted
+   * - R4-4
+     - The base's flat hold at the fast corner has 0.8 ps left, from
+       ``dram_fill_data[514]`` to a landing-buffer tag register, because the
+       port budget's reference register is clocked 57 ps before the
+       capturing register.
+     - low
+     - A hold buffer at the capturing side in the base top's ECO.
+     - flat timing script at the fast corner on the base 1.1 top
+   * - R4-5
+     - The top's utilization counts the banks as macros. The density of the
+       top's own cells in the west region and at the mouth, which predicts
+       routability, was not reported.
+     - low
+     - The utilization script reports both regions beside the core figure,
+       with limits of 60% and 55%.
+     - ``utilization`` on both tops, and ``utilization-fixture``, which
+       packs the west region's cells into 26 um and must be rejected
+   * - R4-6
+     - No level holds spare cells, so every late change is an all-layer
+       change.
+     - medium
+     - Spare groups in the bank and both tops, placed into free sites of the
+       routed databases with every other cell left in place (specification,
+       section Spare cells).
+     - ``[frozen]`` placement and clock tree of each 1.1 configuration
+       against release 1.0, with the spares listed; no metal-only change
+       has been made from them yet
+
+Review of the integrity stop
+----------------------------
+
+The integrity stop of release 1.1 (interface specification, section
+Integrity stop, and the sections it touches) was reviewed against the
+requirements alone, by working concrete cases through it edge by edge. The
+motivating case with leaves in other banks, a response transferred at the
+stop edge, responses held behind an overflow, an overflow after the stop, a
+second failure, writes of 1 to ``INTEGRITY_ERROR``, a register domain reset,
+a core reset and the throughput, latency and outstanding-miss targets came
+out correct. The table keeps the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - A request that overflows after the stop sends five flagged transfers.
+       The engine must not re-encrypt from them, but the page-hold rule held
+       its accesses to that page until the page was re-encrypted, which
+       never happens, so the engine was held.
+     - high
+     - The page hold ends at the fifth transfer of a flagged request, and
+       the page's lines are lost (sections Re-encryption request and
+       Integrity stop).
+     - bench run ``mac_error`` (overflows after the stop send flagged
+       transfers and their pages are answered with the error); the
+       engine's page hold lies outside the block and is not tested
+   * - S-2
+     - The root restarts at zero after a core reset, so with the MAC key
+       kept, a node image of the earlier run verifies again and a counter
+       of the new run repeats. The start-up steps had no key step.
+     - high
+     - The start-up steps replace the MAC engine's key and every key ID's
+       key of the channel after the drain and before DRAM is initialized.
+     - none, a rule for the engine outside the block
+   * - S-3
+     - A response waiting at the port at the stop edge changes its data
+       while valid stays high, against the handshake rule.
+     - medium
+     - The stop is stated as the second exception to the handshake rule,
+       with the bits that may change.
+     - bench run ``stop_in_flight`` (ready held low across the stop edge)
+   * - S-4
+     - The Replacement rule left the pseudo-LRU tree unchanged for every
+       response with an error, which after the stop is every response.
+     - medium
+     - The rule is limited to failed verifications of the leaf or an
+       ancestor. The stop leaves the tree updates alone.
+     - not tested: no victim choice is checked after a stop, apart from
+       the repaired leaf's miss in ``mac_error``
+   * - S-5
+     - The motivating case was not stated at the ports: what becomes of the
+       cut walk, the dropped write-back, the evicting miss's fetch and a
+       re-MAC after a failing child.
+     - medium
+     - Stated in section MAC request and result, as release 1.0 already
+       behaves.
+     - bench run ``cm3``
+   * - S-6
+     - An engine built for release 1.0 ignores the stop flag and would
+       re-encrypt with zero counters. A streaming engine may act before a
+       later transfer shows the flag.
+     - medium
+     - Release 1.1 needs an engine that knows the flag and buffers all five
+       transfers (integration guide). Sending no request after the stop
+       would need the banks to change, which this release does not do.
+     - none, a rule for the engine outside the block
+   * - S-7
+     - No procedure led out of the stop, and what a core reset does to
+       requests in flight was not stated for the engine.
+     - medium
+     - Subsection Leaving the stop.
+     - bench run ``stop_reset``
+   * - S-8
+     - When later failures are recorded, and whether a same-edge write of 1
+       clears the flag, was not stated.
+     - low
+     - Every failure is recorded at the third edge after its result, and
+       the set wins.
+     - bench run ``registers`` (``STATUS`` and ``ERROR_COUNT`` at sync
+       points after further failures); the recording edge itself and a
+       same-edge write are not tested
+   * - S-9
+     - "No counter value leaves the block" was loose, since node contents
+       still go to the MAC engine and DRAM, and one sentence put the stop
+       at the failing result rather than at the stop edge.
+     - low
+     - Reworded: no counter is handed out on ``cnt_rsp`` or ``reenc_req``
+       after the stop edge, and responses before it are unaffected.
+     - bench run ``stop_in_flight`` (streaming hits carry counters at the
+       stop edge and the stop form after it)

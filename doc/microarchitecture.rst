@@ -505,7 +505,9 @@ Leaf path
   state (its verify transferred and not yet answered) sets the buffer's pass
   bit (the result against the MAC field of the fetched node) and makes it
   verified. A result with any other tag is discarded.
-  A failed verify pulses the integrity error to the register file.
+  A failed verify pulses the integrity error to the register file. From
+  release 1.1 the pulse also sets the stop register there, which the
+  response return and the re-encryption queue read to mask what they send.
 * FILL bus: one streamer sends one node in eight beats. The sequencer's error
   fill (a ``MISS`` whose ancestor failed) goes first; otherwise the
   lowest-numbered verified buffer goes next. The buffer is free after its last

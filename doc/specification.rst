@@ -143,6 +143,14 @@ ports. The requirements expected the base bank to start slightly below the
 final bank's utilization. Here both revisions share one bank, at the
 utilization given in section Floorplan.
 
+Release 1.1 adds the integrity stop (the interface specification, section
+Integrity stop) to both revisions and spare cells to every level (section
+Spare cells). Its sources are those of release 1.0 with
+``eco/integrity_stop.patch`` applied, or ``eco/final.patch`` and then
+``eco/integrity_stop_final.patch`` for the final, and its layouts are made
+from the routed databases of release 1.0 by ECO stages, so that release 1.0
+still builds from the same tree. The bank's RTL is unchanged.
+
 Sizes
 -----
 
@@ -440,3 +448,66 @@ between 7 um and the end of the west region, and the re-encryption port is on
 the north edge within the west region. ``clk`` is on M5 at the south edge,
 where the memory controller's clock spine ends (see Clocking). Horizontal pins
 use M4 and M6, vertical pins M3 and M5. The east edge has no pins.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 every level holds spare cells, so that a later change can
+be made in the metal layers alone. They are placed into free sites of the
+routed databases of release 1.0, with every other cell left where it was.
+Each group holds the same eleven cells, all RVT, the flavour of 96% of the
+bank's cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use in a later change
+   * - ``INVx2``
+     - 2
+     - inversion, and with ``AO22x1`` a 2:1 multiplexer
+   * - ``BUFx2``
+     - 1
+     - a buffer or a delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any two-input function with the inverters
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or and or-and terms
+   * - ``AO22x1``
+     - 1
+     - a multiplexer, since the kit has no 2:1 multiplexer cell
+   * - ``DFFHQNx1``
+     - 1
+     - a register, moved onto the nearest clock leaf in metal
+
+Every input, the flop's clock included, is tied to a tie-low cell of its
+group (at most 16 inputs a tie cell), and every output is left open. A tied
+clock keeps the spare flops off the signed-off clock tree. Spare and tie
+cells are named ``spare_`` followed by the group and cell, and the gates and
+ties are marked dont_touch so that no repair takes them.
+
+The density is one spare for each hundred synthesized cells, which is the
+usual allowance for late logic fixes, in groups of eleven so that a fix of a
+few gates finds them together. The groups lie where the logic is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - where
+   * - ``icc_bank``
+     - 21 (231 spares)
+     - three up each column of logic between the data SRAMs (x 29.5, 69.8
+       and 110.0 um, y 66, 90 and 115 um), and four across by three up in
+       the band below them around the tag SRAMs (x 32, 57, 82 and 107 um, y
+       8, 26 and 44 um). No cell of the bank lies more than 26 um from a
+       group.
+   * - ``icc_top``, both revisions
+     - 24 (264 spares)
+     - four across by five up over the west region (x 12, 30, 48 and 66 um,
+       y 30, 90, 150, 210 and 270 um), and four in the channel east of its
+       mouth (x 190, 335, 480 and 625 um, y 149 um)
