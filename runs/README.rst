@@ -198,6 +198,43 @@ gcell edges over real capacity. Area is the die.
      - 0
      - 199,372 um2
 
+   * - `Release 1.1 ECO <2026-12-26-release-1-1-eco.rst>`_, development build
+     - ``icc_bank`` with spares
+     - whole sign-off, PASS, frozen against 1.0
+     - +0.114 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 19,440 um2
+   * - same
+     - ``icc_top``, base 1.1
+     - whole sign-off, PASS, frozen against 1.0
+     - +0.047 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 199,372 um2
+   * - same
+     - ``icc_top``, final 1.1
+     - whole sign-off, PASS, frozen against 1.0
+     - +0.044 ns
+     - 0
+     - +0.010 ns
+     - 0
+     - 0
+     - 199,372 um2
+   * - same, the base's cone copy on the final (not kept)
+     - ``icc_top``, final 1.1
+     - ECO stage, routed with violations
+     - -0.098 ns
+     - -8.06 ns
+     - +0.008 ns
+     -
+     - 5,428 router markers
+     - 199,372 um2
+
 The pictures in ``img/`` are the flow's pictures (``flow/picture.tcl``, in
 ``build/LEVEL/final.png``) scaled down for the repository with ImageMagick,
 ``convert final.png -resize 1200x -colors 64`` (500 wide for a bank).

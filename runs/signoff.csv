@@ -84,3 +84,20 @@ icc_top_final,setup_slack_ns,0.052297
 icc_top_final,synth_cells,28358
 icc_top_final,timed_endpoints,44221
 icc_top_final,wire_length_um,567956
+icc_top_final_11,bench_hit_latency_cycles,8
+icc_top_final_11,bench_outstanding_misses_per_bank,5
+icc_top_final_11,bench_same_node_bubbles,0
+icc_top_final_11,bench_throughput_pct,100
+icc_top_final_11,cell_area_um2,7209.94
+icc_top_final_11,core_area_um2,197296
+icc_top_final_11,die_area_um2,199372
+icc_top_final_11,excepted_endpoints,3556
+icc_top_final_11,exceptions,11
+icc_top_final_11,hold_slack_ns,0.009921
+icc_top_final_11,max_delays_ns,11.25
+icc_top_final_11,period_ns,1.25
+icc_top_final_11,power_mw,238.897
+icc_top_final_11,setup_slack_ns,0.043876
+icc_top_final_11,synth_cells,28378
+icc_top_final_11,timed_endpoints,44225
+icc_top_final_11,wire_length_um,570553

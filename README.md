@@ -18,6 +18,36 @@ drew the same picture, pixel for pixel.
 
 ## Status
 
+**Release 1.1 is in progress and not declared.** It adds the integrity stop
+(design review R4-1): from the edge that records a failed verification to a
+core reset, no counter is handed out on the counter response or
+re-encryption ports (interface specification, section Integrity stop). It
+also puts spare cells into every level (R4-6), gives the base's flat hold
+path its margin (R4-4) and reports the top's own density by region (R4-5).
+Each 1.1 level is made from its release 1.0 routed database by a scripted
+ECO stage, every other cell left in place. On the development build (run
+record "Release 1.1: integrity stop and spares by ECO",
+`runs/2026-12-26-release-1-1-eco.rst`, tree of commit `1612c97`), every
+1.1 configuration passed a whole sign-off with `--record`:
+
+| item | `icc_bank_11` | `icc_top_11` (base) | `icc_top_final_11` (final) |
+|---|---|---|---|
+| whole sign-off | PASS, 29 checks | PASS, 31 checks | PASS, 31 checks |
+| frozen against 1.0: ports, pins, pin order, outline, placement, clock tree | PASS | PASS | PASS |
+| cells added / removed / resized / moved, nets rerouted | 273 / 0 / 0 / 0, 56 | 1,313 / 839 / 0 / 0, 3,693 | 540 / 32 / 0 / 0, 1,544 |
+| setup slow, hold fast (alone) | +0.114 ns, 9.5 ps | +0.047 ns, 9.3 ps | +0.044 ns, 9.9 ps |
+| flat timing with the banks | | setup +55.6 ps, hold 4.4 ps | setup +43.0 ps, hold 6.3 ps |
+| spares | 21 groups, 231 cells | 24 groups, 264 cells | 24 groups, 264 cells |
+| own scripts | scan shift, SLVT share, utilization | trunk, scan shift (17 chains), four-state reset of RTL and netlists, SLVT share, utilization with its fixture, flat timing, flat clock: pass | the same, and the macro comparison against the base on the 1.1 databases: pass |
+| testbench with the stop runs (`cm3`, `stop_in_flight`, `stop_reset`) | | 16 runs pass | 16 runs pass |
+
+Still open for release 1.1: one clean `make signoff` (which now builds
+release 1.0's databases and signs off the 1.1 configurations),
+`signoff run --release` on the three 1.1 configurations, and `make handoff`
+of release 1.1. The figures below this section are release 1.0's.
+
+### Release 1.0
+
 **Release 1.0 is declared at commit `b1e403c`: both revisions are signed
 off.** The figures come from the run record "Release run 2"
 (`runs/2026-12-26-release-2.rst`): one `make signoff` from a clean checkout
@@ -120,8 +150,8 @@ No check of either revision has failed in the release run, and
 
 The items below are not failures of a check, but they are not closed either.
 
-- The base's flat hold at the fast corner has 0.8 ps left, against 9 ps at
-  each level alone. The path runs from the input port `dram_fill_data[514]`
+- In release 1.0, the base's flat hold at the fast corner has 0.8 ps left
+  (8.5 ps on that path in release 1.1), against 9 ps at each level alone. The path runs from the input port `dram_fill_data[514]`
   through two hold buffers and the input buffer to
   `u_leaf_path.g_buffer[1].tag[2]`; its minimum input delay counts from a
   reference register that the clock reaches at 314.2 ps flat at the fast
@@ -138,9 +168,31 @@ The items below are not failures of a check, but they are not closed either.
   `outstanding` run starts banks 4 to 7 120 cycles after banks 0 to 3 to
   reach five per bank. The miss bandwidth of random traffic is derived in
   the specification, not measured.
-- After an integrity error, counters of the lost update can repeat once the
-  altered node is restored; the integration notes make the error fatal for
-  the keys in use, and no hardware stop exists (design review CM-3).
+- In release 1.0, counters of the lost update can repeat after an
+  integrity error once the altered node is restored (design review CM-3);
+  its integration notes make the error fatal for the keys in use. Release
+  1.1 stops handing out counters instead. The 1.1 testbench's
+  repeated-counter check fails with the `cm3` case on the 1.0 RTL (`make
+  r10-cm3`).
+- Release 1.1: the stop needs a re-encryption engine that knows the stop
+  flag and buffers all five transfers, and the MAC key must change after a
+  core reset, as the start-up steps say (design review S-2, S-6). No test
+  covers these duties of the engine.
+- Release 1.1: two mutants of the bank's error path (`d_error` stuck at 0,
+  and the install-error condition of an entry) survive in the sign-off of
+  both 1.1 tops, because a response to a failing fill always leaves after
+  the stop edge and carries the error anyway. The stop hides such faults at
+  the ports, and no test was added. A write of 1 to
+  `INTEGRITY_ERROR` at the recording edge is not tested.
+- Release 1.1: the final's ECO reaches +44 ps at its stage, below the 60 ps
+  margin its repair aims at. The final's port registers are written as a
+  mask on their old next state, because the base's cone copy did not route
+  in the final's channel mouth.
+- Random misses are served one ancestor walk at a time (design review R4-2,
+  about 1.4 misses per 1,000 cycles for the block, derived, not measured),
+  and the final's channel mouth has more nets than tracks (R4-3, mouth
+  density 51.3% against a limit of 55%). Both need a revision that is laid
+  out again.
 - In the final revision a one-way mask can close the request port for every
   key ID for up to one miss latency (F-1), and the base bank already holds
   the mask logic, so both revisions share one bank (F-4). Both are stated,
@@ -167,9 +219,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the bank,
-the base top and the final top, then the bank's flow through global
-placement (with the top placed on it) with its checks, equivalence of the
-placed bank with the RTL, `signoff run --early` on both levels and the
+the base top and the final top of release 1.0 and on the three release 1.1
+configurations, then the bank's flow through global
+placement (with the top placed on it) with its checks (the utilization
+fixture among them), equivalence of the placed bank with the RTL, `signoff run --early` on both levels and the
 floorplan and scan checks.
 
 | command | what it does |
@@ -180,7 +233,12 @@ floorplan and scan checks.
 | `make final-src`, `make final-bench` | the final revision's sources in `build/final/src`, and its testbench runs |
 | `make -f flow/flow.mk bank-final top-final` | both levels of the base to GDS |
 | `make final-flow` | the final revision's top to GDS |
-| `make signoff` | empties `build/`, builds both revisions to GDS, signs off every level of both with `--record`, and runs the project's own checks |
+| `make signoff` | empties `build/`, builds release 1.0's databases, makes the 1.1 bank and both 1.1 tops by their ECO stages, signs off the three 1.1 configurations with `--record`, and runs the project's own checks |
+| `make signoff-10` | release 1.0's whole sign-off, as it ran at `b1e403c` |
+| `make r11-src`, `make r11f-src` | each 1.1 revision's sources in `build/r11/src` or `build/r11f/src` |
+| `make r11-bench`, `make r11f-bench` | each 1.1 revision's testbench runs, with the three stop runs on their own |
+| `make r10-cm3`, `make faults11` | the 1.1 testbench on the 1.0 RTL, and on each fault patch, where it must fail |
+| `make r11-bank`, `make r11-top`, `make r11f-top` | the 1.1 bank with spares and the 1.1 tops by their ECO stages |
 | `make handoff` | gathers the hand-off views of both revisions under `build/handoff/` with a manifest |
 
 The project needs the `signoff` command, which is the project's sign-off
@@ -195,7 +253,7 @@ package) runs the protocol models.
 | path | contents |
 |---|---|
 | `rtl/` | the RTL of the base: `common/` wrappers, `bank/`, `top/` |
-| `eco/` | the final revision's patch and its make include |
+| `eco/` | the final revision's patch, the release 1.1 patches, their make includes and the stop's fault patches |
 | `tb/`, `tests/` | the top-level testbench, its stimulus generator and cases |
 | `model/` | the Python reference model and the Murphi protocol models |
 | `constraints/` | one SDC per level, for the modes `func` and `shift` |
