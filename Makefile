@@ -14,6 +14,7 @@ include eco/eco.mk
 include eco/release11.mk
 include eco/spares.mk
 include eco/top_eco.mk
+include eco/handoff11.mk
 include eco/faults11/faults11.mk
 
 .PHONY: ci function-ci function-bank function-top function-top-final signoff-bank signoff-top \

@@ -12,15 +12,25 @@ Handover
 --------
 
 You receive two revisions of the block, the base and the final, each with
-both levels. The base is built from the RTL of the commit in its manifest. The
-final is built later by a variant of the flow, and where its bank RTL is
-unchanged it reuses the base bank. The final's top adds one stage after
-routing, an ECO that repairs the routed layout again to a setup margin of
-60 ps, because some of its nets go round the crowded channel mouth over the
-banks; its final database is taken from that stage. ``make handoff`` gathers both into
-``build/handoff/<revision>/<level>/``, the base from ``build/icc_bank`` and
-``build/icc_top``, the final from ``FINAL_BANK_DIR`` and ``FINAL_TOP_DIR``
-(``build/final/icc_bank`` and ``build/final/icc_top`` unless you set them).
+both levels. Release 1.1 is the current release; section Release 1.1: what
+changed lists what differs from release 1.0 for you.
+
+Both revisions of release 1.1 share one bank, release 1.0's routed bank with
+spare cells added. Each 1.1 top is its revision's routed 1.0 top changed by
+an ECO stage. Release 1.0's databases are built first from the same tree,
+because the ECO stages start from them: the base from the RTL of the commit
+in its manifest, and the final by a variant of the flow that reuses the base
+bank and adds one stage after routing, an ECO that repairs the routed
+layout again to a setup margin of 60 ps, because some of its nets go round
+the crowded channel mouth over the banks.
+
+``make handoff`` gathers both revisions of release 1.1 into
+``build/handoff/<revision>/<level>/``: ``base-11`` from ``build/r11/icc_bank``
+and ``build/r11/icc_top``, ``final-11`` from the same bank and
+``build/r11f/icc_top``. With ``HANDOFF_REVISIONS="base final"`` it gathers
+release 1.0's databases of this tree instead, into ``base`` and ``final``;
+release 1.0 as released is rebuilt from its own commit (README, section
+Status).
 
 .. list-table::
    :header-rows: 1
@@ -28,19 +38,66 @@ banks; its final database is taken from that stage. ``make handoff`` gathers bot
    * - command
      - what it does
    * - ``make handoff``
-     - both revisions (``HANDOFF_REVISIONS=base`` for the base alone)
+     - both revisions of release 1.1 (``HANDOFF_REVISIONS=base-11`` for the
+       base alone)
+   * - ``make handoff-base-11``, ``make handoff-final-11``
+     - bring every stage of that 1.1 revision up to date, release 1.0's
+       databases included, then gather it
    * - ``make handoff-base``
-     - brings every flow stage of the base up to date, then gathers it
+     - brings every flow stage of release 1.0's base up to date, then gathers it
    * - ``make handoff-final``
-     - gathers the final, and fails with a list of the missing files while
-       its build is absent
+     - gathers release 1.0's final, and fails with a list of the missing
+       files while its build is absent
    * - ``make compare-macros``
      - compares the macros of ``BASE_DIR`` and ``FINAL_DIR`` (``build`` and
-       ``build/final`` unless you set them)
+       ``build/final`` unless you set them; ``make r11-compare-macros``
+       compares the two 1.1 revisions)
    * - ``make compare-macros-fixture``
      - shows that the comparison rejects a bank moved by 1.08 um
 
 The handoff stays under ``build/`` and is not committed.
+
+Release 1.1: what changed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the integrity stop to both revisions and spare cells to
+every level. For you:
+
+* **Ports, pins and outlines are unchanged.** Each 1.1 level's sign-off
+  compares its ports, pins, pin order and outline with its release 1.0
+  database, and the placement and clock tree too, allowing only the cells
+  that the change adds or removes (README, section Status, has the counts).
+  The eight bank instances and the sixteen SRAMs of each bank stand where
+  they stood.
+* **Behaviour after an integrity error.** From the edge that records a
+  failed verification until a core reset, every counter response carries
+  the integrity error with zero counters, and re-encryption requests carry
+  zero counters and the stop flag (interface specification, section
+  Integrity stop). Requests are still accepted and answered in the usual
+  order. Release 1.0's integration rule that made the error fatal for the
+  keys in use is replaced by the stop; the rule to load new keys after a
+  core reset stays (interface specification, section Start-up).
+* **Registers.** ``STATUS.STOPPED`` (bit 3, read-only) is new. ``ID`` reads
+  0x1CC0_0110 in the base and 0x1CC0_0111 in the final, so software can tell
+  the releases apart. Writing 1 to ``STATUS.INTEGRITY_ERROR`` clears that bit
+  but does not end the stop.
+* **Encryption engine.** The re-encryption engine must know the stop flag
+  and buffer all five transfers of a request before it re-encrypts (section
+  Open items). An engine built for release 1.0 must not be used.
+* **Views.** Every view of every level is built again from the 1.1
+  databases: GDS, LEF, netlists, Liberty of each corner, SPEF and SDC. The
+  Liberty arcs of the top differ slightly from 1.0's, so time the block
+  again with the 1.1 files; do not mix files of the two releases.
+* **Spare cells.** Each level holds groups of spare cells named ``spare_``
+  with their inputs tied low and outputs open, for a later change in metal
+  only (specification, section Spare cells). They are in the netlists and
+  GDS and carry no function; the spare flops are not on a scan chain and
+  their clock pins are tied.
+* **Scan.** The 17 chains and their ports are unchanged. The new stop
+  register is stitched into one core chain of each revision (chain 10 in the
+  base), so the chains hold one flop more than in release 1.0 (60,970 in the
+  base, 61,746 in the final, by the project's scan shift check). Take the
+  chain lengths from the 1.1 netlists, not from release 1.0's.
 
 Views
 ~~~~~
@@ -136,7 +193,7 @@ Falling back to the base
 The final revision is required to keep the base's outline, pins and ports, so
 the base views can replace the final ones without a change on your side. Fall back by
 revision, never file by file: take every file of both levels from
-``build/handoff/base``, because the top's GDS holds its own bank and its
+``build/handoff/base-11`` (``build/handoff/base`` in release 1.0), because the top's GDS holds its own bank and its
 Liberty, SPEF and SDC were made with its own bank views. Check the copies
 against the base ``MANIFEST`` and time the block again, since the base's arcs
 differ from the final's.

@@ -7,7 +7,9 @@ include flow/flow.mk
 endif
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_REVISIONS ?= base final
+# Release 1.1 by default; HANDOFF_REVISIONS="base final" gathers release 1.0's
+# databases of this tree (eco/handoff11.mk has the 1.1 rules).
+HANDOFF_REVISIONS ?= base-11 final-11
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
@@ -35,7 +37,7 @@ for mode in $(HANDOFF_MODES); do \
 done
 endef
 
-# One revision: $(call handoff_revision,REVISION,BANK_DIR,TOP_DIR)
+# One revision: $(call handoff_revision,REVISION,BANK_DIR,TOP_DIR[,GATHER_FLAGS])
 define handoff_revision
 rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs/$(1)
 python3 scripts/handoff.py check --revision $(1) --level icc_bank=$(2) --level icc_top=$(3)
@@ -43,7 +45,7 @@ mkdir -p $(HANDOFF_DIR)/$(1)/icc_bank $(HANDOFF_DIR)/$(1)/icc_top $(HANDOFF_DIR)
 $(call handoff_sessions,$(1),icc_bank,$(2),flow/bank/setup.tcl)
 $(call handoff_sessions,$(1),icc_top,$(3),flow/top/setup.tcl)
 python3 scripts/handoff.py gather --revision $(1) --level icc_bank=$(2) --level icc_top=$(3) \
-  --out $(HANDOFF_DIR)/$(1) --target $@
+  --out $(HANDOFF_DIR)/$(1) --target $@ $(4)
 endef
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))

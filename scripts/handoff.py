@@ -13,9 +13,13 @@ MODES = ("func", "shift")
 STAMPS = ("final", "gds", "views")
 
 
-def flow_files(level):
-    """Return (source in the level's folder, handoff name, flow target, stamp) of each file."""
-    short = level.removeprefix("icc_")
+def flow_files(level, prefix=""):
+    """Return (source in the level's folder, handoff name, flow target, stamp) of each file.
+
+    prefix names the flow targets of a revision built by its own stages,
+    such as r11- for release 1.1's bank and base top.
+    """
+    short = prefix + level.removeprefix("icc_")
     lef_stage = "final" if level == "icc_bank" else "views"
     files = [
         ("final.gds", f"{level}.gds", f"{short}-gds", "gds"),
@@ -82,14 +86,25 @@ def run_state():
     return commit, "dirty" if status.strip() else "clean"
 
 
-def gather(revision, levels, out, target):
+def parse_prefixes(pairs, levels):
+    prefixes = {}
+    names = [level for level, _ in levels]
+    for pair in pairs or []:
+        level, _, prefix = pair.partition("=")
+        if level not in names or not prefix:
+            sys.exit(f"handoff: --prefix takes LEVEL=PREFIX of a level given by --level, not {pair}")
+        prefixes[level] = prefix
+    return prefixes
+
+
+def gather(revision, levels, out, target, prefixes):
     commit, tree = run_state()
     rows = []
     for level, folder in levels:
         os.makedirs(os.path.join(out, level), exist_ok=True)
 
         # Copy the flow's files
-        for source, name, flow_target, stamp in flow_files(level):
+        for source, name, flow_target, stamp in flow_files(level, prefixes.get(level, "")):
             path = os.path.join(out, level, name)
             shutil.copyfile(os.path.join(folder, source), path)
             with open(os.path.join(folder, f"{stamp}.stamp")) as file:
@@ -118,13 +133,14 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="LEVEL=FOLDER")
     parser.add_argument("--out", help="handoff folder of the revision (gather)")
     parser.add_argument("--target", help="make target of this run (gather)")
+    parser.add_argument("--prefix", action="append", help="LEVEL=PREFIX of the flow targets that built the level (gather)")
     args = parser.parse_args()
 
     levels = parse_levels(args.level)
     if args.step == "check":
         check(args.revision, levels)
     else:
-        gather(args.revision, levels, args.out, args.target)
+        gather(args.revision, levels, args.out, args.target, parse_prefixes(args.prefix, levels))
 
 
 if __name__ == "__main__":
