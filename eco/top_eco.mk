@@ -74,7 +74,7 @@ r11f_MASK_UNCHANGED := u_rsp_return.cnt_rsp_data[82:70] u_reenc_queue.reenc_req_
 ECO_FILES := flow/top/eco_stop.tcl flow/top/setup.tcl flow/spares.tcl scripts/eco_cones.py $(FLOW_LIBRARY)
 # Only the patches' RTL sections enter the hash, so that a change of the
 # testbench or the model in them does not redo the layout.
-rtl_sections = $(shell awk '/^--- /{keep = ($$2 ~ /^a\/rtl\//)} keep' $(1) | sha256sum | cut -c1-16)
+rtl_sections = $(shell awk '/^diff --git /{keep = ($$3 ~ /^a\/rtl\//)} keep' $(1) | sha256sum | cut -c1-16)
 R11_SOURCE_HASH := $(call hash,$(TOP_RTL) constraints/icc_top.sdc tools/synth.tcl $(SIGNOFF_SDC),$(TOOL_VERSIONS) $(call rtl_sections,$(R11_PATCHES)))
 R11F_SOURCE_HASH := $(call hash,$(TOP_RTL) constraints/icc_top.sdc tools/synth.tcl $(SIGNOFF_SDC),$(TOOL_VERSIONS) $(call rtl_sections,$(R11F_PATCHES)))
 # The final revision's 1.0 top is built by final-flow in a make of its own.
