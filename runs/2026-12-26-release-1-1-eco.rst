@@ -8,8 +8,8 @@ development build: release 1.0's databases came from the clean ``make
 signoff`` of commit ``b1e403c`` (run record "Release run 2"), and each 1.1
 stage ran by make from them on this tree. The sign-off runs below are whole
 runs with ``--record``. The clean ``make signoff`` of release 1.1, its
-``--release`` runs and its hand-off have not run yet, so release 1.1 is not
-declared.
+``--release`` runs and its hand-off ran later, in the run record "Release
+run 3", which gave the same figures.
 
 Bank with spares
 ----------------
@@ -235,7 +235,8 @@ Not run or not met
 ------------------
 
 - The clean ``make signoff`` of release 1.1, ``signoff run --release`` on
-  the 1.1 configurations and ``make handoff`` of release 1.1 have not run.
+  the 1.1 configurations and ``make handoff`` of release 1.1 did not run on
+  this build (run record "Release run 3" has them).
 - The base's sign-off ran on the testbench patch as it stood before its
   last edits (comments, notes and a message text); the bench, coverage and
   mutants of the committed patch ran in neither revision's whole sign-off.

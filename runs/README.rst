@@ -235,6 +235,34 @@ gcell edges over real capacity. Area is the die.
      - 5,428 router markers
      - 199,372 um2
 
+   * - `Release run 3 <2026-12-26-release-3.rst>`_, 01eac93
+     - ``icc_bank`` with spares
+     - make signoff, whole sign-off and release bars, PASS
+     - +0.114 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 19,440 um2
+   * - same
+     - ``icc_top``, base 1.1
+     - make signoff, whole sign-off and release bars, PASS
+     - +0.047 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 199,372 um2
+   * - same
+     - ``icc_top``, final 1.1
+     - make signoff, whole sign-off and release bars, PASS
+     - +0.044 ns
+     - 0
+     - +0.010 ns
+     - 0
+     - 0
+     - 199,372 um2
+
 The pictures in ``img/`` are the flow's pictures (``flow/picture.tcl``, in
 ``build/LEVEL/final.png``) scaled down for the repository with ImageMagick,
 ``convert final.png -resize 1200x -colors 64`` (500 wide for a bank).
