@@ -240,7 +240,8 @@ The items below are not failures of a check, but they are not closed either.
   again, which catches both in the bench and mutants groups of both 1.1
   tops; the release's whole sign-off ran without it. A fault that changes
   only the bank's error bit on its response bus still shows at no port of a
-  1.1 top, only in the bank's own sign-off. A write of 1 to
+  1.1 top. It could show only in the bank's own sign-off, whose testbench
+  runs the bank under the 1.0 top. A write of 1 to
   `INTEGRITY_ERROR` at the recording edge is not tested.
 - Release 1.1: the final's ECO reaches +44 ps at its stage, below the 60 ps
   margin its repair aims at. The final's port registers are written as a
@@ -249,7 +250,8 @@ The items below are not failures of a check, but they are not closed either.
 - Random misses are served one ancestor walk at a time (design review R4-2,
   about 1.4 misses per 1,000 cycles for the block, derived, not measured),
   and the final's channel mouth has more nets than tracks (R4-3, mouth
-  density 51.3% against a limit of 55%). Both need a revision that is laid
+  density 51.3% in release 1.0's final and 51.8% in 1.1's, against a limit
+  of 55%). Both need a revision that is laid
   out again.
 - In the final revision a one-way mask can close the request port for every
   key ID for up to one miss latency (F-1), and the base bank already holds
