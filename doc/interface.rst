@@ -298,9 +298,43 @@ transfers its fill.
      - fetch of the sequencer, ``n`` counting up with every such fetch
 
 No two outstanding fetches carry the same tag. A tag is used again only after
-the fill of its earlier fetch has been transferred. All eight tag bits are
-compared, and a fill whose tag matches no outstanding fetch is accepted and
-discarded.
+the fill of its earlier fetch has been transferred. The memory controller
+must not transfer a fill at the edge that transfers its fetch or earlier.
+All eight tag bits are compared, and a fill whose tag matches no outstanding
+fetch is accepted and discarded. A leaf tag is a tag whose bits 7:6 are
+``1 0``. With ``FILL_ENTRIES`` = 5, a stray fill is one of these:
+
+* a tag ``0 n[6:0]`` while no fetch of the sequencer is outstanding, or
+  while the outstanding one carries another ``n``;
+* a leaf tag ``1 0 b e`` with ``e`` from 0 to 4 while entry ``e`` of bank
+  ``b`` has no fetch outstanding (an entry whose fetch still waits on
+  ``dram_req`` has none);
+* a leaf tag with ``e`` from 5 to 7, which no entry has;
+* a tag ``1 1 x[5:0]``, which no fetch has.
+
+From release 1.2 every stray fill sets ``STATUS.STRAY_FILL`` at the edge
+after the edge that transfers it (section Register port), in both revisions.
+Apart from that bit, a stray fill has the effect that release 1.1 gave it.
+A stray fill with a leaf tag holds a landing buffer for two cycles, and one
+with any other tag holds none. The handshake, the other ``STATUS`` bits, the
+counts and every response are as if the fill had not arrived.
+
+A fill whose tag was altered on its way leaves its own fetch without a fill.
+That fetch never completes, its requests are never answered and
+``STATUS.IDLE`` stays 0 (section Hung fetches). If the altered tag names no
+outstanding fetch, ``STRAY_FILL`` is set and shows that a fill was lost this
+way. If it names another outstanding fetch, the fill is taken as that
+fetch's fill, whose verify then fails, so the fault shows as an integrity
+stop (section Integrity stop), and the true fill of the other fetch arrives
+later as a stray fill. A fill that the memory controller sends twice is a
+stray fill unless its tag is in use again by then, in which case it is taken
+as the fill of the new fetch and its verify fails in the same way. A fill
+that is lost with its tag intact, and a MAC result whose tag was altered
+(section MAC request and result), set no bit, so ``STRAY_FILL`` at 0 does not
+rule out a fault on the DRAM or MAC link.
+
+From a core reset until ``ENABLE`` is first set, no fetch is outstanding, so
+every fill taken then is a stray fill and sets the bit (section Start-up).
 
 ``dram_fill_ready`` is a register. Out of reset it is high while one of the
 four landing buffers is free, whatever the tag of the fill, so a fill can
@@ -554,10 +588,11 @@ Leaving the stop
 You leave the stop with a core reset, so software needs control of
 ``rst_n``. Follow these steps:
 
-1. Read ``ERROR_COUNT``, because the core reset clears it.
+1. Read ``ERROR_COUNT`` and ``STATUS``, because the core reset clears them.
 2. Clear ``CTRL.ENABLE``.
 3. Wait until ``STATUS.IDLE`` is 1. The stop never prevents this, provided
-   the re-encryption engine accepts its transfers.
+   the re-encryption engine accepts its transfers and every fetch receives
+   its fill. If a fetch is hung, follow section Hung fetches instead.
 4. Assert ``rst_n`` for at least its minimum length (section Resets) and
    release it.
 5. Follow the steps of section Start-up, which include replacing the keys.
@@ -569,6 +604,33 @@ A driver written for release 1.0 that clears ``INTEGRITY_ERROR`` and carries
 on sees every response fail from the stop edge on. A driver must not retry
 requests that were answered with the integrity error while ``STATUS.STOPPED``
 is 1, because every retry fails as well.
+
+Hung fetches
+------------
+
+A fetch that never receives its fill holds its fill/evict entry, and in the
+final revision the way that its miss claimed, until a core reset. Requests
+to its leaf wait in their bank. Other requests go on until the bank runs out
+of room for waiting requests, and a bank that holds its credits keeps
+``cnt_req_ready`` low for every bank. A hung fetch of the sequencer stops
+every walk and every write-back. Taurage-ICC does not time fetches out and
+keeps no record of the tag that it discarded.
+
+A fetch is hung if ``STATUS.IDLE`` stays 0 for longer than the memory system
+can delay a fill and a MAC result, after ``CTRL.ENABLE`` has been cleared.
+Take that bound from the memory controller and the MAC engine. With
+``STATUS.STRAY_FILL`` set, the likely cause is a fill whose tag was altered.
+With it clear, a fill or MAC result was lost or never sent. Either way, the
+fill cannot be sent again with the correct tag, because the memory controller
+has completed the read. To recover:
+
+1. Read ``ERROR_COUNT`` and ``STATUS`` for the error log.
+2. Assert ``rst_n`` for at least its minimum length (section Resets) without
+   waiting for ``STATUS.IDLE``, and release it. The core reset loses the
+   protected contents and every counter request in flight, as in section
+   Leaving the stop.
+3. Follow the steps of section Start-up, which drain the DRAM and MAC links,
+   replace the keys and clear ``STRAY_FILL``.
 
 Register port
 -------------
@@ -592,7 +654,7 @@ eight ``reg_clk`` cycles.
    * - 0x00
      - ``ID``
      - RO
-     - 0x1CC0_0110
+     - 0x1CC0_0120 (0x1CC0_0121 in the final revision)
      - block identifier, release and revision (section Identification)
    * - 0x04
      - ``CTRL``
@@ -603,7 +665,7 @@ eight ``reg_clk`` cycles.
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``INIT_DONE``: the tag clear has finished; bit 1 ``INTEGRITY_ERROR``: a verification has failed since the bit was last cleared (write 1 to clear); bit 2 ``IDLE``: no request, fetch, MAC request or re-encryption is in flight; bit 3 ``STOPPED``: the integrity stop holds, from a failed verification until a core reset (read-only)
+     - bit 0 ``INIT_DONE``: the tag clear has finished; bit 1 ``INTEGRITY_ERROR``: a verification has failed since the bit was last cleared (write 1 to clear); bit 2 ``IDLE``: no request, fetch, MAC request or re-encryption is in flight; bit 3 ``STOPPED``: the integrity stop holds, from a failed verification until a core reset (read-only); bit 4 ``STRAY_FILL``: since the bit was last cleared, a fill has been discarded because its tag matched no outstanding fetch (write 1 to clear, from release 1.2)
    * - 0x0C
      - ``DRAM_BASE``
      - RW
@@ -631,7 +693,26 @@ eight ``reg_clk`` cycles.
      - root major bits 63:32
 
 Reads of other addresses return zero, and writes to them have no effect.
-Bits of ``CTRL`` and ``STATUS`` that the table does not name read 0. The
+Bits of ``CTRL`` and ``STATUS`` that the table does not name read 0.
+
+``STATUS.STRAY_FILL`` is set at the edge after the edge that transfers a
+stray fill (section Node fetch and fill). It stays set until Taurage-ICC
+performs a write of ``STATUS`` with 1 in bit 4, or until a core reset. A
+write of 1 that Taurage-ICC performs at the same edge as a set leaves the
+bit set, as for ``INTEGRITY_ERROR``, so a stray fill at the edge of a clear
+is not lost. The bit records that a stray fill occurred, not how many.
+
+A write of ``STATUS`` clears ``INTEGRITY_ERROR`` where bit 1 is 1 and
+``STRAY_FILL`` where bit 4 is 1, so writing 0x12 clears both. Bits 0, 2 and
+3 ignore writes. Seen at the ports, a stray fill transferred before the
+``reg_clk`` edge that first samples ``reg_req`` high for a write of 1 to bit
+4 is cleared by it. A stray fill transferred after ``reg_ack`` of that write
+has risen leaves the bit set. Between the two, either outcome is allowed. A
+read whose ``reg_req`` rises after the stray fill's transfer returns the bit
+set, unless a write of 1 to bit 4 was performed in between.
+
+A register domain reset (``reg_rst_n``) alone keeps the bit, as it keeps
+every register of the core domain. Releases 1.1 and 1.0 read bit 4 as 0. The
 rules for writing ``DRAM_BASE`` and ``ROOT_CLEAR`` are in section Start-up.
 
 ``ERROR_COUNT`` counts failed verifications, so requests that share one failing
@@ -662,7 +743,9 @@ After a core reset you must:
 4. Write ``DRAM_BASE`` and initialize DRAM so that every node has zero counters
    and a MAC computed with a parent counter of zero, then write ``CTRL`` with
    ``ROOT_CLEAR`` set.
-5. Write ``CTRL.ENABLE``.
+5. Write 1 to ``STATUS.STRAY_FILL`` (release 1.2 and later), because replies
+   to requests made before the reset may have set it while they drained.
+6. Write ``CTRL.ENABLE``.
 
 From the core reset until ``ENABLE`` is first set, no fetch or MAC request is
 outstanding, so every fill and MAC result is accepted and discarded, and
@@ -798,8 +881,9 @@ two cycles earlier. The miss then waits in its bank, and the requests behind it
 in that bank wait too, so that each leaf keeps its order. The waiting miss goes
 on once one of its allowed ways is released. A claimed way is released
 when the miss that claimed it has installed its fill and the last request
-waiting for that fill has been replayed. The wait always ends, because a fill
-needs no further counter request.
+waiting for that fill has been replayed. The wait always ends, provided every
+fetch receives its fill, because a fill needs no further counter request. A
+fetch whose fill is lost holds its way for good (section Hung fetches).
 
 While the miss waits, its bank returns no credit. Once that bank's credits are
 spent, ``cnt_req_ready`` stays low, so requests to the other banks wait as
@@ -866,10 +950,12 @@ compare, up to one miss latency later.
 Identification
 ~~~~~~~~~~~~~~
 
-In release 1.1 the final revision reads 0x1CC0_0111 in ``ID``, where the base
-revision reads 0x1CC0_0110. Bits 7:4 give the release minor and bit 0 the
-revision, so software tells the releases and revisions apart without writing
-any register. Release 1.0 read 0x1CC0_0100 in the base revision and
-0x1CC0_0101 in the final. The final revision changes no other register
+In release 1.2 the final revision reads 0x1CC0_0121 in ``ID``, where the base
+revision reads 0x1CC0_0120. Bits 31:12 identify the block (0x1CC00), bits
+11:8 give the release major, bits 7:4 the release minor and bit 0 the
+revision, and bits 3:1 are 0. Software tells the releases and revisions apart
+without writing any register. Release 1.1 read 0x1CC0_0110 in the base
+revision and 0x1CC0_0111 in the final, and release 1.0 read 0x1CC0_0100 and
+0x1CC0_0101. ``STATUS.STRAY_FILL`` exists from major 1, minor 2. The final revision changes no other register
 of the base revision, and software written for the base revision runs on it
 unchanged.

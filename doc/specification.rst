@@ -151,6 +151,15 @@ Spare cells). Its sources are those of release 1.0 with
 from the routed databases of release 1.0 by ECO stages, so that release 1.0
 still builds from the same tree. The bank's RTL is unchanged.
 
+Release 1.2 adds ``STATUS.STRAY_FILL`` (the interface specification, section
+Node fetch and fill) to both revisions. Its sources add
+``eco/stray_fill.patch`` to the base's 1.1 patches, or
+``eco/stray_fill_final.patch`` to the final's. Each 1.2 top is made from its
+revision's routed 1.1 top in the metal layers alone: spare cells placed in
+release 1.1 are connected, no cell is added, removed, resized or moved, and
+only M1 to M4 and the vias V1 to V3 change (section Spare cells). Both 1.2
+tops take the 1.1 bank unchanged.
+
 Sizes
 -----
 
@@ -270,6 +279,18 @@ through one bank chain (chain ``c`` through bank ``c / 2``, bank chain
 ``c mod 2``). Chain 16 holds the flops on ``reg_clk``, so no chain mixes clock
 domains. The kit's scan flop has only an inverted output, so the chains invert
 between flops.
+
+From release 1.2 two more flops of the top are off the chains: the fill
+transfer's register (``u_dram_end.fill_taken``) and ``STATUS.STRAY_FILL``
+(``u_reg_file.stray_fill_q``). The change that added them was made in the
+metal layers alone, from the spare flops of release 1.1, and a spare flop
+has no scan input (design review R5-2). Scan cannot set or observe them, so
+their stuck-at faults and those of the gates between them and the chains'
+flops are untested by scan. The reset of ``STRAY_FILL`` is built in gates
+from the core reset, because the spare flop has no reset pin either. The
+scan shift check names every clocked flop off the chains and fails if the
+list differs from the expected one. The next change that lays out a level
+again will give its spare groups a scan flop.
 
 In shift mode the constraints run every clock at 10 ns with ``scan_en`` and
 ``test_mode`` at 1. The budget of the scan ports is in the integration notes,
