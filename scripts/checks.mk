@@ -20,7 +20,7 @@ TOP_LAST_DB = $(call last_stage,$(TOP_DIR),odb)
 TOP_LAST_DEF = $(call last_stage,$(TOP_DIR),def)
 
 .PHONY: ci-flow check-faults early-bank early-top \
-  scan-bank scan-top scan-fixture xreset-netlist vt-share utilization utilization-fixture flat-timing signoff-scripts
+  scan-bank scan-top scan-fixture scan-off-chain-fixture xreset-netlist vt-share utilization utilization-fixture flat-timing signoff-scripts
 
 # CI flow
 # Placement stops on its own checks. The checks after it all run, and the
@@ -97,9 +97,26 @@ scan-top:
 	$(call write_netlist,$(TOP_LAST_DB),$(SCAN_TOP_DIR)/icc_top.v,$(SCAN_TOP_DIR)/netlist.log)
 	$(call write_netlist,$(BANK_LAST_DB),$(SCAN_TOP_DIR)/icc_bank.v,$(SCAN_TOP_DIR)/bank_netlist.log)
 	python3 scripts/scan_shift.py prepare --top icc_top --chains 17 \
-	  --netlist $(SCAN_TOP_DIR)/icc_top.v --netlist $(SCAN_TOP_DIR)/icc_bank.v $(SCAN_MODELS) --out $(SCAN_TOP_DIR)
+	  --netlist $(SCAN_TOP_DIR)/icc_top.v --netlist $(SCAN_TOP_DIR)/icc_bank.v $(SCAN_MODELS) \
+	  $(addprefix --off-chain ,$(SCAN_OFF_CHAIN)) $(addprefix --record ,$(SCAN_RECORD)) --out $(SCAN_TOP_DIR)
 	$(call shift_simulate,$(SCAN_TOP_DIR),simulation.log) || { tail -20 $(SCAN_TOP_DIR)/simulation.log; exit 1; }
 	python3 scripts/scan_shift.py judge --out $(SCAN_TOP_DIR)
+
+# The list of clocked flops off the top's chains must be rejected when it
+# misses one of them
+SCAN_OFF_FIXTURE_DIR := $(CHECK_DIR)/scan_off_fixture
+scan-off-chain-fixture:
+	rm -rf $(SCAN_OFF_FIXTURE_DIR)
+	mkdir -p $(SCAN_OFF_FIXTURE_DIR)
+	$(call write_netlist,$(TOP_LAST_DB),$(SCAN_OFF_FIXTURE_DIR)/icc_top.v,$(SCAN_OFF_FIXTURE_DIR)/netlist.log)
+	@if python3 scripts/scan_shift.py prepare --top icc_top --chains 17 --netlist $(SCAN_OFF_FIXTURE_DIR)/icc_top.v \
+	  $(SCAN_MODELS) $(addprefix --off-chain ,$(filter-out $(lastword $(SCAN_OFF_CHAIN)),$(SCAN_OFF_CHAIN))) \
+	  --out $(SCAN_OFF_FIXTURE_DIR) > $(SCAN_OFF_FIXTURE_DIR)/prepare.log 2>&1; then \
+	  cat $(SCAN_OFF_FIXTURE_DIR)/prepare.log; echo "scan-off-chain-fixture: a list without $(lastword $(SCAN_OFF_CHAIN)) was accepted"; exit 1; \
+	else \
+	  grep '^scan_shift: ' $(SCAN_OFF_FIXTURE_DIR)/prepare.log | tail -2; \
+	  echo "scan-off-chain-fixture: the list without $(lastword $(SCAN_OFF_CHAIN)) was rejected, as it must be"; \
+	fi
 
 # The simulation must finish and the comparison must reject a bank whose
 # chain is cut at one flop.

@@ -2,6 +2,7 @@
 """Scan shift simulation."""
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -10,6 +11,8 @@ import sys
 SCAN_CELL = re.compile(r"^SDFH")
 OTHER_VT = re.compile(r"^(\w+_ASAP7_75t_)(L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
 CLOCKS = ("clk", "reg_clk")
 RESETS = ("rst_n", "reg_rst_n")
 
@@ -45,6 +48,28 @@ def scan_flop_count(modules, name):
         elif cell in modules:
             count += number * scan_flop_count(modules, cell)
     return count
+
+
+def clocked_off_chains(paths, top):
+    """Flops of the top module without a scan input whose clock pin is not tied."""
+    for path in paths:
+        with open(path) as source:
+            text = source.read()
+        match = re.search(r"^\s*module\s+" + re.escape(top) + r"\s*\(.*?\);(.*?)^\s*endmodule", text, re.M | re.S)
+        if match:
+            break
+    else:
+        sys.exit(f"scan_shift: no module {top}")
+    tied = set()
+    flops = []
+    for instance in re.finditer(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", match.group(1), re.M | re.S):
+        cell, name, body = instance.groups()
+        pins = dict(re.findall(r"\.(\w+)\(([^)]*)\)", body))
+        if TIE_CELL.match(cell):
+            tied.update(net.strip() for net in pins.values())
+        elif PLAIN_FLOP.match(cell):
+            flops.append((name.lstrip("\\"), pins.get("CLK", "").strip()))
+    return sorted(name for name, clock in flops if clock not in tied), sum(1 for _, clock in flops if clock in tied)
 
 
 def used_cells(modules, name, seen=None):
@@ -183,6 +208,28 @@ def prepare(args):
         target.write(os.path.abspath(os.path.join(args.out, "scan_shift_tb.sv")) + "\n")
     print(f"scan_shift: {args.top} has {flops} scan flops on {args.chains} chains, {cycles} cycles to shift")
 
+    # Name the clocked flops that no chain reaches
+    off, spare = clocked_off_chains(args.netlist, args.top)
+    registers = {}
+    for path in args.record:
+        with open(path) as record:
+            for line in record:
+                words = line.split()
+                if words and words[0] == "used" and "as" in words:
+                    registers[words[1]] = words[words.index("as") + 1]
+    print(f"scan_shift: {len(off)} clocked flops off the chains, and {spare} with a tied clock pin")
+    for name in off:
+        print(f"  off the chains: {name}" + (f", the register {registers[name]}" if name in registers else ""))
+    if args.off_chain:
+        unexpected = [name for name in off if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.off_chain)]
+        unseen = [pattern for pattern in args.off_chain if not any(fnmatch.fnmatchcase(name, pattern) for name in off)]
+        for name in unexpected:
+            print(f"scan_shift: {name} is off the chains, and no --off-chain names it")
+        for pattern in unseen:
+            print(f"scan_shift: --off-chain {pattern} matches no clocked flop off the chains")
+        if unexpected or unseen:
+            sys.exit("scan_shift: FAIL, the flops off the chains are not those listed")
+
 
 def models(args):
     """Write the models of the other threshold voltages and a file list for a netlist simulation."""
@@ -278,6 +325,10 @@ def main():
     command.add_argument("--extra", action="append", default=[], help="SRAM models")
     command.add_argument("--window", type=int, default=256, help="bits beyond the longest chain")
     command.add_argument("--seed", type=int, default=7)
+    command.add_argument("--off-chain", action="append", default=[],
+                         help="clocked flop that no chain may reach, * allowed; with one, the list must match")
+    command.add_argument("--record", action="append", default=[],
+                         help="record of a metal-only change, naming the register that each spare flop became")
     command.add_argument("--out", required=True)
 
     command = commands.add_parser("models", help="write cell models and a file list for another bench")
