@@ -12,19 +12,27 @@ include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
 include eco/release11.mk
+include eco/release12.mk
 include eco/spares.mk
 include eco/top_eco.mk
+include eco/metal_eco.mk
 include eco/handoff11.mk
+include eco/handoff12.mk
 include eco/faults11/faults11.mk
+include eco/faults12/faults12.mk
 
 .PHONY: ci function-ci function-bank function-top function-top-final signoff-bank signoff-top \
-  function-bank-11 function-top-11 function-top-final-11
+  function-bank-11 function-top-11 function-top-final-11 function-top-12 function-top-final-12 function-10-11
 
-# Continuous integration: the function checks at both levels and of the final
-# revision's top, then the bank's flow through global placement with its checks
+# Continuous integration: the function checks of release 1.2, the 1.1 bank
+# with spares and both 1.2 tops, then the bank's flow through global placement
+# with its checks. The function checks of releases 1.0 and 1.1 run in the
+# release run (make signoff) through function-10-11.
 ci: function-ci ci-flow
 
-function-ci: function-bank function-top function-top-final function-bank-11 function-top-11 function-top-final-11
+function-ci: function-bank-11 function-top-12 function-top-final-12
+
+function-10-11: function-bank function-top function-top-final function-top-11 function-top-final-11
 
 function-bank:
 	signoff run signoff/icc_bank.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_bank -j $(SIGNOFF_CORES)
@@ -45,6 +53,13 @@ function-top-11: r11-src
 
 function-top-final-11: r11f-src
 	signoff run signoff/icc_top_final_11.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top_final_11 -j $(SIGNOFF_CORES)
+
+# Release 1.2: both tops on their own patched copies of the sources
+function-top-12: r12-src
+	signoff run signoff/icc_top_12.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top_12 -j $(SIGNOFF_CORES)
+
+function-top-final-12: r12f-src
+	signoff run signoff/icc_top_final_12.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top_final_12 -j $(SIGNOFF_CORES)
 
 # Own checks of the final revision, on its folder and its sign-off run, and
 # the comparison of its macros with the base

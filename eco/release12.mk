@@ -118,15 +118,14 @@ r11-stray: r12-src r11-src
 	fi
 
 # Whole sign-off of release 1.2 from an empty build folder
-# It builds release 1.0's databases, the 1.1 bank and tops that the 1.2
-# stages start from, signs off the 1.1 bank and both 1.2 tops with their own
-# scripts, and runs the function checks of releases 1.0 and 1.1, which CI
-# leaves out. The folder is emptied rather than removed, because build may be
-# a link. Each step runs whatever the earlier ones gave, and the target fails
-# at the end if any of them failed.
-SIGNOFF_STEPS := release10-databases signoff-bank-11 signoff-top-12 r12-scripts r11-stray faults12 \
-  signoff-top-final-12 r12f-scripts function-10-11
-.PHONY: signoff
+# It builds release 1.0's databases and the 1.1 bank and tops that the 1.2
+# stages start from, and signs off the 1.1 bank and both 1.2 tops with their
+# own scripts. The folder is emptied rather than removed, because build may
+# be a link. Each step runs whatever the earlier ones gave, and the target
+# fails at the end if any of them failed.
+SIGNOFF_STEPS := release10-databases signoff-bank-11 signoff-top-12 r12-scripts \
+  signoff-top-final-12 r12f-scripts
+.PHONY: signoff release-function
 signoff:
 	rm -rf build/*
 	@failed=""; \
@@ -136,3 +135,16 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: pass"
+
+# Function checks that CI leaves out, which the release run makes in a
+# checkout of its own beside make signoff: those of releases 1.0 and 1.1,
+# the stray-fill run on the 1.1 RTL and the 1.2 fault patches
+RELEASE_FUNCTION_STEPS := function-10-11 r11-stray faults12
+release-function:
+	@failed=""; \
+	for step in $(RELEASE_FUNCTION_STEPS); do \
+	  echo "release-function: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release-function: failed:$$failed"; exit 1; fi; \
+	echo "release-function: pass"

@@ -7,9 +7,10 @@ include flow/flow.mk
 endif
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-# Release 1.1 by default; HANDOFF_REVISIONS="base final" gathers release 1.0's
-# databases of this tree (eco/handoff11.mk has the 1.1 rules).
-HANDOFF_REVISIONS ?= base-11 final-11
+# Release 1.2 by default; HANDOFF_REVISIONS="base-11 final-11" gathers release
+# 1.1, and "base final" release 1.0's databases of this tree
+# (eco/handoff11.mk and eco/handoff12.mk have the 1.1 and 1.2 rules).
+HANDOFF_REVISIONS ?= base-12 final-12
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
