@@ -645,3 +645,223 @@ out correct. The table keeps the findings.
        after the stop edge, and responses before it are unaffected.
      - bench run ``stop_in_flight`` (streaming hits carry counters at the
        stop edge and the stop form after it)
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was reviewed from the README, its run records, the interface
+specification's sections Integrity stop, Node fetch and fill and Registers,
+the specification's section Spare cells, the sign-off configurations of the
+three 1.1 levels, the tops' ECO stage and the pictures. No flow was run for
+that review. Its three findings are release 1.2's. R4-2 and R4-3 stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - A fill whose tag matches no outstanding fetch, such as the fill of
+       bank 2, entry 1 with tag bit 1 flipped, is discarded without a trace.
+       The fetch never completes and ``STATUS.IDLE`` never rises, and
+       software cannot tell this hang from a lost fill or a stalled MAC
+       engine.
+     - medium
+     - ``STATUS.STRAY_FILL`` (bit 4), set at the edge after a stray fill is
+       transferred, cleared by a write of 1 (a set at the same edge wins) or
+       a core reset, in both revisions (interface specification, sections
+       Node fetch and fill, Register port and Hung fetches). Made in the
+       metal layers alone from the spares of release 1.1.
+     - bench runs ``stray_fill``, ``stray_clear_edge`` and ``stray_reset``
+       and their phases in ``misses``; ``stray_fill`` fails on the 1.1 RTL
+       (``make r11-stray``); sign-off faults ``stray_never_set`` and
+       ``stray_never_cleared``
+   * - R5-2
+     - The spare flops are plain ``DFFHQNx1`` cells without scan input or
+       reset, so a register made from one is on no scan chain and needs its
+       reset in gates.
+     - low
+     - The two registers of release 1.2 are stated off the chains with the
+       reason (specification, section Scan), and the bit's reset is built
+       from the core reset in spare gates. The next change that lays out a
+       level again gives its spare groups a scan flop.
+     - the scan shift check names every clocked flop off the chains and
+       fails on a list that misses one (``scan-off-chain-fixture``)
+   * - R5-3
+     - The 1.1 tops' configurations list about 600 removed cells under
+       ``[frozen]`` except, copied from the ECO stage's record with nothing
+       that compares the two.
+     - low
+     - ``scripts/check_except.py`` compares the except names of the 1.2
+       configurations with the ECO stage's record.
+     - ``r12-check-except``, ``r12f-check-except``, and
+       ``check-except-fixture``, which a list with one name more fails
+
+Review of the stray-fill status
+-------------------------------
+
+The stray-fill status of release 1.2 (interface specification, sections
+Node fetch and fill, Register port, Start-up, Resets, Integrity stop,
+Identification and the final revision's sections, as changed) was reviewed
+against the requirements alone, by working concrete cases through it. The
+table keeps the findings and what release 1.2 does about each. Where the
+fix column names a section, the text was changed after the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - case
+     - severity
+     - fix
+     - covered by
+   * - SF-1
+     - A sequencer fill with tag 0x06 while fetch 0x05 is outstanding, and
+       the true 0x05 fill later.
+     - none
+     - As specified: the bit is set, 0x05 completes on its own fill.
+     - bench run ``stray_fill`` (sequencer tag ``n + 1`` with fetch ``n``
+       held in flight)
+   * - SF-2
+     - A sequencer fill while no sequencer fetch is outstanding.
+     - none
+     - As specified.
+     - bench run ``stray_fill``
+   * - SF-3
+     - A leaf fill with tag 0x80 while bank 0 has no miss.
+     - none
+     - As specified.
+     - bench run ``stray_fill``; the two-cycle hold of a landing buffer is
+       not checked
+   * - SF-4
+     - A fill transferred at the same edge as its leaf fetch is taken as its
+       fill, while one at the same edge as a sequencer fetch is discarded.
+     - low
+     - The memory controller must not transfer a fill at the edge of its
+       fetch or earlier (section Node fetch and fill). A fetch still
+       waiting on ``dram_req`` has none outstanding.
+     - bench run ``stray_fill`` (fills for fetches held in the fetch
+       register); the same-edge case is not tested
+   * - SF-5
+     - Entries 5 to 7 are stray only while ``FILL_ENTRIES`` is 5.
+     - low
+     - The list states ``FILL_ENTRIES`` = 5.
+     - bench run ``stray_fill`` (entries 5, 6 and 7)
+   * - SF-6
+     - "Leaf tag" was not defined, nor which stray fills hold a landing
+       buffer.
+     - low
+     - A leaf tag has bits 7:6 = ``1 0``, and only such a stray fill holds a
+       buffer, for two cycles.
+     - bench run ``stray_fill`` (two tags ``11xxxxxx``); the hold is not
+       checked
+   * - SF-7
+     - An altered tag that names another outstanding fetch is taken as its
+       fill and fails its verify.
+     - medium
+     - Stated in section Node fetch and fill: the fault shows as an
+       integrity stop, and the other fetch's true fill later as a stray
+       fill.
+     - none at the ports for this order of events; the stop itself is
+       covered by ``cm3`` and ``stop_in_flight``
+   * - SF-8
+     - A fill sent twice.
+     - low
+     - Stated: a stray fill unless its tag is in use again, then taken as
+       the new fetch's fill.
+     - bench run ``stray_fill`` (the tag of the last leaf fetch again); the
+       reused-tag case is not tested
+   * - SF-9
+     - A hung fetch holds its entry, and in the final its way, and can close
+       the request port. "The wait always ends" was unqualified.
+     - medium
+     - Section Hung fetches, and the wait is qualified by "provided every
+       fetch receives its fill".
+     - none, a hang has no end that a run could check
+   * - SF-10
+     - Section Leaving the stop read only ``ERROR_COUNT`` and promised that
+       ``IDLE`` rises.
+     - low
+     - Step 1 reads ``STATUS`` too, and step 3 points to section Hung
+       fetches.
+     - none, a procedure for software
+   * - SF-11
+     - Step 5 of the start-up said the drained replies "have set" the bit,
+       and the first edge after a reset at which a fill can be taken is not
+       stated.
+     - low
+     - "May have set it". The first edge is left unstated.
+     - bench run ``stray_reset`` (fills taken before ``ENABLE`` set the bit,
+       step 5 clears it)
+   * - SF-12
+     - Whether a write of 0x12 clears both bits, and what bits 0, 2 and 3
+       do with a write, was not plain.
+     - low
+     - Reworded in section Register port.
+     - bench run ``stray_fill`` (clears by writes of 1 to bit 4); 0x12 is
+       not written
+   * - SF-13
+     - The edge at which the core performs a write cannot be seen at the
+       ports.
+     - low
+     - Port-level bounds in section Register port.
+     - bench run ``stray_clear_edge``, which aims the fill at the write's
+       edge by an internal strobe and checks at the ports
+   * - SF-14
+     - A register domain reset during a write of 1 with a stray fill.
+     - none
+     - As specified: the bit is kept and the write may or may not take
+       effect.
+     - bench run ``stray_reset`` (a register reset keeps the bit)
+   * - SF-15
+     - A stray fill waiting while ``dram_fill_ready`` is low, or across a
+       core reset.
+     - none
+     - As specified.
+     - none at the ports
+   * - SF-16
+     - Stray fills on two edges in a row.
+     - none
+     - As specified: the bit records that a stray fill occurred.
+     - bench run ``backpressure`` (random stray fills); two in a row are
+       not aimed
+   * - SF-17
+     - A fill that the controller keeps valid after its transfer.
+     - low
+     - Covered by the text on fills sent twice.
+     - none at the ports
+   * - SF-18
+     - No procedure for a hung fetch: no time bound, no tag record, no
+       core reset without ``IDLE``.
+     - high
+     - Section Hung fetches: the bound comes from the memory system, the
+       recovery is a core reset without waiting for ``IDLE`` and a new
+       start-up, and the block keeps no record of the discarded tag. A
+       register for it would need a change in all layers.
+     - bench run ``stray_reset`` (a core reset with fetches in flight, then
+       start-up); the time-out itself lies outside the block
+   * - SF-19
+     - The bit was claimed to tell a hang apart from a lost fill, but a
+       lost fill with its tag intact and an altered MAC result tag set
+       nothing.
+     - medium
+     - Reworded: the bit at 0 does not rule out a link fault.
+     - none, a statement of what the bit does not see
+   * - SF-20
+     - The edge at which ``MISS_COUNT`` counts a request is not stated, so
+       it cannot be checked during a hang.
+     - low
+     - Left open; it is the same in every release.
+     - bench runs check ``MISS_COUNT`` at sync points only
+   * - SF-21
+     - The register table gave one ``ID`` value and did not name the
+       fields.
+     - low
+     - Both values in the table and the fields in section Identification.
+     - bench run ``registers`` (0x1CC0_0120 in the base, 0x1CC0_0121 in the
+       final)

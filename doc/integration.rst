@@ -12,25 +12,28 @@ Handover
 --------
 
 You receive two revisions of the block, the base and the final, each with
-both levels. Release 1.1 is the current release; section Release 1.1: what
-changed lists what differs from release 1.0 for you.
+both levels. Release 1.2 is the current release; sections Release 1.2: what
+changed and Release 1.1: what changed list what differs from the earlier
+releases for you.
 
-Both revisions of release 1.1 share one bank, release 1.0's routed bank with
-spare cells added. Each 1.1 top is its revision's routed 1.0 top changed by
-an ECO stage. Release 1.0's databases are built first from the same tree,
+Both revisions of releases 1.1 and 1.2 share one bank, release 1.0's routed
+bank with spare cells added. Each 1.1 top is its revision's routed 1.0 top
+changed by an ECO stage, and each 1.2 top is its revision's routed 1.1 top
+changed in the metal layers M1 to M4 alone. Release 1.0's databases are built first from the same tree,
 because the ECO stages start from them: the base from the RTL of the commit
 in its manifest, and the final by a variant of the flow that reuses the base
 bank and adds one stage after routing, an ECO that repairs the routed
 layout again to a setup margin of 60 ps, because some of its nets go round
 the crowded channel mouth over the banks.
 
-``make handoff`` gathers both revisions of release 1.1 into
-``build/handoff/<revision>/<level>/``: ``base-11`` from ``build/r11/icc_bank``
-and ``build/r11/icc_top``, ``final-11`` from the same bank and
-``build/r11f/icc_top``. With ``HANDOFF_REVISIONS="base final"`` it gathers
-release 1.0's databases of this tree instead, into ``base`` and ``final``;
-release 1.0 as released is rebuilt from its own commit (README, section
-Status).
+``make handoff`` gathers both revisions of release 1.2 into
+``build/handoff/<revision>/<level>/``: ``base-12`` from ``build/r11/icc_bank``
+and ``build/r12/icc_top``, ``final-12`` from the same bank and
+``build/r12f/icc_top``. With ``HANDOFF_REVISIONS="base-11 final-11"`` it
+gathers release 1.1 from ``build/r11/icc_top`` and ``build/r11f/icc_top``, and
+with ``HANDOFF_REVISIONS="base final"`` release 1.0's databases of this tree,
+into ``base`` and ``final``. Releases 1.0 and 1.1 as released are rebuilt
+from their own commits (README, section Status).
 
 .. list-table::
    :header-rows: 1
@@ -38,11 +41,13 @@ Status).
    * - command
      - what it does
    * - ``make handoff``
-     - both revisions of release 1.1 (``HANDOFF_REVISIONS=base-11`` for the
+     - both revisions of release 1.2 (``HANDOFF_REVISIONS=base-12`` for the
        base alone)
+   * - ``make handoff-base-12``, ``make handoff-final-12``
+     - bring every stage of that 1.2 revision up to date, the 1.0 and 1.1
+       databases that it starts from included, then gather it
    * - ``make handoff-base-11``, ``make handoff-final-11``
-     - bring every stage of that 1.1 revision up to date, release 1.0's
-       databases included, then gather it
+     - the same for release 1.1
    * - ``make handoff-base``
      - brings every flow stage of release 1.0's base up to date, then gathers it
    * - ``make handoff-final``
@@ -56,6 +61,43 @@ Status).
      - shows that the comparison rejects a bank moved by 1.08 um
 
 The handoff stays under ``build/`` and is not committed.
+
+Release 1.2: what changed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``STATUS.STRAY_FILL`` to both revisions, made in the metal
+layers alone from the spare cells of release 1.1. For you:
+
+* **Nothing physical but M1 to M4 changed.** No cell is added, removed,
+  resized or moved, and the masks of M5 and above and of V4 and above keep
+  every shape of release 1.1. Each 1.2 top's sign-off compares its ports,
+  pins, pin order, outline, cells and places (base layers), clock tree and
+  the held masks with its 1.1 database. The bank is the 1.1 bank, unchanged.
+  A mask shop needs new masks for M1 to M4 and V1 to V3 only.
+* **Registers.** ``STATUS.STRAY_FILL`` (bit 4, write 1 to clear) is set at
+  the edge after a fill is discarded because its tag matches no outstanding
+  fetch (interface specification, sections Node fetch and fill and Register
+  port). ``ID`` reads 0x1CC0_0120 in the base and 0x1CC0_0121 in the final.
+  Handshakes, ``IDLE``, the integrity stop, the counts and every response
+  are as in release 1.1.
+* **Start-up.** Write 1 to ``STATUS.STRAY_FILL`` after the drain and before
+  ``ENABLE`` (interface specification, section Start-up, step 5), since
+  replies to requests made before the reset may have set it.
+* **When ``IDLE`` never rises.** If ``STATUS.IDLE`` stays 0 after you clear
+  ``CTRL.ENABLE`` for longer than your memory controller and MAC engine can
+  hold a fill or a result, a fetch is hung. With ``STRAY_FILL`` set, the
+  likely cause is a fill whose tag was altered on the DRAM link; with it
+  clear, a fill or MAC result was lost. Log ``STATUS`` and ``ERROR_COUNT``,
+  assert ``rst_n`` without waiting for ``IDLE``, and follow the start-up
+  steps, which replace the keys (interface specification, section Hung
+  fetches). The block keeps no record of the discarded tag, and the fill
+  cannot be sent again.
+* **Scan.** The 17 chains and their lengths are those of release 1.1. The
+  two new registers are spare flops without scan and are off the chains
+  (specification, section Scan), so their faults are not covered by scan
+  patterns.
+* **Views.** Every view of the top is built again from the 1.2 databases.
+  The bank's views are release 1.1's. Do not mix top views of two releases.
 
 Release 1.1: what changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
