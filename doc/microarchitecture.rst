@@ -550,6 +550,15 @@ its job FIFO are idle, and no fetch, fill stream, MAC request or re-encryption
 is in flight. The root has a valid bit that a core reset clears and
 ``ROOT_CLEAR`` sets, and ``ROOT_MAJOR`` reads 0 while it is clear.
 
+From release 1.2 ``STATUS.STRAY_FILL`` is set from three registers that see
+each fill at the edge after its transfer. ``u_dram_end.fill_taken`` registers
+``dram_fill_valid`` and the leaf path's ready, ``u_dram_end.fetch_done`` is
+the sequencer's landing, and the leaf path's claim stage says whether the
+landed leaf fill found its record. A fill that was taken, not landed by the
+sequencer and not claimed was discarded. Only the fill port's valid enters a
+new register, so the fill port's tag compares keep their paths, and the
+change could be made from spare cells in the metal layers.
+
 Final revision
 ~~~~~~~~~~~~~~
 

@@ -532,3 +532,9 @@ few gates finds them together. The groups lie where the logic is:
      - four across by five up over the west region (x 12, 30, 48 and 66 um,
        y 30, 90, 150, 210 and 270 um), and four in the channel east of its
        mouth (x 190, 335, 480 and 625 um, y 149 um)
+
+Release 1.2 uses 19 spares of the base top, in the groups beside the fill
+port's registers (x 66, y 90 um) and the register file (x 12, y 90 um), and
+18 of the final top, in the groups at x 66 and x 30, y 90 um. The run record
+"Release 1.2: stray-fill status in metal alone" lists them. The bank's
+spares are all unused.

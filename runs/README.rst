@@ -262,7 +262,27 @@ gcell edges over real capacity. Area is the die.
      - 0
      - 0
      - 199,372 um2
+   * - `Release 1.2 ECO <2026-12-27-release-1-2-eco.rst>`_, development build
+     - ``icc_top``, base 1.2
+     - metal-only ECO, sign-off without the function groups, PASS
+     - +0.047 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 199,372 um2
+   * - same
+     - ``icc_top``, final 1.2
+     - the same; power and drop could not build the testbench of that day
+     - +0.044 ns
+     - 0
+     - +0.010 ns
+     - 0
+     - 0
+     - 199,372 um2
 
 The pictures in ``img/`` are the flow's pictures (``flow/picture.tcl``, in
 ``build/LEVEL/final.png``) scaled down for the repository with ImageMagick,
-``convert final.png -resize 1200x -colors 64`` (500 wide for a bank).
+``convert final.png -resize 1200x -colors 64`` (500 wide for a bank). The
+pictures of used spares (``img/*_spares_12.png``) are
+``scripts/picture_eco.py``'s, as written.
