@@ -19,27 +19,77 @@ pixel for pixel.
 
 ## Status
 
-**Release 1.1 is declared at commit `dac0254`: both revisions are signed
-off.** Release 1.1 adds the integrity stop (design review R4-1): from the
-edge that records a failed verification to a core reset, no counter is
-handed out on the counter response or re-encryption ports (interface
-specification, section Integrity stop). It also puts spare cells into every
-level (R4-6), gives the base's flat hold path its margin (R4-4) and reports
-the top's own density by region (R4-5). Each 1.1 level is made from its
-release 1.0 routed database by a scripted ECO stage, every other cell left
-in place, and `doc/integration.rst` (section Release 1.1: what changed) says
-what changes for an integrator.
+**Release 1.1, declared at commit `dac0254`, is the current release.
+Release 1.2 is built and signed off on the development build, and its
+release run had not finished when this commit was made.** Release 1.2 adds
+`STATUS.STRAY_FILL` (design review R5-1): bit 4 of `STATUS` is set at the
+edge after a fill is discarded because its tag matches no outstanding fetch,
+and is cleared by a write of 1 or a core reset (interface specification,
+sections Node fetch and fill, Register port and Hung fetches). Each 1.2 top
+is its revision's routed 1.1 top with spare cells of release 1.1 connected
+in the metal layers M1 to M4 alone: no cell is added, removed, resized or
+moved, and every shape from M5 and V4 up is release 1.1's. The 1.1 bank
+serves both 1.2 tops unchanged. `doc/integration.rst` (section Release 1.2:
+what changed) says what changes for an integrator.
 
-The figures come from the run record "Release run 3"
-(`runs/2026-12-26-release-3.rst`): one `make signoff` from a clean checkout
-of `01eac93` with an empty `build/` (122 minutes), which built release 1.0's
-databases of both revisions, made the 1.1 bank and both 1.1 tops by their
-spare and ECO stages, signed off each 1.1 configuration with `--record`, ran
-the project's own scripts and exited 0. Commit `dac0254` adds only the
-hand-off's make rules for 1.1 and the integration section: at it, `make
-handoff` found every stage up to date and built both revisions, and
-`signoff run --release` passed on all three configurations, one at a time.
-`signoff/pending` is empty.
+The figures below come from the run record "Release 1.2: stray-fill status
+in metal alone" (`runs/2026-12-27-release-1-2-eco.rst`): the development
+build at commit `3924fc7`, signed off without the function groups, which
+ran apart and passed for the base top. A first release run at `3924fc7` was
+stopped in the base top's sign-off, whose `levels` check failed because a
+`--release` run of `icc_bank_11` started beside it had emptied the bank's
+recorded run folder as the top read it. The release run was started again
+from a clean checkout of `d4b3785` (the same build inputs), with the release
+bars in folders of their own. `make release-function` passed at `3924fc7`:
+the function checks of releases 1.0 and 1.1, the stray-fill run on the 1.1
+RTL (`r11-stray`) and the four fault patches (`faults12`).
+
+| item | `icc_bank_11` | `icc_top_12` (base) | `icc_top_final_12` (final) |
+|---|---|---|---|
+| whole sign-off, recorded | PASS, 29 checks (first release run) | logic, timing, layout and decks PASS (22 checks) | the same PASS but power and drop, which could not build that day's testbench |
+| release bars (`--release`) | PASS, 30 checks (first release run) | not yet run | not yet run |
+| frozen against 1.1: ports, pins, pin order, outline, base layers, clock tree, masks M5 to M9 and V4 to V8 | (frozen against 1.0 in release 1.1) | PASS | PASS |
+| cells added / removed / resized / moved | | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
+| nets rerouted (sign-off's count) | | 39 | 38 |
+| shapes changed, removed / added | | M2 103 / 134, M3 70 / 238, M4 10 / 163, vias V1 to V3 157 / 510, M1 and M5 up none | M2 72 / 110, M3 39 / 151, M4 5 / 80, vias V1 to V3 110 / 354, M1 and M5 up none |
+| spares used / left | none / 231 | 19 of groups 04 and 07 / 245 | 18 of groups 05 and 07 / 246 |
+| setup slow, hold fast (alone) | +0.114 ns, 9.5 ps (release 1.1) | +0.047 ns, 9.3 ps | +0.044 ns, 9.9 ps |
+| flat timing with the banks | | not yet run on 1.2 | not yet run on 1.2 |
+| flat clock, the new sinks included | | not yet run on 1.2 | not yet run on 1.2 |
+| own scripts | scan shift, SLVT share, utilization: pass (release 1.1) | scan shift (17 chains, the off-chain flops named, and its fixture), four-state reset of the netlists, SLVT share, utilization with its fixture, trunk, the change's paths, the except comparison and its fixture: pass; flat timing and clock not yet run | the change's paths, the except comparison and the macro comparison against the base on the 1.2 databases: pass |
+| sign-off's testbench, 12 runs with the stop and stray-fill cases as phases | | pass | pass |
+| hand-off views (`make handoff`) | in both | not yet built for 1.2 | not yet built for 1.2 |
+
+The base uses 19 spare cells, nine in the group beside the register file and
+ten beside the fill port (four NAND2, three NOR2, three INV, two each of
+AO22, AOI22 and OAI22, a BUF and two flops), and the final 18. The two flops
+become the fill transfer's register and `STRAY_FILL`, each on its nearest
+clock leaf net, and are off the scan chains (design review R5-2,
+specification, section Scan). The run record "Release 1.2: stray-fill
+status in metal alone" has the spares by group and cell, the shapes by
+layer and the change's paths.
+
+Releases 1.0 and 1.1 stay buildable from this tree, because their databases
+are where the ECO stages start: `rtl/`, `tb/`, `tests/` and `model/` are
+release 1.0, and each later revision's sources are a copy with its patches
+from `eco/` applied. To rebuild release 1.0 as it was released, check out
+`b1e403c` and run `make signoff` there; for release 1.1, check out `dac0254`.
+In this tree, `make signoff-10` repeats release 1.0's whole sign-off, and
+`make signoff-top-11 signoff-top-final-11` those of the 1.1 tops.
+
+### Release 1.1
+
+**Release 1.1 was declared at commit `dac0254`, with both revisions signed
+off.** It added the integrity stop (design review R4-1): from the edge that
+records a failed verification to a core reset, no counter is handed out on
+the counter response or re-encryption ports. It also put spare cells into
+every level (R4-6), gave the base's flat hold path its margin (R4-4) and
+reported the top's own density by region (R4-5). Each 1.1 level was made
+from its release 1.0 routed database by a scripted ECO stage, every other
+cell left in place. The figures come from the run record "Release run 3"
+(`runs/2026-12-26-release-3.rst`), one `make signoff` from a clean checkout
+of `01eac93`, and `signoff run --release` passed on all three configurations
+at `dac0254`.
 
 | item | `icc_bank_11` | `icc_top_11` (base) | `icc_top_final_11` (final) |
 |---|---|---|---|
@@ -48,37 +98,12 @@ handoff` found every stage up to date and built both revisions, and
 | frozen against 1.0: ports, pins, pin order, outline, placement, clock tree | PASS | PASS | PASS |
 | cells added / removed / resized / moved | 273 / 0 / 0 / 0 | 1,313 / 839 / 0 / 0 | 540 / 32 / 0 / 0 |
 | nets rerouted | 56 | 3,693 | 1,544 |
-| spares | 21 groups, 231 cells | 24 groups, 264 cells | 24 groups, 264 cells |
 | setup slow, hold fast (alone) | +0.114 ns, 9.5 ps | +0.047 ns, 9.3 ps | +0.044 ns, 9.9 ps |
 | flat timing with the banks | | setup +55.6 ps, hold 4.4 ps | setup +43.0 ps, hold 6.3 ps |
-| own scripts | scan shift, SLVT share, utilization: pass | trunk, scan shift (17 chains), four-state reset of RTL and netlists, SLVT share, utilization with its fixture, flat timing, flat clock: pass | the same, and the macro comparison against the base on the 1.1 databases: pass |
-| sign-off's testbench, 12 runs with the stop cases as phases | | pass | pass |
-| hand-off views (`make handoff`) | in both | 22 files with a manifest | 22 files with a manifest |
 
-The base's 1,313 added cells are 711 of the change, 37 delay cells for R4-4,
-312 spares and tie cells and 253 repair buffers. The final's 540 are 211 of
-the change, 312 spares and tie cells and 17 repair buffers. Every removed
-cell is an old gate of a changed register's next state, named under
-`except` in the sign-off configuration. The spares' mix, density and places
-are in the specification, section Spare cells.
-
-Commit `72dded7`, after the release, adds a testbench check that catches the
-two bank error-path mutants that survived in the release's sign-off of both
-1.1 tops (section Open items). It changes no RTL, and CI runs it in the
-function checks of both 1.1 tops. The layout hash of the patches now takes
-their RTL sections alone, so a build made before that commit redoes the 1.1
-ECO stages once, from the same inputs. With it, `make r11-bench` and `make
-r11f-bench` (16 runs each, the stop runs on their own) pass, and `make ci`
-on a clone of `72dded7` passed in about 56 minutes on four sign-off workers,
-beside the release runs. The commits after it change only records and
-documents.
-
-Release 1.0 stays buildable from this tree, because its databases are where
-the ECO stages start: `rtl/`, `tb/`, `tests/` and `model/` are release 1.0,
-and each 1.1 revision's sources are a copy with its patches from `eco/`
-applied. To rebuild release 1.0 as it was released, check out `b1e403c` and
-run `make signoff` there. In this tree, `make signoff-10` repeats release
-1.0's whole sign-off from the same sources.
+Commit `72dded7`, after that release, added a testbench check that catches
+two bank error-path mutants that had survived in the release's sign-off of
+both 1.1 tops (section Open items).
 
 ### Release 1.0
 
@@ -119,17 +144,21 @@ top, and `make compare-macros` compares all 16 macro placements.
 In release 1.1 each revision's top takes one more patch for the integrity
 stop (`eco/integrity_stop.patch` for the base, `eco/integrity_stop_final.patch`
 after `eco/final.patch` for the final), and both tops take the 1.1 bank,
-which is the 1.0 bank with spares.
+which is the 1.0 bank with spares. In release 1.2 each top takes one more
+patch for the stray-fill status (`eco/stray_fill.patch` after the base's,
+`eco/stray_fill_final.patch` after the final's), and both keep the 1.1 bank.
 
-| | base 1.0 | final 1.0 | base 1.1 | final 1.1 |
-|---|---|---|---|---|
-| top, cells from synthesis | 25,263 | 28,358 | 25,072 | 28,378 |
-| bank, cells from synthesis | 23,007 | the same bank | 23,007 | the same bank |
-| `ID` register | 0x1CC0_0100 | 0x1CC0_0101 | 0x1CC0_0110 | 0x1CC0_0111 |
+| | base 1.0 | final 1.0 | base 1.1 | final 1.1 | base 1.2 | final 1.2 |
+|---|---|---|---|---|---|---|
+| top, cells from synthesis | 25,263 | 28,358 | 25,072 | 28,378 | 25,726 | 28,158 |
+| bank, cells from synthesis | 23,007 | the same bank | 23,007 | the same bank | the 1.1 bank | the 1.1 bank |
+| `ID` register | 0x1CC0_0100 | 0x1CC0_0101 | 0x1CC0_0110 | 0x1CC0_0111 | 0x1CC0_0120 | 0x1CC0_0121 |
 
-The 1.1 synthesis counts are of the resynthesized 1.1 RTL, which the ECO
-stages compare with; the routed 1.1 tops are the 1.0 tops with the cells
-added and removed that the table in section Status gives.
+The 1.1 and 1.2 synthesis counts are of the resynthesized RTL of that
+release, which the ECO stages and sign-off's equivalence check compare
+with. The routed 1.1 tops are the 1.0 tops with the cells added and removed
+that release 1.1's table gives, and the routed 1.2 tops hold exactly the
+cells of the 1.1 tops.
 
 The requirements expected about 8% more unique logic for the drop. Counted
 over the top and one bank, the final adds 6.4% (3,095 cells).
@@ -147,6 +176,14 @@ both revisions (commit `9148133`), as patches in `eco/` so that release 1.0
 still builds, and the bank did not change. The change was made on the
 routed 1.0 databases by ECO stages, and each 1.1 level's sign-off freezes
 its ports, pins, pin order, outline, placement and clock tree against 1.0.
+Review finding R5-1 (a fill whose tag matches no outstanding fetch is
+discarded without a trace) reopened it for release 1.2: `STATUS.STRAY_FILL`
+changes the top's RTL of both revisions (commit `078b306`), again as
+patches in `eco/` after the 1.1 patches, so that releases 1.0 and 1.1 still
+build, and the bank did not change. The change was made in the metal layers
+alone, and each 1.2 top's sign-off freezes its ports, pins, pin order,
+outline, cells and places, clock tree and the masks from M5 and V4 up
+against its 1.1 database.
 
 | level | die (um) | core (um) | die area (um2) |
 |---|---|---|---|
@@ -197,10 +234,44 @@ for ASAP7.
 
 ## Open items
 
-No check of either revision failed in release 1.1's release run ("Release
-run 3"), and `signoff/pending` is empty.
+Release 1.2's release run had not finished when this commit was made.
+`signoff/pending` is empty.
 
 The items below are not failures of a check, but they are not closed either.
+
+- Release 1.2: the fill transfer's register and `STRAY_FILL` are spare
+  flops without scan, so scan patterns cannot reach them or the gates
+  between them and the chains (design review R5-2). The next change that
+  lays out a level again should give each spare group a scan flop.
+- Release 1.2: the same-edge rule of `STRAY_FILL` (a write of 1 at the
+  set's edge leaves it set) is tested from the ports by sweeping a stray
+  fill against a read and a write of 1 with the same timing. The test rests
+  on reads and writes being performed at the same core edge. STATUS reads
+  whose timing window overlaps a stray fill or a write are not decided
+  (15 in `misses`), no fault checks that a register domain reset keeps the
+  bit, and the two-cycle landing-buffer hold of a discarded leaf fill is
+  not checked.
+- Release 1.2: sign-off's draw of 51 mutants held none in the new logic.
+  The mutants that never set the bit, never clear it, let the clear win or
+  keep the bit over a core reset are planted by `make faults12`, where each
+  made a run fail, and the first two are sign-off faults of both 1.2 tops.
+- Release 1.2: the specification leaves unstated the edge at which
+  `MISS_COUNT` counts a request (SF-20) and the first edge after a core
+  reset at which a fill can be taken (SF-11), and no run sends a fill at
+  the edge of its own fetch (SF-4) or a duplicate fill whose tag is in use
+  again (SF-8). Recovering from a hung fetch needs a core reset, and the
+  block keeps no record of the discarded tag (SF-18).
+- Release 1.2: in the routing session of the metal-only stage, a new pin is
+  tapped onto a held net through a window cut out of its old wire, so the
+  router's markers between a tap and its own net at the window are left
+  out there (14 in the base, 25 in the final). The finished layout's own
+  check and sign-off's `routing` and `drc` judge the real layout and found
+  nothing. The 1.2 database is read back from the spliced DEF, and only the
+  cells' and nets' dont_touch flags are carried over from the 1.1 database.
+- Release 1.2: the new register of the fill transfer has 10.7 ps of hold
+  at the fast corner in the base top alone (13.0 ps in the final), through
+  four spare cells added for it. The spare groups beside the register file
+  have two cells left in each revision.
 
 - The base's flat hold at the fast corner is 4.4 ps in release 1.1, against
   about 9 ps at each level alone. The path runs from `scan_in[0]` through
@@ -278,12 +349,14 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the bank,
-the base top and the final top of release 1.0 and on the three release 1.1
-configurations, then the bank's flow through global
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the 1.1
+bank (`icc_bank_11`, which release 1.2 keeps) and both 1.2 tops
+(`icc_top_12`, `icc_top_final_12`), then the bank's flow through global
 placement (with the top placed on it) with its checks (the utilization
-fixture among them), equivalence of the placed bank with the RTL, `signoff run --early` on both levels and the
-floorplan and scan checks.
+fixture among them), equivalence of the placed bank with the RTL, `signoff
+run --early` on both levels and the floorplan and scan checks. The function
+checks of releases 1.0 and 1.1 run in the release run through `make
+release-function`, not in CI.
 
 | command | what it does |
 |---|---|
@@ -293,16 +366,20 @@ floorplan and scan checks.
 | `make final-src`, `make final-bench` | the final revision's sources in `build/final/src`, and its testbench runs |
 | `make -f flow/flow.mk bank-final top-final` | both levels of the base to GDS |
 | `make final-flow` | the final revision's top to GDS |
-| `make signoff` | empties `build/`, builds release 1.0's databases, makes the 1.1 bank and both 1.1 tops by their ECO stages, signs off the three 1.1 configurations with `--record`, and runs the project's own checks |
+| `make signoff` | empties `build/`, builds release 1.0's databases and the 1.1 bank and tops, makes both 1.2 tops by the metal-only stage, signs off `icc_bank_11`, `icc_top_12` and `icc_top_final_12` with `--record`, and runs the project's own checks |
+| `make release-function` | the function checks of releases 1.0 and 1.1, `r11-stray` and `faults12`, which the release run makes in a checkout of its own |
+| `make r12-src`, `make r12f-src`, `make r12-bench`, `make r12f-bench` | each 1.2 revision's sources in `build/r12/src` or `build/r12f/src`, and its 19 testbench runs |
+| `make r12-top`, `make r12f-top` | each 1.2 top by the metal-only stage, with its GDS, views, pictures, trunk report and except comparison |
+| `make r11-stray`, `make faults12` | the stray-fill run on the 1.1 RTL, and the 1.2 testbench on each of the four fault patches, where it must fail |
 | `make signoff-10` | release 1.0's whole sign-off, as it ran at `b1e403c` |
 | `make r11-src`, `make r11f-src` | each 1.1 revision's sources in `build/r11/src` or `build/r11f/src` |
 | `make r11-bench`, `make r11f-bench` | each 1.1 revision's testbench runs, with the three stop runs on their own |
 | `make r10-cm3`, `make faults11` | the 1.1 testbench on the 1.0 RTL, and on each fault patch, where it must fail |
 | `make r11-bank`, `make r11-top`, `make r11f-top` | the 1.1 bank with spares and the 1.1 tops by their ECO stages |
-| `make handoff` | gathers the hand-off views of both revisions of release 1.1 under `build/handoff/base-11` and `final-11`, each with a manifest (`HANDOFF_REVISIONS="base final"` for release 1.0's databases) |
+| `make handoff` | gathers the hand-off views of both revisions of release 1.2 under `build/handoff/base-12` and `final-12`, each with a manifest (`HANDOFF_REVISIONS="base-11 final-11"` for release 1.1, `"base final"` for release 1.0's databases) |
 
 The project needs the `signoff` command, which is the project's sign-off
-(version 1.6d in the run records "Release run 2" and "Release run 3"), and
+(version 1.6d in the run records "Release run 2", "Release run 3" and "Release run 4"), and
 the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, with OpenROAD, Verilator, KLayout and the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `rumur` (Debian
@@ -313,7 +390,7 @@ package) runs the protocol models.
 | path | contents |
 |---|---|
 | `rtl/` | the RTL of the base: `common/` wrappers, `bank/`, `top/` |
-| `eco/` | the final revision's patch, the release 1.1 patches, their make includes and the stop's fault patches |
+| `eco/` | the final revision's patch, the release 1.1 and 1.2 patches, the 1.2 change in spare cells (`*.spares`), their make includes and the fault patches |
 | `tb/`, `tests/` | the top-level testbench, its stimulus generator and cases |
 | `model/` | the Python reference model and the Murphi protocol models |
 | `constraints/` | one SDC per level, for the modes `func` and `shift` |
