@@ -42,7 +42,9 @@ recorded run folder as the top read it. The release run was started again
 from a clean checkout of `d4b3785` (the same build inputs), with the release
 bars in folders of their own. `make release-function` passed at `3924fc7`:
 the function checks of releases 1.0 and 1.1, the stray-fill run on the 1.1
-RTL (`r11-stray`) and the four fault patches (`faults12`).
+RTL (`r11-stray`) and the four fault patches (`faults12`). `make ci` on a
+clone of `d4b3785` with an empty `HOME` passed in 37 minutes on four
+sign-off workers, beside the release run.
 
 | item | `icc_bank_11` | `icc_top_12` (base) | `icc_top_final_12` (final) |
 |---|---|---|---|
