@@ -56,8 +56,8 @@ sign-off workers, beside the release run.
 | shapes changed, removed / added | | M2 103 / 134, M3 70 / 238, M4 10 / 163, vias V1 to V3 157 / 510, M1 and M5 up none | M2 72 / 110, M3 39 / 151, M4 5 / 80, vias V1 to V3 110 / 354, M1 and M5 up none |
 | spares used / left | none / 231 | 19 of groups 04 and 07 / 245 | 18 of groups 05 and 07 / 246 |
 | setup slow, hold fast (alone) | +0.114 ns, 9.5 ps (release 1.1) | +0.047 ns, 9.3 ps | +0.044 ns, 9.9 ps |
-| flat timing with the banks | | not yet run on 1.2 | not yet run on 1.2 |
-| flat clock, the new sinks included | | not yet run on 1.2 | not yet run on 1.2 |
+| flat timing with the banks | | setup +55.4 ps, hold 1.4 ps (development build) | not yet run on 1.2 |
+| flat clock, the new sinks included | | 499.0 to 539.9 ps, skew 40.9 ps (development build) | not yet run on 1.2 |
 | own scripts | scan shift, SLVT share, utilization: pass (release 1.1) | scan shift (17 chains, the off-chain flops named, and its fixture), four-state reset of the netlists, SLVT share, utilization with its fixture, trunk, the change's paths, the except comparison and its fixture: pass; flat timing and clock not yet run | the change's paths, the except comparison and the macro comparison against the base on the 1.2 databases: pass |
 | sign-off's testbench, 12 runs with the stop and stray-fill cases as phases | | pass | pass |
 | hand-off views (`make handoff`) | in both | not yet built for 1.2 | not yet built for 1.2 |
@@ -272,8 +272,12 @@ The items below are not failures of a check, but they are not closed either.
   cells' and nets' dont_touch flags are carried over from the 1.1 database.
 - Release 1.2: the new register of the fill transfer has 10.7 ps of hold
   at the fast corner in the base top alone (13.0 ps in the final), through
-  four spare cells added for it. The spare groups beside the register file
-  have two cells left in each revision.
+  four spare cells added for it, and 1.4 ps in flat timing with the banks,
+  the base's least hold. As on the paths of R4-4, the port's minimum delay
+  counts from a reference register that the clock reaches at 314.6 ps flat,
+  and the new register is clocked at 373.7 ps. The fill port's group has one
+  cell left in the base, so more delay needs a third group. The spare groups
+  beside the register file have two cells left in each revision.
 
 - The base's flat hold at the fast corner is 4.4 ps in release 1.1, against
   about 9 ps at each level alone. The path runs from `scan_in[0]` through
