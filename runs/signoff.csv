@@ -67,6 +67,23 @@ icc_top_11,setup_slack_ns,0.046941
 icc_top_11,synth_cells,25072
 icc_top_11,timed_endpoints,41121
 icc_top_11,wire_length_um,525149
+icc_top_12,bench_hit_latency_cycles,8
+icc_top_12,bench_outstanding_misses_per_bank,5
+icc_top_12,bench_same_node_bubbles,0
+icc_top_12,bench_throughput_pct,100
+icc_top_12,cell_area_um2,6351.81
+icc_top_12,core_area_um2,197296
+icc_top_12,die_area_um2,199372
+icc_top_12,excepted_endpoints,488
+icc_top_12,exceptions,11
+icc_top_12,hold_slack_ns,0.009277
+icc_top_12,max_delays_ns,11.25
+icc_top_12,period_ns,1.25
+icc_top_12,power_mw,237.685
+icc_top_12,setup_slack_ns,0.046963
+icc_top_12,synth_cells,25726
+icc_top_12,timed_endpoints,41125
+icc_top_12,wire_length_um,525801
 icc_top_final,bench_hit_latency_cycles,8
 icc_top_final,bench_outstanding_misses_per_bank,5
 icc_top_final,bench_same_node_bubbles,0

@@ -48,7 +48,7 @@ sign-off workers, beside the release run.
 
 | item | `icc_bank_11` | `icc_top_12` (base) | `icc_top_final_12` (final) |
 |---|---|---|---|
-| whole sign-off, recorded | PASS, 29 checks (release run at `d4b3785`) | logic, timing, layout and decks PASS (22 checks) | the same PASS but power and drop, which could not build that day's testbench |
+| whole sign-off, recorded | PASS, 29 checks (release run at `d4b3785`) | PASS, 31 checks (release run at `d4b3785`) | the same PASS but power and drop, which could not build that day's testbench |
 | release bars (`--release`) | PASS, 30 checks (release run at `d4b3785`) | not yet run | not yet run |
 | frozen against 1.1: ports, pins, pin order, outline, base layers, clock tree, masks M5 to M9 and V4 to V8 | (frozen against 1.0 in release 1.1) | PASS | PASS |
 | cells added / removed / resized / moved | | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
