@@ -56,9 +56,9 @@ sign-off workers, beside the release run.
 | shapes changed, removed / added | | M2 103 / 134, M3 70 / 238, M4 10 / 163, vias V1 to V3 157 / 510, M1 and M5 up none | M2 72 / 110, M3 39 / 151, M4 5 / 80, vias V1 to V3 110 / 354, M1 and M5 up none |
 | spares used / left | none / 231 | 19 of groups 04 and 07 / 245 | 18 of groups 05 and 07 / 246 |
 | setup slow, hold fast (alone) | +0.114 ns, 9.5 ps (release 1.1) | +0.047 ns, 9.3 ps | +0.044 ns, 9.9 ps |
-| flat timing with the banks | | setup +55.4 ps, hold 1.4 ps (development build) | not yet run on 1.2 |
-| flat clock, the new sinks included | | 499.0 to 539.9 ps, skew 40.9 ps (development build) | not yet run on 1.2 |
-| own scripts | scan shift, SLVT share, utilization: pass (release 1.1) | scan shift (17 chains, the off-chain flops named, and its fixture), four-state reset of the netlists, SLVT share, utilization with its fixture, trunk, the change's paths, the except comparison and its fixture: pass; flat timing and clock not yet run | the change's paths, the except comparison and the macro comparison against the base on the 1.2 databases: pass |
+| flat timing with the banks | | setup +55.4 ps, hold 1.4 ps (release run) | not yet run on 1.2 |
+| flat clock, the new sinks included | | 499.0 to 539.9 ps, skew 40.9 ps (release run) | not yet run on 1.2 |
+| own scripts | scan shift, SLVT share, utilization: pass (release 1.1) | scan shift (17 chains, the off-chain flops named, and its fixture), four-state reset of RTL and netlists, SLVT share, utilization with its fixture, flat timing, flat clock, trunk, the change's paths, the except comparison and its fixture: pass (release run) | the change's paths, the except comparison and the macro comparison against the base on the 1.2 databases: pass |
 | sign-off's testbench, 12 runs with the stop and stray-fill cases as phases | | pass | pass |
 | hand-off views (`make handoff`) | in both | not yet built for 1.2 | not yet built for 1.2 |
 
