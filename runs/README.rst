@@ -280,6 +280,33 @@ gcell edges over real capacity. Area is the die.
      - 0
      - 0
      - 199,372 um2
+   * - `Release run 4 <2026-12-27-release-4.rst>`_, d4b3785
+     - ``icc_bank`` with spares, unchanged from 1.1
+     - make signoff, whole sign-off and release bars, PASS
+     - +0.114 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 19,440 um2
+   * - same
+     - ``icc_top``, base 1.2
+     - make signoff, whole sign-off, PASS
+     - +0.047 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 199,372 um2
+   * - same
+     - ``icc_top``, final 1.2
+     - make signoff, whole sign-off, PASS
+     - +0.044 ns
+     - 0
+     - +0.010 ns
+     - 0
+     - 0
+     - 199,372 um2
 
 The pictures in ``img/`` are the flow's pictures (``flow/picture.tcl``, in
 ``build/LEVEL/final.png``) scaled down for the repository with ImageMagick,

@@ -118,3 +118,20 @@ icc_top_final_11,setup_slack_ns,0.043876
 icc_top_final_11,synth_cells,28378
 icc_top_final_11,timed_endpoints,44225
 icc_top_final_11,wire_length_um,570553
+icc_top_final_12,bench_hit_latency_cycles,8
+icc_top_final_12,bench_outstanding_misses_per_bank,5
+icc_top_final_12,bench_same_node_bubbles,0
+icc_top_final_12,bench_throughput_pct,100
+icc_top_final_12,cell_area_um2,7209.94
+icc_top_final_12,core_area_um2,197296
+icc_top_final_12,die_area_um2,199372
+icc_top_final_12,excepted_endpoints,3560
+icc_top_final_12,exceptions,11
+icc_top_final_12,hold_slack_ns,0.009916
+icc_top_final_12,max_delays_ns,11.25
+icc_top_final_12,period_ns,1.25
+icc_top_final_12,power_mw,238.903
+icc_top_final_12,setup_slack_ns,0.044024
+icc_top_final_12,synth_cells,28158
+icc_top_final_12,timed_endpoints,44229
+icc_top_final_12,wire_length_um,571057

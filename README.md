@@ -10,57 +10,63 @@ eight identical hardened cache-bank partitions (`icc_bank`) under a top
 partition (`icc_top`), with 64 SRAM macros, in two revisions: the base, and
 the final revision with key-ID way reservation.
 
-<img src="runs/img/top_base_11.png" width="560" alt="icc_top of release 1.1 routed, eight banks in two rows with the channel between them">
+<img src="runs/img/top_base_12.png" width="560" alt="icc_top of release 1.2 routed, eight banks in two rows with the channel between them">
 
-The picture is the routed base top of release 1.1 from the run record
-"Release 1.1: integrity stop and spares by ECO"; the release run of release
-1.1 ("Release run 3", `runs/2026-12-26-release-3.rst`) drew the same picture,
-pixel for pixel.
+The picture is the routed base top of release 1.2 from the run record
+"Release run 4" (`runs/2026-12-27-release-4.rst`). It looks as release
+1.1's does, because release 1.2 changed lower-layer wires of a few nets
+alone; the run record "Release 1.2: stray-fill status in metal alone" shows
+the spares that it used and their wires.
 
 ## Status
 
-**Release 1.1, declared at commit `dac0254`, is the current release.
-Release 1.2 is built and signed off on the development build, and its
-release run had not finished when this commit was made.** Release 1.2 adds
-`STATUS.STRAY_FILL` (design review R5-1): bit 4 of `STATUS` is set at the
-edge after a fill is discarded because its tag matches no outstanding fetch,
-and is cleared by a write of 1 or a core reset (interface specification,
-sections Node fetch and fill, Register port and Hung fetches). Each 1.2 top
-is its revision's routed 1.1 top with spare cells of release 1.1 connected
-in the metal layers M1 to M4 alone: no cell is added, removed, resized or
-moved, and every shape from M5 and V4 up is release 1.1's. The 1.1 bank
-serves both 1.2 tops unchanged. `doc/integration.rst` (section Release 1.2:
-what changed) says what changes for an integrator.
+**Release 1.2 is declared at commit `d4b3785`: both revisions are signed
+off.** Release 1.2 adds `STATUS.STRAY_FILL` (design review R5-1): bit 4 of
+`STATUS` is set at the edge after a fill is discarded because its tag
+matches no outstanding fetch, and is cleared by a write of 1 or a core reset
+(interface specification, sections Node fetch and fill, Register port and
+Hung fetches). Each 1.2 top is its revision's routed 1.1 top with spare
+cells of release 1.1 connected in the metal layers M1 to M4 alone: no cell
+is added, removed, resized or moved, and every shape from M5 and V4 up is
+release 1.1's. The 1.1 bank serves both 1.2 tops unchanged.
+`doc/integration.rst` (section Release 1.2: what changed) says what changes
+for an integrator.
 
-The figures below come from the run record "Release 1.2: stray-fill status
-in metal alone" (`runs/2026-12-27-release-1-2-eco.rst`): the development
-build at commit `3924fc7`, signed off without the function groups, which
-ran apart and passed for the base top. A first release run at `3924fc7` was
-stopped in the base top's sign-off, whose `levels` check failed because a
-`--release` run of `icc_bank_11` started beside it had emptied the bank's
-recorded run folder as the top read it. The release run was started again
-from a clean checkout of `d4b3785` (the same build inputs), with the release
-bars in folders of their own. `make release-function` passed at `3924fc7`:
+The figures come from the run record "Release run 4"
+(`runs/2026-12-27-release-4.rst`): one `make signoff` from a clean checkout
+of `d4b3785` with an empty `build/` (163 minutes), which built release 1.0's
+databases of both revisions and the 1.1 bank and tops, made both 1.2 tops by
+the metal-only stage, signed off `icc_bank_11`, `icc_top_12` and
+`icc_top_final_12` with `--record`, ran the project's own scripts and exited
+0. `signoff run --release` passed on `icc_bank_11` (30 checks); those of
+`icc_top_12` and `icc_top_final_12` were still running when this commit was
+made, each in a folder of its own beside the last steps. `make handoff` then
+built 22 files with a manifest for each revision. `make release-function`
+passed on a clean checkout of `3924fc7`, whose build inputs are the same:
 the function checks of releases 1.0 and 1.1, the stray-fill run on the 1.1
 RTL (`r11-stray`) and the four fault patches (`faults12`). `make ci` on a
 clone of `d4b3785` with an empty `HOME` passed in 37 minutes on four
-sign-off workers, beside the release run.
+sign-off workers, beside the release run. A first release run at `3924fc7`
+was stopped in the base top's sign-off, whose `levels` check failed because
+a release-bar run of `icc_bank_11` beside it had emptied the bank's recorded
+run folder as the top read it; the run record says more. `signoff/pending`
+is empty.
 
 | item | `icc_bank_11` | `icc_top_12` (base) | `icc_top_final_12` (final) |
 |---|---|---|---|
-| whole sign-off, recorded | PASS, 29 checks (release run at `d4b3785`) | PASS, 31 checks (release run at `d4b3785`) | the same PASS but power and drop, which could not build that day's testbench |
-| release bars (`--release`) | PASS, 30 checks (release run at `d4b3785`) | not yet run | not yet run |
+| whole sign-off, recorded | PASS, 29 checks | PASS, 31 checks | PASS, 31 checks |
+| release bars (`--release`) | PASS, 30 checks | running when this commit was made | running when this commit was made |
 | frozen against 1.1: ports, pins, pin order, outline, base layers, clock tree, masks M5 to M9 and V4 to V8 | (frozen against 1.0 in release 1.1) | PASS | PASS |
 | cells added / removed / resized / moved | | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
 | nets rerouted (sign-off's count) | | 39 | 38 |
 | shapes changed, removed / added | | M2 103 / 134, M3 70 / 238, M4 10 / 163, vias V1 to V3 157 / 510, M1 and M5 up none | M2 72 / 110, M3 39 / 151, M4 5 / 80, vias V1 to V3 110 / 354, M1 and M5 up none |
 | spares used / left | none / 231 | 19 of groups 04 and 07 / 245 | 18 of groups 05 and 07 / 246 |
-| setup slow, hold fast (alone) | +0.114 ns, 9.5 ps (release 1.1) | +0.047 ns, 9.3 ps | +0.044 ns, 9.9 ps |
-| flat timing with the banks | | setup +55.4 ps, hold 1.4 ps (release run) | not yet run on 1.2 |
-| flat clock, the new sinks included | | 499.0 to 539.9 ps, skew 40.9 ps (release run) | not yet run on 1.2 |
-| own scripts | scan shift, SLVT share, utilization: pass (release 1.1) | scan shift (17 chains, the off-chain flops named, and its fixture), four-state reset of RTL and netlists, SLVT share, utilization with its fixture, flat timing, flat clock, trunk, the change's paths, the except comparison and its fixture: pass (release run) | the change's paths, the except comparison and the macro comparison against the base on the 1.2 databases: pass |
+| setup slow, hold fast (alone) | +0.114 ns, 9.5 ps | +0.047 ns, 9.3 ps | +0.044 ns, 9.9 ps |
+| flat timing with the banks | | setup +55.4 ps, hold 1.4 ps | setup +43.0 ps, hold 3.7 ps |
+| flat clock, the new sinks included | | 499.0 to 539.9 ps, skew 40.9 ps | 497.7 to 554.9 ps, skew 57.2 ps |
+| own scripts | scan shift, SLVT share, utilization: pass | scan shift (17 chains, the off-chain flops named, and its fixture), four-state reset of RTL and netlists, SLVT share, utilization with its fixture, flat timing, flat clock, trunk, the change's paths, the except comparison and its fixture: pass | the same, and the macro comparison against the base on the 1.2 databases with its fixture: pass |
 | sign-off's testbench, 12 runs with the stop and stray-fill cases as phases | | pass | pass |
-| hand-off views (`make handoff`) | in both | not yet built for 1.2 | not yet built for 1.2 |
+| hand-off views (`make handoff`) | in both | 22 files with a manifest | 22 files with a manifest |
 
 The base uses 19 spare cells, nine in the group beside the register file and
 ten beside the fill port (four NAND2, three NOR2, three INV, two each of
@@ -194,14 +200,14 @@ against its 1.1 database.
 
 ## Targets
 
-Figures of release 1.1 from the run record "Release run 3"
-(`runs/2026-12-26-release-3.rst`), commit `01eac93`. Release 1.0's are in
-the run record "Release run 2".
+Figures of release 1.2 from the run record "Release run 4"
+(`runs/2026-12-27-release-4.rst`), commit `d4b3785`. Release 1.1's are in
+the run record "Release run 3" and release 1.0's in "Release run 2".
 
 | target | limit | base | final | how measured |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 800 MHz | setup slack bank +0.114 ns, top +0.047 ns, flat +55.6 ps | top +0.044 ns, flat +43.0 ps | sign-off `slack`, flat timing |
-| hold, fast corner | 0 | bank +0.009 ns, top +0.009 ns, flat +4.4 ps | top +0.010 ns, flat +6.3 ps | sign-off `slack`, flat timing |
+| core clock at SS, 0.63 V, 100 C | 800 MHz | setup slack bank +0.114 ns, top +0.047 ns, flat +55.4 ps | top +0.044 ns, flat +43.0 ps | sign-off `slack`, flat timing |
+| hold, fast corner | 0 | bank +0.009 ns, top +0.009 ns, flat +1.4 ps | top +0.010 ns, flat +3.7 ps | sign-off `slack`, flat timing |
 | register clock, scan shift | 100 MHz each | timed in `func` and `shift`, flat shift setup +4.75 ns | flat shift setup +4.72 ns | sign-off, flat timing |
 | uncertainty | 40 ps setup, 8 ps hold | in both SDCs | the same SDC | sign-off `sdc` |
 | port budgets | counter 500 ps, DRAM 625 ps, MAC 560 ps, re-encryption 680 ps, register 5 ns | met | met | sign-off `sdc`, `slack` |
@@ -219,9 +225,10 @@ the run record "Release run 2".
 | same-node bubbles | 0 | 0 | 0 | bench `same_node` |
 | outstanding misses per bank | 5 (the fill/evict entries) | 5 | 5 | bench `outstanding` |
 | no counter after a failed verify | none until a core reset | `cm3`, `stop_in_flight`, `stop_reset` and the repeated-counter check pass | the same | bench |
+| stray fills seen | `STATUS.STRAY_FILL` set by each, cleared by a write of 1 or a core reset | `stray_fill`, `stray_clear_edge`, `stray_reset` pass; `stray_fill` fails on the 1.1 RTL | the same | bench |
 | bank size | 24,000 cells (estimate), 8 SRAMs | 23,007 cells, 8 SRAMs | the same bank | synthesis |
-| top size | 16,000 cells of its own (estimate) | 25,072 | 28,378 | synthesis |
-| whole block | about 208,000 cells, 64 SRAMs | 209,077 cells, 64 SRAMs | 212,383 cells, 64 SRAMs | sign-off `levels` |
+| top size | 16,000 cells of its own (estimate) | 25,726 | 28,158 | synthesis |
+| whole block | about 208,000 cells, 64 SRAMs | 209,731 cells, 64 SRAMs | 212,163 cells, 64 SRAMs | sign-off `levels` |
 | power at the workload, typical corner | | bank 29.1 mW, top 237.7 mW | top 238.9 mW | sign-off `power` |
 
 The top's own cells are 58% over the estimate of 16,000: the leaf path,
@@ -236,8 +243,8 @@ for ASAP7.
 
 ## Open items
 
-Release 1.2's release run had not finished when this commit was made.
-`signoff/pending` is empty.
+No check of either revision failed in release 1.2's release run ("Release
+run 4"), and `signoff/pending` is empty.
 
 The items below are not failures of a check, but they are not closed either.
 
@@ -272,8 +279,9 @@ The items below are not failures of a check, but they are not closed either.
   cells' and nets' dont_touch flags are carried over from the 1.1 database.
 - Release 1.2: the new register of the fill transfer has 10.7 ps of hold
   at the fast corner in the base top alone (13.0 ps in the final), through
-  four spare cells added for it, and 1.4 ps in flat timing with the banks,
-  the base's least hold. As on the paths of R4-4, the port's minimum delay
+  four spare cells added for it (three in the final), and 1.4 ps in flat
+  timing with the banks (3.7 ps in the final), each revision's least flat
+  hold. As on the paths of R4-4, the port's minimum delay
   counts from a reference register that the clock reaches at 314.6 ps flat,
   and the new register is clocked at 373.7 ps. The fill port's group has one
   cell left in the base, so more delay needs a third group. The spare groups
