@@ -291,7 +291,7 @@ gcell edges over real capacity. Area is the die.
      - 19,440 um2
    * - same
      - ``icc_top``, base 1.2
-     - make signoff, whole sign-off, PASS
+     - make signoff, whole sign-off and release bars, PASS
      - +0.047 ns
      - 0
      - +0.009 ns

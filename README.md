@@ -38,24 +38,24 @@ of `d4b3785` with an empty `build/` (163 minutes), which built release 1.0's
 databases of both revisions and the 1.1 bank and tops, made both 1.2 tops by
 the metal-only stage, signed off `icc_bank_11`, `icc_top_12` and
 `icc_top_final_12` with `--record`, ran the project's own scripts and exited
-0. `signoff run --release` passed on `icc_bank_11` (30 checks); those of
-`icc_top_12` and `icc_top_final_12` were still running when this commit was
-made, each in a folder of its own beside the last steps. `make handoff` then
-built 22 files with a manifest for each revision. `make release-function`
-passed on a clean checkout of `3924fc7`, whose build inputs are the same:
-the function checks of releases 1.0 and 1.1, the stray-fill run on the 1.1
-RTL (`r11-stray`) and the four fault patches (`faults12`). `make ci` on a
-clone of `d4b3785` with an empty `HOME` passed in 37 minutes on four
-sign-off workers, beside the release run. A first release run at `3924fc7`
-was stopped in the base top's sign-off, whose `levels` check failed because
-a release-bar run of `icc_bank_11` beside it had emptied the bank's recorded
-run folder as the top read it; the run record says more. `signoff/pending`
-is empty.
+0. `signoff run --release` passed on `icc_bank_11` (30 checks) and
+`icc_top_12` (32 checks), each in a folder of its own beside the later
+steps; that of `icc_top_final_12` was still running when this commit was
+made. `make handoff` then built 22 files with a manifest for each revision.
+`make release-function` passed on a clean checkout of `3924fc7`, whose build
+inputs are the same: the function checks of releases 1.0 and 1.1, the
+stray-fill run on the 1.1 RTL (`r11-stray`) and the four fault patches
+(`faults12`). `make ci` on a clone of `d4b3785` with an empty `HOME` passed
+in 37 minutes on four sign-off workers, beside the release run. A first
+release run at `3924fc7` was stopped in the base top's sign-off, whose
+`levels` check failed because a release-bar run of `icc_bank_11` beside it
+had emptied the bank's recorded run folder as the top read it; the run
+record says more. `signoff/pending` is empty.
 
 | item | `icc_bank_11` | `icc_top_12` (base) | `icc_top_final_12` (final) |
 |---|---|---|---|
 | whole sign-off, recorded | PASS, 29 checks | PASS, 31 checks | PASS, 31 checks |
-| release bars (`--release`) | PASS, 30 checks | running when this commit was made | running when this commit was made |
+| release bars (`--release`) | PASS, 30 checks | PASS, 32 checks | running when this commit was made |
 | frozen against 1.1: ports, pins, pin order, outline, base layers, clock tree, masks M5 to M9 and V4 to V8 | (frozen against 1.0 in release 1.1) | PASS | PASS |
 | cells added / removed / resized / moved | | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
 | nets rerouted (sign-off's count) | | 39 | 38 |
