@@ -16,8 +16,8 @@ The release bars (``signoff run --release``, which compares every figure
 with the record that the runs above wrote) ran on each configuration into a
 folder of its own (``build/signoff/release_<configuration>``), each as soon
 as make signoff had passed that configuration's step, beside the later
-steps. The bank's ran from 07:25 to 07:50 and the base top's from 08:25 to
-09:54, both on four workers. The final's started at 09:29 on six workers and
+steps. The bank's ran from 07:21 to 07:53 and the base top's from 08:17 to
+09:48, both on four workers. The final's started at 09:29 on six workers and
 had not ended when this record was written. ``make release-function`` ran on another clean checkout, of commit
 3924fc7, whose build inputs are the same: the function checks of releases
 1.0 and 1.1, the stray-fill run on the 1.1 RTL and the four fault patches.
