@@ -201,8 +201,13 @@ file serves at every corner.
 
 Each revision's ``MANIFEST`` lists every file with its sha256, the make target
 that made it, the stamp of that flow stage (the hash of its inputs), the commit
-and state (``clean`` or ``dirty``) of the tree when it was gathered, and its
-source. For the base, make reruns any stage whose inputs have changed before it
+and state of the work tree when it was gathered, and its source. The state is
+``clean``, or else the number of files that differ from the commit. Each of
+those is listed in ``TREE`` beside the manifest, with its state (modified,
+added, deleted or untracked) and the sha256 of the work tree's copy, so you can
+tell which files the hand-off's tree held apart from the commit. A recorded
+sign-off run appends to ``runs/signoff.csv``, so a hand-off gathered after one
+lists that file alone. For the base, make reruns any stage whose inputs have changed before it
 gathers, so every file matches the tree that the commit and state describe. For the final, the stamps are
 those of the variant's own stages. To check a copy, run this in the revision's
 folder::

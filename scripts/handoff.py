@@ -81,9 +81,35 @@ def sha256(path):
 
 
 def run_state():
+    """Return the commit and the files of the work tree that differ from it.
+
+    Each differing file comes as (path, state, sha256), state being
+    modified, added, deleted or untracked, and the checksum that of the
+    file in the work tree ("-" for a deleted one).
+    """
     commit = subprocess.run(["git", "rev-parse", "HEAD"], check=True, capture_output=True, text=True).stdout.strip()
-    status = subprocess.run(["git", "status", "--porcelain"], check=True, capture_output=True, text=True).stdout
-    return commit, "dirty" if status.strip() else "clean"
+    status = subprocess.run(["git", "status", "--porcelain=v1", "-z", "--untracked-files=all"],
+                            check=True, capture_output=True, text=True).stdout
+    states = {"M": "modified", "A": "added", "D": "deleted", "R": "renamed", "T": "modified", "?": "untracked"}
+    entries = status.split("\0")
+    differs = []
+    index = 0
+    while index < len(entries):
+        entry = entries[index]
+        index += 1
+        if not entry:
+            continue
+        code, path = entry[:2], entry[3:]
+        # A rename is followed by its source path.
+        if "R" in code:
+            index += 1
+        letter = next((c for c in code if c != " "), "")
+        if letter not in states:
+            sys.exit(f"handoff: FAIL, unparsed line of git status: {entry!r}")
+        state = states[letter]
+        checksum = "-" if state == "deleted" or not os.path.isfile(path) else sha256(path)
+        differs.append((path, state, checksum))
+    return commit, sorted(differs)
 
 
 def parse_prefixes(pairs, levels):
@@ -98,7 +124,8 @@ def parse_prefixes(pairs, levels):
 
 
 def gather(revision, levels, out, target, prefixes):
-    commit, tree = run_state()
+    commit, differs = run_state()
+    tree = "clean" if not differs else f"differs in {len(differs)} files (TREE)"
     rows = []
     for level, folder in levels:
         os.makedirs(os.path.join(out, level), exist_ok=True)
@@ -123,7 +150,15 @@ def gather(revision, levels, out, target, prefixes):
         lines.append("\t".join((name, sha256(os.path.join(out, name)), made_by, stamp, commit, tree, source)))
     with open(os.path.join(out, "MANIFEST"), "w") as file:
         file.write("\n".join(lines) + "\n")
+
+    # List the work tree's files that differ from the commit
+    tree_lines = ["file\tstate\tsha256\tcommit"]
+    tree_lines += ["\t".join((path, state, checksum, commit)) for path, state, checksum in differs]
+    with open(os.path.join(out, "TREE"), "w") as file:
+        file.write("\n".join(tree_lines) + "\n")
     print(f"handoff: {revision}: wrote {out}/MANIFEST, {len(rows)} files at {commit[:7]} ({tree})")
+    for path, state, checksum in differs:
+        print(f"handoff: {revision}: work tree differs from {commit[:7]}: {path} {state} {checksum[:16]}")
 
 
 def main():
