@@ -26,6 +26,14 @@ BANK_RULES = [
     ("reset", [(r"u_reset_sync\.", ".*")]),
 ]
 
+# Every start and end must be a known part of its level, so that a class
+# pattern that takes any start or end never takes an unknown instance.
+BANK_PARTS = re.compile(r"^(port (in|out) |g_(data|tag)\[\d\]\.u_(data|tag)\.u_sram$|g_entry\[\d\]\.u_entry\.|[tcd]_|"
+                        r"u_(update|plru|request_fifo|side_register|output|node|reset_sync)\.|"
+                        r"(req|fill)_(data|valid)_q|grant_q|credit_q|init_done_q|clear|side_in_flight)")
+TOP_PARTS = re.compile(r"^(port (in|out) |u_bank\d(/|$)|u_(reg_port|reg_file|reg_reset|crossing_reset|core_reset|channel|"
+                       r"rsp_return|ingress|leaf_path|mac_end|dram_end|reenc_queue|walk_tracker|assembly_buffer)\.)")
+
 TOP_UNITS = r"(u_reg_port|u_reg_file|u_reg_reset|u_crossing_reset)\."
 TOP_RULES = [
     ("register port", [(TOP_UNITS, ".*"), (".*", TOP_UNITS), (r"port in reg_", ".*"), (".*", r"port out reg_")]),
@@ -58,8 +66,17 @@ def match_rules(rules, start, end):
     return None
 
 
+def known(level, name):
+    bank = TOP_BANK.match(name)
+    if level == "flat" and bank and bank.group(2) == "/":
+        return bool(BANK_PARTS.match(name[len(bank.group(0)):]))
+    return bool((BANK_PARTS if level == "bank" else TOP_PARTS).match(name))
+
+
 def classify(level, start, end):
     """Class of a path from its start and end terms (instance, or port term)."""
+    if not known(level, start) or not known(level, end):
+        return None
     if level == "bank":
         return match_rules(BANK_RULES, start, end)
     # Paths inside one bank take the bank's classes, all others the top's.
