@@ -20,6 +20,7 @@ include eco/handoff11.mk
 include eco/handoff12.mk
 include eco/faults11/faults11.mk
 include eco/faults12/faults12.mk
+include flow/study900/trial.mk
 
 .PHONY: ci function-ci function-bank function-top function-top-final signoff-bank signoff-top \
   function-bank-11 function-top-11 function-top-final-11 function-top-12 function-top-final-12 function-10-11
