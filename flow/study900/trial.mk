@@ -26,7 +26,7 @@ STUDY_BANK_FLOORPLAN_HASH := $(call hash,$(FLOW_LIBRARY) flow/bank/setup.tcl flo
   flow/study900/bank_floorplan.tcl $(STUDY_BANK_FLOORPLAN),$(STUDY_BANK_SYNTH_HASH))
 STUDY_BANK_PDN_HASH := $(call hash,flow/study900/bank_pdn.tcl,$(STUDY_BANK_FLOORPLAN_HASH))
 STUDY_BANK_PLACE_HASH := $(call hash,flow/study900/bank_place.tcl,$(STUDY_BANK_PDN_HASH))
-STUDY_BANK_VIEW_HASH := $(call hash,flow/study900/bank_view.tcl,$(STUDY_BANK_PLACE_HASH))
+STUDY_BANK_VIEW_HASH := $(call hash,flow/study900/bank_view.tcl,$(STUDY_BANK_PLACE_HASH) fast typical)
 
 STUDY_TOP_SYNTH_HASH := $(call hash,$(STUDY_TOP_RTL) $(STUDY_TOP_SDC) tools/synth.tcl $(SIGNOFF_SDC),$(TOOL_VERSIONS) icc_gather_column)
 STUDY_TOP_FLOORPLAN_HASH := $(call hash,$(FLOW_LIBRARY) flow/top/setup.tcl flow/study900/top_setup.tcl \
@@ -38,7 +38,8 @@ STUDY_TOP_PLACE_HASH := $(call hash,flow/study900/top_place.tcl,$(STUDY_TOP_PDN_
 $(STUDY_DIR)/%: THREADS := 4
 study900-%: THREADS := 4
 
-.PHONY: study900-place study900-bank-synth study900-bank-floorplan study900-bank-pdn study900-bank-place \
+.PHONY: study900-place study900-pictures study900-timing study900-bank-timing study900-top-timing study900-release-bank-timing \
+  study900-bank-synth study900-bank-floorplan study900-bank-pdn study900-bank-place \
   study900-bank-view study900-top-synth study900-top-floorplan study900-top-pdn study900-top-place
 
 study900-place: study900-bank-place study900-top-place
@@ -77,16 +78,18 @@ $(STUDY_BANK_DIR)/pdn.stamp: $(call stale,$(STUDY_BANK_DIR)/pdn.stamp,$(STUDY_BA
 	$(call layout_session,$(STUDY_BANK_DIR),flow/study900/bank_pdn.tcl,$(STUDY_BANK_DIR)/pdn.log)
 	echo $(STUDY_BANK_PDN_HASH) > $@
 
-# Placement writes the abstract and the slow view, and the fast view
-# follows in a session of its own.
+# Placement writes the abstract and the slow view, and the fast and
+# typical views follow, one session a corner.
 $(STUDY_BANK_DIR)/place.stamp: $(call stale,$(STUDY_BANK_DIR)/place.stamp,$(STUDY_BANK_PLACE_HASH)) | $(STUDY_BANK_DIR)/pdn.stamp
 	$(call layout_session,$(STUDY_BANK_DIR),flow/study900/bank_place.tcl,$(STUDY_BANK_DIR)/place.log)
 	grep '^place:' $(STUDY_BANK_DIR)/place.log
 	echo $(STUDY_BANK_PLACE_HASH) > $@
 
 $(STUDY_BANK_DIR)/view.stamp: $(call stale,$(STUDY_BANK_DIR)/view.stamp,$(STUDY_BANK_VIEW_HASH)) | $(STUDY_BANK_DIR)/place.stamp
-	LIBERTY_CORNERS=fast $(call layout_session,$(STUDY_BANK_DIR),flow/study900/bank_view.tcl,$(STUDY_BANK_DIR)/view_fast.log)
-	grep '^views:' $(STUDY_BANK_DIR)/view_fast.log
+	for corner in fast typical; do \
+	  LIBERTY_CORNERS=$$corner $(call layout_session,$(STUDY_BANK_DIR),flow/study900/bank_view.tcl,$(STUDY_BANK_DIR)/view_$$corner.log); \
+	  grep '^views:' $(STUDY_BANK_DIR)/view_$$corner.log; \
+	done
 	echo $(STUDY_BANK_VIEW_HASH) > $@
 
 # Top layout on the placed trial bank's abstract and views, with the
@@ -105,3 +108,50 @@ $(STUDY_TOP_DIR)/place.stamp: $(call stale,$(STUDY_TOP_DIR)/place.stamp,$(STUDY_
 	$(call layout_session,$(STUDY_TOP_DIR),flow/study900/top_place.tcl,$(STUDY_TOP_DIR)/place.log)
 	grep '^place:' $(STUDY_TOP_DIR)/place.log
 	echo $(STUDY_TOP_PLACE_HASH) > $@
+
+# Timing by path class at the slow corner
+# Every endpoint within 300 ps of failing enters the table with its worst path
+# in full, so that each class near the period shows its worst slack. The
+# classifier reads no path group with a space in its name, which the top's
+# set_max_delay paths have ("path delay", 312 ps and more at the top), so the
+# margin stays under them. The session loads the slow corner alone, as the
+# classifier reads reports of one corner.
+STUDY_SETUP_MARGIN ?= 300
+STUDY_TIMING_ENV = LIBERTY_CORNERS=slow STUDY_CORNER=slow STUDY_SETUP_MARGIN=$(STUDY_SETUP_MARGIN) \
+  STUDY_HOLD_MARGIN=10 STUDY_PATHS=1
+
+# $(call study_timing,LEVEL_DIR,SETUP,DATABASE,CLASS_LEVEL,CLASS_DEFS)
+define study_timing
+mkdir -p $(1)/timing
+TIMING_SETUP=$(abspath $(2)) TIMING_DB=$(abspath $(3)) STUDY_OUT_DIR=$(abspath $(1))/timing $(STUDY_TIMING_ENV) \
+  $(call layout_session,$(1),flow/study900/timing.tcl,$(1)/timing/timing.log)
+grep '^timing:\|^study900:' $(1)/timing/timing.log
+python3 scripts/study900_classes.py --level $(4) --dir $(1)/timing $(5) --json $(1)/timing/classes.json \
+  > $(1)/timing/classes.txt || { tail -5 $(1)/timing/classes.txt; exit 1; }
+grep -A40 '^study900_classes: setup' $(1)/timing/classes.txt | sed '/^study900_classes: hold/,$$d'
+endef
+
+study900-timing: study900-bank-timing study900-top-timing
+
+study900-bank-timing: $(STUDY_BANK_DIR)/place.stamp
+	$(call study_timing,$(STUDY_BANK_DIR),flow/study900/bank_setup.tcl,$(STUDY_BANK_DIR)/place.odb,bank,--bank-def $(STUDY_BANK_DIR)/place.def)
+	python3 scripts/vt_share.py --level icc_bank --def $(STUDY_BANK_DIR)/place.def
+	python3 scripts/utilization.py --level icc_bank --def $(STUDY_BANK_DIR)/place.def
+
+study900-top-timing: $(STUDY_TOP_DIR)/place.stamp
+	$(call study_timing,$(STUDY_TOP_DIR),flow/study900/top_setup.tcl,$(STUDY_TOP_DIR)/place.odb,top,--top-def $(STUDY_TOP_DIR)/place.def --bank-def $(STUDY_BANK_DIR)/place.def)
+	python3 scripts/vt_share.py --level icc_top --def $(STUDY_TOP_DIR)/place.def
+	python3 scripts/utilization.py --level icc_top --def $(STUDY_TOP_DIR)/place.def \
+	  --lef $(STUDY_BANK_DIR)/icc_bank.lef --setup flow/top/setup.tcl
+
+# The released bank's placement at 1.25 ns, timed and classed the same way
+STUDY_RELEASE_BANK_DIR := $(STUDY_DIR)/release_icc_bank
+study900-release-bank-timing:
+	$(call study_timing,$(STUDY_RELEASE_BANK_DIR),flow/bank/setup.tcl,$(STUDY_RELEASED_BUILD)/icc_bank/place.odb,bank,--bank-def $(STUDY_RELEASED_BUILD)/icc_bank/place.def)
+
+# Pictures of the placed trial for the run record
+study900-pictures: $(STUDY_BANK_DIR)/place.stamp $(STUDY_TOP_DIR)/place.stamp
+	PICTURE_DEF=$(STUDY_BANK_DIR)/place.def PICTURE_LEFS= PICTURE_PNG=runs/img/study900_trial_bank.png PICTURE_RESOLUTION=0.1 \
+	  $(call picture_session,flow/picture.tcl,$(STUDY_BANK_DIR)/picture.log)
+	PICTURE_DEF=$(STUDY_TOP_DIR)/place.def PICTURE_LEFS=$(STUDY_BANK_DIR)/icc_bank.lef PICTURE_PNG=runs/img/study900_trial_top.png \
+	  PICTURE_RESOLUTION=0.3 $(call picture_session,flow/picture.tcl,$(STUDY_TOP_DIR)/picture.log)
