@@ -38,7 +38,7 @@ STUDY_TOP_PLACE_HASH := $(call hash,flow/study900/top_place.tcl,$(STUDY_TOP_PDN_
 $(STUDY_DIR)/%: THREADS := 4
 study900-%: THREADS := 4
 
-.PHONY: study900-place study900-pictures study900-timing study900-bank-timing study900-top-timing study900-release-bank-timing \
+.PHONY: study900-place study900-early-bank study900-early-top study900-pictures study900-timing study900-bank-timing study900-top-timing study900-release-bank-timing \
   study900-bank-synth study900-bank-floorplan study900-bank-pdn study900-bank-place \
   study900-bank-view study900-top-synth study900-top-floorplan study900-top-pdn study900-top-place
 
@@ -155,3 +155,12 @@ study900-pictures: $(STUDY_BANK_DIR)/place.stamp $(STUDY_TOP_DIR)/place.stamp
 	  $(call picture_session,flow/picture.tcl,$(STUDY_BANK_DIR)/picture.log)
 	PICTURE_DEF=$(STUDY_TOP_DIR)/place.def PICTURE_LEFS=$(STUDY_BANK_DIR)/icc_bank.lef PICTURE_PNG=runs/img/study900_trial_top.png \
 	  PICTURE_RESOLUTION=0.3 $(call picture_session,flow/picture.tcl,$(STUDY_TOP_DIR)/picture.log)
+
+# Constraints and taps of the placed trial, one run at a time
+study900-early-bank: $(STUDY_BANK_DIR)/place.stamp
+	signoff run signoff/icc_bank_900.toml --early $(STUDY_BANK_DIR)/place.def -j 4 \
+	  --out $(SIGNOFF_OUT)/early_icc_bank_900
+
+study900-early-top: $(STUDY_TOP_DIR)/place.stamp $(STUDY_BANK_DIR)/view.stamp
+	signoff run signoff/icc_top_900.toml --early $(STUDY_TOP_DIR)/place.def -j 4 \
+	  --out $(SIGNOFF_OUT)/early_icc_top_900
