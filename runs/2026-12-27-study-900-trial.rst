@@ -10,7 +10,7 @@ setup after placement. The top has 7.2 ps left, on the re-encryption ready
 port, and the bank has 49.8 ps, on the tag compare.
 
 Every figure below was made at commit ``37a8875`` on branch ``study-trial``
-with ``make TARGET STUDY_RELEASED_BUILD=DIR``, where ``DIR`` is the build
+with ``make TARGET STUDY_RELEASE_BUILD=DIR``, where ``DIR`` is the build
 folder of release 1.2's release run. The targets are in
 ``flow/study900/trial.mk`` and are named with each table. A second build from
 an empty ``build/study900`` gave the same placed DEFs and the same class
@@ -485,7 +485,7 @@ Layout
 .. image:: img/study900_trial_top.png
    :width: 600
 
-The pictures (``study900-pictures``) show the placed bank with its four data
+The pictures (``study900-trial-pictures``) show the placed bank with its four data
 SRAMs along the north edge and the tag SRAMs near the port edge, and the
 placed top with the west region and two rows of banks around the channel.
 

@@ -12,9 +12,9 @@ STUDY_BANK_SDC := constraints/study900/icc_bank.sdc
 STUDY_TOP_SDC := constraints/study900/icc_top.sdc
 
 # Build folder of the released floorplans that the trial keeps
-STUDY_RELEASED_BUILD ?= $(BUILD_DIR)
-STUDY_BANK_FLOORPLAN := $(STUDY_RELEASED_BUILD)/icc_bank/floorplan.def
-STUDY_TOP_PINS := $(STUDY_RELEASED_BUILD)/icc_top/pins.txt
+STUDY_RELEASE_BUILD ?= $(BUILD_DIR)
+STUDY_BANK_FLOORPLAN := $(STUDY_RELEASE_BUILD)/icc_bank/floorplan.def
+STUDY_TOP_PINS := $(STUDY_RELEASE_BUILD)/icc_top/pins.txt
 
 # The bank of release 1.2 is the 1.0 bank's RTL, and the base top is made
 # from the patched sources of build/r12/src (make r12-src).
@@ -38,7 +38,7 @@ STUDY_TOP_PLACE_HASH := $(call hash,flow/study900/top_place.tcl,$(STUDY_TOP_PDN_
 $(STUDY_DIR)/%: THREADS := 4
 study900-%: THREADS := 4
 
-.PHONY: study900-place study900-early-bank study900-early-top study900-pictures study900-timing study900-bank-timing study900-top-timing study900-release-bank-timing \
+.PHONY: study900-place study900-early-bank study900-early-top study900-trial-pictures study900-timing study900-bank-timing study900-top-timing study900-release-bank-timing \
   study900-bank-synth study900-bank-floorplan study900-bank-pdn study900-bank-place \
   study900-bank-view study900-top-synth study900-top-floorplan study900-top-pdn study900-top-place
 
@@ -147,10 +147,10 @@ study900-top-timing: $(STUDY_TOP_DIR)/place.stamp
 # The released bank's placement at 1.25 ns, timed and classed the same way
 STUDY_RELEASE_BANK_DIR := $(STUDY_DIR)/release_icc_bank
 study900-release-bank-timing:
-	$(call study_timing,$(STUDY_RELEASE_BANK_DIR),flow/bank/setup.tcl,$(STUDY_RELEASED_BUILD)/icc_bank/place.odb,bank,--bank-def $(STUDY_RELEASED_BUILD)/icc_bank/place.def)
+	$(call study_timing,$(STUDY_RELEASE_BANK_DIR),flow/bank/setup.tcl,$(STUDY_RELEASE_BUILD)/icc_bank/place.odb,bank,--bank-def $(STUDY_RELEASE_BUILD)/icc_bank/place.def)
 
 # Pictures of the placed trial for the run record
-study900-pictures: $(STUDY_BANK_DIR)/place.stamp $(STUDY_TOP_DIR)/place.stamp
+study900-trial-pictures: $(STUDY_BANK_DIR)/place.stamp $(STUDY_TOP_DIR)/place.stamp
 	PICTURE_DEF=$(STUDY_BANK_DIR)/place.def PICTURE_LEFS= PICTURE_PNG=runs/img/study900_trial_bank.png PICTURE_RESOLUTION=0.1 \
 	  $(call picture_session,flow/picture.tcl,$(STUDY_BANK_DIR)/picture.log)
 	PICTURE_DEF=$(STUDY_TOP_DIR)/place.def PICTURE_LEFS=$(STUDY_BANK_DIR)/icc_bank.lef PICTURE_PNG=runs/img/study900_trial_top.png \
