@@ -307,6 +307,51 @@ gcell edges over real capacity. Area is the die.
      - 0
      - 0
      - 199,372 um2
+   * - `900 MHz timing study <2026-12-27-study-900.rst>`_, routed 1.2 at 1.111 ns
+     - ``icc_bank``, 1.1 bank
+     - routed database timed again
+     - -0.021 ns
+     - -0.098 ns
+     - +0.010 ns
+     -
+     -
+     - 19,440 um2
+   * - same
+     - flat, base 1.2
+     - routed databases timed again
+     - -0.084 ns
+     - -9.97 ns
+     - +0.002 ns
+     -
+     -
+     - 199,372 um2
+   * - same
+     - flat, final 1.2
+     - routed databases timed again
+     - -0.092 ns
+     - -9.26 ns
+     - +0.004 ns
+     -
+     -
+     - 199,372 um2
+   * - same, placed trial at 1.111 ns
+     - ``icc_bank``
+     - placement with repair
+     - +0.050 ns
+     - 0
+     -
+     -
+     -
+     - 19,440 um2
+   * - same
+     - ``icc_top``, base 1.2
+     - placement with repair
+     - +0.007 ns
+     - 0
+     -
+     -
+     -
+     - 199,372 um2
 
 The pictures in ``img/`` are the flow's pictures (``flow/picture.tcl``, in
 ``build/LEVEL/final.png``) scaled down for the repository with ImageMagick,
