@@ -20,6 +20,7 @@ include eco/handoff11.mk
 include eco/handoff12.mk
 include eco/faults11/faults11.mk
 include eco/faults12/faults12.mk
+include eco/bench12.mk
 
 .PHONY: ci function-ci function-bank function-top function-top-final signoff-bank signoff-top \
   function-bank-11 function-top-11 function-top-final-11 function-top-12 function-top-final-12 function-10-11
@@ -27,10 +28,14 @@ include eco/faults12/faults12.mk
 # Continuous integration: the function checks of release 1.2, the 1.1 bank
 # with spares and both 1.2 tops, then the bank's flow through global placement
 # with its checks. The function checks of releases 1.0 and 1.1 run in the
-# release run (make signoff) through function-10-11.
+# release run (make signoff) through function-10-11. Sign-off's bench runs
+# at 1.25 ns; bench12-ci runs the 19 runs of both 1.2 revisions at 1.111 ns,
+# whose ratio to reg_clk's period is not whole, and bench12-copies-check
+# compares the committed 1.2 testbenches with fresh copies (eco/bench12.mk).
 ci: function-ci ci-flow
 
-function-ci: function-bank-11 function-top-12 function-top-final-12
+function-ci: function-bank-11 function-top-12 function-top-final-12 bench12-ci \
+  bench12-copies-check bench12-copies-check-fixture
 
 function-10-11: function-bank function-top function-top-final function-top-11 function-top-final-11
 
