@@ -56,37 +56,37 @@
   "bench": {
     "top": "icc_tb",
     "files": [
-      "build/r12/src/tb/icc_tb.sv"
+      "tb/r12/icc_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/r12/src/tests/cases/backpressure.hex",
-      "build/r12/src/tests/cases/mac_error.hex",
-      "build/r12/src/tests/cases/misses.hex",
-      "build/r12/src/tests/cases/outstanding.hex",
-      "build/r12/src/tests/cases/overflow_l1.hex",
-      "build/r12/src/tests/cases/overflow_leaf.hex",
-      "build/r12/src/tests/cases/overflow_root.hex",
-      "build/r12/src/tests/cases/registers.hex",
-      "build/r12/src/tests/cases/reset_both.hex",
-      "build/r12/src/tests/cases/reset_core.hex",
-      "build/r12/src/tests/cases/same_node.hex",
-      "build/r12/src/tests/cases/workload.hex"
+      "tests/cases/r12/backpressure.hex",
+      "tests/cases/r12/mac_error.hex",
+      "tests/cases/r12/misses.hex",
+      "tests/cases/r12/outstanding.hex",
+      "tests/cases/r12/overflow_l1.hex",
+      "tests/cases/r12/overflow_leaf.hex",
+      "tests/cases/r12/overflow_root.hex",
+      "tests/cases/r12/registers.hex",
+      "tests/cases/r12/reset_both.hex",
+      "tests/cases/r12/reset_core.hex",
+      "tests/cases/r12/same_node.hex",
+      "tests/cases/r12/workload.hex"
     ],
     "seconds": 16,
     "plusargs": [
-      "+test=workload +cases=build/r12/src/tests/cases",
-      "+test=same_node +cases=build/r12/src/tests/cases",
-      "+test=misses +cases=build/r12/src/tests/cases",
-      "+test=overflow_leaf +cases=build/r12/src/tests/cases",
-      "+test=overflow_l1 +cases=build/r12/src/tests/cases",
-      "+test=overflow_root +cases=build/r12/src/tests/cases",
-      "+test=mac_error +cases=build/r12/src/tests/cases",
-      "+test=backpressure +cases=build/r12/src/tests/cases",
-      "+test=registers +cases=build/r12/src/tests/cases",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5 +cases=build/r12/src/tests/cases",
-      "+test=reset_both +cases=build/r12/src/tests/cases",
-      "+test=outstanding +cases=build/r12/src/tests/cases"
+      "+test=workload +cases=tests/cases/r12",
+      "+test=same_node +cases=tests/cases/r12",
+      "+test=misses +cases=tests/cases/r12",
+      "+test=overflow_leaf +cases=tests/cases/r12",
+      "+test=overflow_l1 +cases=tests/cases/r12",
+      "+test=overflow_root +cases=tests/cases/r12",
+      "+test=mac_error +cases=tests/cases/r12",
+      "+test=backpressure +cases=tests/cases/r12",
+      "+test=registers +cases=tests/cases/r12",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5 +cases=tests/cases/r12",
+      "+test=reset_both +cases=tests/cases/r12",
+      "+test=outstanding +cases=tests/cases/r12"
     ],
     "timescale": "1ns/1ps"
   },

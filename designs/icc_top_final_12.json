@@ -56,37 +56,37 @@
   "bench": {
     "top": "icc_tb",
     "files": [
-      "build/r12f/src/tb/icc_tb.sv"
+      "tb/r12f/icc_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/r12f/src/tests/cases/backpressure.hex",
-      "build/r12f/src/tests/cases/mac_error.hex",
-      "build/r12f/src/tests/cases/misses.hex",
-      "build/r12f/src/tests/cases/outstanding.hex",
-      "build/r12f/src/tests/cases/overflow_l1.hex",
-      "build/r12f/src/tests/cases/overflow_leaf.hex",
-      "build/r12f/src/tests/cases/overflow_root.hex",
-      "build/r12f/src/tests/cases/registers.hex",
-      "build/r12f/src/tests/cases/reset_both.hex",
-      "build/r12f/src/tests/cases/reset_core.hex",
-      "build/r12f/src/tests/cases/same_node.hex",
-      "build/r12f/src/tests/cases/workload.hex"
+      "tests/cases/r12f/backpressure.hex",
+      "tests/cases/r12f/mac_error.hex",
+      "tests/cases/r12f/misses.hex",
+      "tests/cases/r12f/outstanding.hex",
+      "tests/cases/r12f/overflow_l1.hex",
+      "tests/cases/r12f/overflow_leaf.hex",
+      "tests/cases/r12f/overflow_root.hex",
+      "tests/cases/r12f/registers.hex",
+      "tests/cases/r12f/reset_both.hex",
+      "tests/cases/r12f/reset_core.hex",
+      "tests/cases/r12f/same_node.hex",
+      "tests/cases/r12f/workload.hex"
     ],
     "seconds": 18,
     "plusargs": [
-      "+test=workload +cases=build/r12f/src/tests/cases",
-      "+test=same_node +cases=build/r12f/src/tests/cases",
-      "+test=misses +cases=build/r12f/src/tests/cases",
-      "+test=overflow_leaf +cases=build/r12f/src/tests/cases",
-      "+test=overflow_l1 +cases=build/r12f/src/tests/cases",
-      "+test=overflow_root +cases=build/r12f/src/tests/cases",
-      "+test=mac_error +cases=build/r12f/src/tests/cases",
-      "+test=backpressure +cases=build/r12f/src/tests/cases",
-      "+test=registers +cases=build/r12f/src/tests/cases",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5 +cases=build/r12f/src/tests/cases",
-      "+test=reset_both +cases=build/r12f/src/tests/cases",
-      "+test=outstanding +cases=build/r12f/src/tests/cases"
+      "+test=workload +cases=tests/cases/r12f",
+      "+test=same_node +cases=tests/cases/r12f",
+      "+test=misses +cases=tests/cases/r12f",
+      "+test=overflow_leaf +cases=tests/cases/r12f",
+      "+test=overflow_l1 +cases=tests/cases/r12f",
+      "+test=overflow_root +cases=tests/cases/r12f",
+      "+test=mac_error +cases=tests/cases/r12f",
+      "+test=backpressure +cases=tests/cases/r12f",
+      "+test=registers +cases=tests/cases/r12f",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5 +cases=tests/cases/r12f",
+      "+test=reset_both +cases=tests/cases/r12f",
+      "+test=outstanding +cases=tests/cases/r12f"
     ],
     "timescale": "1ns/1ps"
   },

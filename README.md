@@ -385,6 +385,8 @@ release-function`, not in CI.
 | `make r12-src`, `make r12f-src`, `make r12-bench`, `make r12f-bench` | each 1.2 revision's sources in `build/r12/src` or `build/r12f/src`, and its 19 testbench runs |
 | `make r12-top`, `make r12f-top` | each 1.2 top by the metal-only stage, with its GDS, views, pictures, trunk report and except comparison |
 | `make r11-stray`, `make faults12` | the stray-fill run on the 1.1 RTL, and the 1.2 testbench on each of the four fault patches, where it must fail |
+| `make bench12-periods`, `make faults12-periods` | the 19 runs of both 1.2 revisions at 1.0, 1.111, 1.25, 1.3 and 1.4285714 ns with a table of runs passed, and `faults12` at 1.111 and 1.25 ns (`FAULTS12_PERIODS`) |
+| `make bench12-ci`, `make bench12-copies`, `make bench12-copies-check` | in `make ci`: the 19 runs of both 1.2 revisions at 1.111 ns; the committed 1.2 testbenches `tb/r12`, `tb/r12f`, `tests/cases/r12`, `tests/cases/r12f` written from the patched sources, and compared with fresh copies (with `bench12-copies-check-fixture`) |
 | `make signoff-10` | release 1.0's whole sign-off, as it ran at `b1e403c` |
 | `make r11-src`, `make r11f-src` | each 1.1 revision's sources in `build/r11/src` or `build/r11f/src` |
 | `make r11-bench`, `make r11f-bench` | each 1.1 revision's testbench runs, with the three stop runs on their own |
