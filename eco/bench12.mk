@@ -13,7 +13,7 @@ BENCH12_CI_PERIODS := 1.111
 # simulations at once; revisions built at once, and the threads of each
 # Verilator build
 BENCH12_JOBS ?= 3
-BENCH12_BUILD_JOBS ?= 1
+BENCH12_BUILD_JOBS ?= 2
 BENCH12_BUILD_THREADS ?= 3
 
 .PHONY: bench12-bins bench12-periods bench12-ci faults12-periods \
