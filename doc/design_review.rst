@@ -865,3 +865,82 @@ fix column names a section, the text was changed after the review.
      - Both values in the table and the fields in section Identification.
      - bench run ``registers`` (0x1CC0_0120 in the base, 0x1CC0_0121 in the
        final)
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was reviewed from the README, the run records "Release 1.2:
+stray-fill status in metal alone" and "Release run 4", the change in spare
+cells, the 1.2 sign-off configurations, the spare picture and the 1.2
+testbench. One run was made for that review: release 1.2's testbench of both
+revisions, as its patches gave it, on the 1.2 RTL at other core periods
+through ``+period_ns``. R5-1 and R5-3 are closed by release 1.2, and R5-2
+stays open until a level is laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R6-1
+     - The final 1.2 top had no result under the release bars when release
+       1.2 was declared.
+     - medium
+     - ``signoff run --release`` of ``icc_top_final_12`` on the declared
+       commit, in a folder of its own.
+     - SIGNOFF PASS, 32 checks, on the databases of release run 4 (run
+       record "Release run 4", section Release bars of the final)
+   * - R6-2
+     - The clear-edge check of the ``misses`` run failed on the unchanged
+       1.2 RTL at a core period of 1.111 ns in both revisions, and in the
+       base also at 1.1111111 and 1.3 ns.
+     - medium
+     - The cause lay in the testbench: it counted a trial's offsets from
+       the core edges seen 0.1 ns after a free-running ``reg_clk`` edge,
+       whose phase against ``clk`` drifts when the ratio of the periods is
+       not whole. Each trial now holds ``reg_clk`` low until a set phase
+       after a ``clk`` edge. Only the testbench hunks of the 1.2 patches
+       changed, and the RTL they give is unchanged (run record "Release 1.2
+       bench at other core periods").
+     - ``make bench12-periods``: the 19 runs of both revisions at 1.0,
+       1.111, 1.25, 1.3 and 1.4285714 ns; ``make faults12-periods``: each
+       fault patch fails a run at 1.111 and 1.25 ns (``stray_clear_wins``
+       on the clear-edge check); CI runs both revisions at 1.111 ns
+   * - R6-3
+     - Both 1.2 hand-off manifests named the tree dirty, because the
+       recorded sign-off runs had appended to ``runs/signoff.csv``, and did
+       not say which file differed.
+     - low
+     - The hand-off writes ``TREE`` beside ``MANIFEST`` with each file that
+       differs from the commit, its state and its sha256, and the manifest
+       gives their number (the integration guide, section on the hand-off).
+     - a hand-off of ``base-12`` gathered after a recorded sign-off run of
+       ``icc_bank_11`` on a commit without that configuration's rows,
+       whose ``TREE`` names ``runs/signoff.csv`` alone (run record
+       "Release run 4", section Hand-off)
+   * - R6-4
+     - The base 1.2 top's least flat hold (1.4 ps, ``dram_fill_valid`` to
+       the new fill transfer register) is 10.7 ps at the top alone, because
+       the port budget's reference register is clocked at 314.6 ps flat and
+       the new register at 373.7 ps. It is the cause of R4-4 again.
+     - low
+     - Open. In the next level laid out again, the registers of each port
+       group get leaf nets of their own and are brought within 20 ps of the
+       mean arrival after the tree (run record "900 MHz timing study",
+       section Plan).
+     - the 900 MHz study gives the flat fast-corner hold of the routed 1.2
+       port paths (base +1.5 ps, final +3.9 ps) against the tops alone
+       (none within 10 ps)
+   * - R6-5
+     - The 1.2 databases are read back from the spliced DEF with only the
+       dont_touch flags of cells and nets carried over, and nothing lists or
+       compares what else the 1.1 databases held.
+     - low
+     - Open. The next metal-only change lists what the read-back keeps and
+       drops and compares the two databases' cell and net properties by
+       script, with a fixture that drops one.
+     - none yet

@@ -28,8 +28,8 @@ reads and 46 writes, at each of the five periods below; final: 246 at
 whether read or write. The register port is consistent.
 
 The bench counts a trial's offsets from the ``clk`` edges seen 0.1 ns after
-R0, and took R0's phase against ``clk`` to stay put within a phase of the
-sweeps. It does only when 10 ns is a whole number of core periods. At
+R0, and took R0's phase against ``clk`` to stay the same within a phase of
+the sweeps. That holds only when 10 ns is a whole number of core periods. At
 1.111 ns the clock is simulated with a 0.556 ns half period (1 ps
 precision), so nine core periods are 10.008 ns and R0 slides 8 ps per
 ``reg_clk`` cycle, about 0.25 ns per trial: the phase goes round the core
@@ -73,7 +73,8 @@ Only the testbench hunks of the two 1.2 patches change (commit ``bd569ba``,
 and ``d38bbc3`` for a word of their README hunks), regenerated with ``git
 diff`` from the patched trees; the RTL that the
 patches give is byte for byte as before (sha256 of every file under
-``build/r12/src/rtl`` and ``build/r12f/src/rtl`` equal to release 1.2b's).
+``build/r12/src/rtl`` and ``build/r12f/src/rtl`` equal to those of release
+run 4's build).
 While a trial's access is under way, the testbench holds ``reg_clk`` low,
 stretching its low phase past its 5 ns, until a set offset after a ``clk``
 rising edge: a quarter of a core period in the first phase, three quarters
@@ -143,11 +144,54 @@ they took 1239 s together (``make bench12-ci bench12-copies-check
 bench12-copies-check-fixture BENCH12_DIR=build/bench12-cim`` at commit
 ``b2127cc``, three threads, on a machine shared with other jobs): the base's
 build 399 s and the final's 806 s, one after the other, the 38 runs about
-30 s, the copies check and its fixture 5 s. CI took 27 to 37 minutes before,
-so about 48 to 58 minutes now. ``BENCH12_BUILD_JOBS=2`` builds both
-revisions at once, which was not measured here.
+30 s, the copies check and its fixture 5 s. Commit ``5873cb7`` builds both
+revisions at once (``BENCH12_BUILD_JOBS`` = 2). ``.ci/run`` on a clean clone
+of that commit with an empty ``HOME`` and four sign-off workers
+(``SIGNOFF_CORES=4``), beside two sign-off runs of six and eight workers,
+passed in 3067 s (51 minutes), against 27 to 37 minutes before. In it the
+base's testbench built in 386 s and the final's in 832 s.
 
 Sign-off's bench on the committed copies (``signoff run
 signoff/icc_top_12.toml --only lock,design,bench``, and the same for
 ``icc_top_final_12.toml``, at ``b2127cc``) passed 16 of 16 items in each
 revision.
+
+Sign-off's function groups with the revised bench
+-------------------------------------------------
+
+At commit ``5873cb7``, on the databases of release run 4, each 1.2
+configuration ran ``signoff run CONFIG --only
+lock,design,bench,coverage,mutants,gatesim -j 6`` into a folder of its own,
+one after the other, from 13:07 to 13:40. The designs read the committed
+copies ``tb/r12`` and ``tb/r12f``. The layouts did not change.
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL icc_top_12 (not signed off): 6 passed; not run: size, equiv, ...
+   SIGNOFF PARTIAL icc_top_final_12 (not signed off): 6 passed; not run: size, equiv, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``icc_top_12``
+     - ``icc_top_final_12``
+   * - lock, design
+     - pass (1, 14 items)
+     - pass (1, 14 items)
+   * - bench
+     - pass, 16 of 16
+     - pass, 16 of 16
+   * - coverage
+     - pass, 3 of 3
+     - pass, 3 of 3
+   * - gatesim
+     - pass, 24 of 24
+     - pass, 24 of 24
+   * - mutants
+     - pass, 2 of 2
+     - pass, 2 of 2
+
+Each mutants check named the one survivor of every release since 1.0, the
+select of ``node_level_q`` in the walk tracker. The whole sign-off was not
+repeated, because the RTL and layouts are release 1.2's.

@@ -18,7 +18,9 @@ folder of its own (``build/signoff/release_<configuration>``), each as soon
 as make signoff had passed that configuration's step, beside the later
 steps. The bank's ran from 07:21 to 07:53 and the base top's from 08:17 to
 09:48, both on four workers. The final's started at 09:29 on six workers and
-had not ended when this record was written. ``make release-function`` ran on another clean checkout, of commit
+had not ended when the session that ran it stopped, so it gave no result
+(design review R6-1). It was run again later (section Release bars of the
+final). ``make release-function`` ran on another clean checkout, of commit
 3924fc7, whose build inputs are the same: the function checks of releases
 1.0 and 1.1, the stray-fill run on the 1.1 RTL and the four fault patches.
 
@@ -43,7 +45,9 @@ Under the release bars::
 
    SIGNOFF PASS icc_bank_11: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS icc_top_12: 32 passed; not applicable: antenna, rebuilt
-   icc_top_final_12: running when this record was written (started 09:29)
+   SIGNOFF PASS icc_top_final_12: 32 passed; not applicable: antenna, rebuilt
+
+The final's line comes from the later run below.
 
 ``make release-function``::
 
@@ -106,6 +110,38 @@ release 1.2 (README, section Open items).
 The routed base top of release 1.2, from ``flow/picture.tcl``. It looks as
 release 1.1's does, since only lower-layer wires of a few nets changed.
 
+Release bars of the final
+-------------------------
+
+``signoff run signoff/icc_top_final_12.toml --release -j 8 --out
+build/signoff/release_icc_top_final_12`` ran on a new clone of d4b3785 whose
+``build/`` is the build folder of the make signoff above, so the databases
+are those signed off there. Two files were added to that clone before the
+run. The locked limits of the 900 MHz grade (``signoff/icc_bank_900.limits.toml``
+and ``signoff/icc_top_900.limits.toml``), which a later commit holds, because
+the ``lock`` check compares the whole set of locked limits and failed
+without them (the first start, stopped at once). And ``runs/signoff.csv``
+with the rows that make signoff recorded, as committed in 7a8124c, because
+the release bars compare every figure with the recorded row.
+
+A first run from 10:48 to 11:54 (66 minutes) without those rows passed 31
+checks and failed ``record`` alone::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for icc_top_final_12: run once with --record, and commit it
+   SIGNOFF FAIL icc_top_final_12 (not signed off): 31 passed; failed: record; not applicable: antenna, rebuilt
+
+With the recorded rows in place, the run from 11:58 to 13:03 (65 minutes,
+eight workers) passed::
+
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... period_ns=1.25 setup_slack_ns=0.044024 hold_slack_ns=0.009916 timed_endpoints=44229 ...
+   SIGNOFF PASS icc_top_final_12: 32 passed; not applicable: antenna, rebuilt
+
+Its ``mutants`` check named one survivor, the select of ``node_level_q`` in
+the walk tracker, the same as in the base's release bars and in every
+release since 1.0 (README, section Open items).
+
 Hand-off
 --------
 
@@ -116,3 +152,18 @@ manifest for each of ``base-12`` (the 1.1 bank and the base's 1.2 top) and
 commit d4b3785 with the tree marked dirty, because the recorded sign-off
 runs had appended their figures to ``runs/signoff.csv``, which a later
 commit holds.
+
+Since commit bf45e3a each hand-off lists the files of the work tree that
+differ from its commit in ``TREE`` beside ``MANIFEST`` (design review R6-3).
+To see it on the case above, a scratch commit on top of 5873cb7 dropped
+the rows of ``icc_bank_11`` from ``runs/signoff.csv``, a whole sign-off of
+``icc_bank_11`` with ``--record`` then ran on release run 4's bank database
+(13:48 to 14:07, SIGNOFF PASS, 29 checks) and wrote them back, and ``make
+handoff-base-12`` gathered the 1.2 base's views. Its ``TREE`` reads::
+
+   file              state     sha256                                                            commit
+   runs/signoff.csv  modified  4589bda3427f629c9930cf4819e1e92bbaaf4cf8a49cd94d7cabe38614405e30  905a152...
+
+The checksum is that of ``runs/signoff.csv`` as committed, and the
+manifest's tree column gives "differs in 1 files (TREE)". The scratch
+commit was not kept.

@@ -300,7 +300,7 @@ gcell edges over real capacity. Area is the die.
      - 199,372 um2
    * - same
      - ``icc_top``, final 1.2
-     - make signoff, whole sign-off, PASS
+     - make signoff, whole sign-off and release bars (run later), PASS
      - +0.044 ns
      - 0
      - +0.010 ns
@@ -352,6 +352,10 @@ gcell edges over real capacity. Area is the die.
      -
      -
      - 199,372 um2
+
+The run record `Release 1.2 bench at other core periods
+<2026-12-27-bench-periods.rst>`_ holds testbench and sign-off function runs
+alone, with no layout, so it has no row.
 
 The pictures in ``img/`` are the flow's pictures (``flow/picture.tcl``, in
 ``build/LEVEL/final.png``) scaled down for the repository with ImageMagick,
