@@ -91,7 +91,7 @@ In this tree, `make signoff-10` repeats release 1.0's whole sign-off, and
 ### After release 1.2: the testbench at any core period, and the 900 MHz study
 
 No design changed after release 1.2: the RTL, the layouts and the hand-off
-views are those of `d4b3785`. Three things followed it.
+views are those of `d4b3785`. Four things followed it.
 
 **Release 1.2's testbench was revised (design review R6-2).** Run at a core
 period of 1.111 ns, whose ratio to `reg_clk`'s 10 ns is not whole, the 1.2
@@ -312,7 +312,9 @@ for ASAP7.
 ## Open items
 
 No check of either revision failed in release 1.2's release run ("Release
-run 4"), and `signoff/pending` is empty.
+run 4"), except in the first release-bar run of the final, whose `record`
+check failed because its new clone of `d4b3785` lacked the rows that make
+signoff had recorded; with them it passed. `signoff/pending` is empty.
 
 The items below are not failures of a check, but they are not closed either.
 
