@@ -1,22 +1,5 @@
 #!/usr/bin/env python3
-"""Release 1.2's testbenches as committed files (design review R6-2).
-
-The 1.2 testbench and its cases exist only in the patched sources that
-`make r12-src` and `make r12f-src` build. This script copies them, with a
-README in each folder, to
-
-    tb/r12/icc_tb.sv         tests/cases/r12/*.hex     (base revision)
-    tb/r12f/icc_tb.sv        tests/cases/r12f/*.hex    (final revision)
-
-and compares committed copies with freshly written ones.
-
-    bench12_copies.py write ROOT [--src-r12 DIR] [--src-r12f DIR]
-    bench12_copies.py compare COMMITTED_ROOT FRESH_ROOT
-
-`write` writes the four folders under ROOT, emptied first. `compare` reports
-every file that differs, is missing or is extra in the four folders of
-COMMITTED_ROOT against FRESH_ROOT, and exits 1 on any.
-"""
+"""Committed copies of release 1.2's testbenches."""
 
 import argparse
 import filecmp
