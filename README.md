@@ -53,7 +53,7 @@ in 37 minutes on four sign-off workers, beside the release run. A first
 release run at `3924fc7` was stopped in the base top's sign-off, whose
 `levels` check failed because a release-bar run of `icc_bank_11` beside it
 had emptied the bank's recorded run folder as the top read it; the run
-record says more. `signoff/pending` is empty.
+record says more. The pending list was empty at that release.
 
 | item | `icc_bank_11` | `icc_top_12` (base) | `icc_top_final_12` (final) |
 |---|---|---|---|
@@ -190,7 +190,7 @@ of `b1e403c` with an empty `build/`, which built both revisions to GDS,
 signed off every level of both with `--record`, ran the project's own
 scripts and the macro comparison, and exited 0. `signoff run --release` then
 passed on all three configurations, and `make handoff` built the views of
-both revisions. `signoff/pending` is empty. The commits after `b1e403c`
+both revisions. The pending list was empty. The commits after `b1e403c`
 change only the records and documents.
 
 | item | base revision | final revision |
@@ -314,7 +314,9 @@ for ASAP7.
 No check of either revision failed in release 1.2's release run ("Release
 run 4"), except in the first release-bar run of the final, whose `record`
 check failed because its new clone of `d4b3785` lacked the rows that make
-signoff had recorded; with them it passed. `signoff/pending` is empty.
+signoff had recorded; with them it passed. The pending list is now
+`tb/pending`, and it holds one row for each configuration of the 900 MHz
+grade, none of which is laid out yet; releases 1.0 to 1.2 have no row.
 
 The items below are not failures of a check, but they are not closed either.
 
