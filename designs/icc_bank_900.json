@@ -1,18 +1,18 @@
 {
   "top": "icc_bank",
   "files": [
-    "rtl/common/icc_clock_gate.sv",
-    "rtl/common/icc_reset_sync.sv",
-    "rtl/common/icc_sram_data.sv",
-    "rtl/common/icc_sram_tag.sv",
-    "rtl/common/icc_sync2.sv",
-    "rtl/bank/icc_bank.sv",
-    "rtl/bank/icc_bank_entry.sv",
-    "rtl/bank/icc_bank_fifo.sv",
-    "rtl/bank/icc_bank_node.sv",
-    "rtl/bank/icc_bank_output.sv",
-    "rtl/bank/icc_bank_plru.sv",
-    "rtl/bank/icc_bank_update.sv"
+    "build/grade900/src/rtl/common/icc_clock_gate.sv",
+    "build/grade900/src/rtl/common/icc_reset_sync.sv",
+    "build/grade900/src/rtl/common/icc_sram_data.sv",
+    "build/grade900/src/rtl/common/icc_sram_tag.sv",
+    "build/grade900/src/rtl/common/icc_sync2.sv",
+    "build/grade900/src/rtl/bank/icc_bank.sv",
+    "build/grade900/src/rtl/bank/icc_bank_entry.sv",
+    "build/grade900/src/rtl/bank/icc_bank_fifo.sv",
+    "build/grade900/src/rtl/bank/icc_bank_node.sv",
+    "build/grade900/src/rtl/bank/icc_bank_output.sv",
+    "build/grade900/src/rtl/bank/icc_bank_plru.sv",
+    "build/grade900/src/rtl/bank/icc_bank_update.sv"
   ],
   "inc": [],
   "clocks": [
@@ -31,51 +31,51 @@
   "bench": {
     "top": "icc_tb",
     "files": [
-      "rtl/top/icc_assembly_buffer.sv",
-      "rtl/top/icc_channel.sv",
-      "rtl/top/icc_dram_end.sv",
-      "rtl/top/icc_fifo.sv",
-      "rtl/top/icc_gather_column.sv",
-      "rtl/top/icc_ingress.sv",
-      "rtl/top/icc_leaf_path.sv",
-      "rtl/top/icc_mac_end.sv",
-      "rtl/top/icc_reenc_queue.sv",
-      "rtl/top/icc_reg_file.sv",
-      "rtl/top/icc_reg_port.sv",
-      "rtl/top/icc_rsp_return.sv",
-      "rtl/top/icc_top.sv",
-      "rtl/top/icc_walk_tracker.sv",
-      "tb/icc_tb.sv"
+      "build/grade900/src/rtl/top/icc_assembly_buffer.sv",
+      "build/grade900/src/rtl/top/icc_channel.sv",
+      "build/grade900/src/rtl/top/icc_dram_end.sv",
+      "build/grade900/src/rtl/top/icc_fifo.sv",
+      "build/grade900/src/rtl/top/icc_gather_column.sv",
+      "build/grade900/src/rtl/top/icc_ingress.sv",
+      "build/grade900/src/rtl/top/icc_leaf_path.sv",
+      "build/grade900/src/rtl/top/icc_mac_end.sv",
+      "build/grade900/src/rtl/top/icc_reenc_queue.sv",
+      "build/grade900/src/rtl/top/icc_reg_file.sv",
+      "build/grade900/src/rtl/top/icc_reg_port.sv",
+      "build/grade900/src/rtl/top/icc_rsp_return.sv",
+      "build/grade900/src/rtl/top/icc_top.sv",
+      "build/grade900/src/rtl/top/icc_walk_tracker.sv",
+      "tb/r12/icc_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/backpressure.hex",
-      "tests/cases/mac_error.hex",
-      "tests/cases/misses.hex",
-      "tests/cases/outstanding.hex",
-      "tests/cases/overflow_l1.hex",
-      "tests/cases/overflow_leaf.hex",
-      "tests/cases/overflow_root.hex",
-      "tests/cases/registers.hex",
-      "tests/cases/reset_both.hex",
-      "tests/cases/reset_core.hex",
-      "tests/cases/same_node.hex",
-      "tests/cases/workload.hex"
+      "tests/cases/r12/backpressure.hex",
+      "tests/cases/r12/mac_error.hex",
+      "tests/cases/r12/misses.hex",
+      "tests/cases/r12/outstanding.hex",
+      "tests/cases/r12/overflow_l1.hex",
+      "tests/cases/r12/overflow_leaf.hex",
+      "tests/cases/r12/overflow_root.hex",
+      "tests/cases/r12/registers.hex",
+      "tests/cases/r12/reset_both.hex",
+      "tests/cases/r12/reset_core.hex",
+      "tests/cases/r12/same_node.hex",
+      "tests/cases/r12/workload.hex"
     ],
-    "seconds": 12,
+    "seconds": 16,
     "plusargs": [
-      "+test=workload",
-      "+test=same_node",
-      "+test=misses",
-      "+test=overflow_leaf",
-      "+test=overflow_l1",
-      "+test=overflow_root",
-      "+test=mac_error",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_both",
-      "+test=outstanding"
+      "+test=workload +cases=tests/cases/r12",
+      "+test=same_node +cases=tests/cases/r12",
+      "+test=misses +cases=tests/cases/r12",
+      "+test=overflow_leaf +cases=tests/cases/r12",
+      "+test=overflow_l1 +cases=tests/cases/r12",
+      "+test=overflow_root +cases=tests/cases/r12",
+      "+test=mac_error +cases=tests/cases/r12",
+      "+test=backpressure +cases=tests/cases/r12",
+      "+test=registers +cases=tests/cases/r12",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5 +cases=tests/cases/r12",
+      "+test=reset_both +cases=tests/cases/r12",
+      "+test=outstanding +cases=tests/cases/r12"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0"
@@ -88,9 +88,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/study900/trial.mk",
+    "config": "flow/grade900/bank.mk",
     "sdc": [
-      "constraints/study900/icc_bank.sdc"
+      "constraints/grade900/icc_bank.sdc"
     ]
   },
   "goal": {

@@ -1,32 +1,32 @@
 {
   "top": "icc_top",
   "files": [
-    "build/r12/src/rtl/common/icc_clock_gate.sv",
-    "build/r12/src/rtl/common/icc_reset_sync.sv",
-    "build/r12/src/rtl/common/icc_sram_data.sv",
-    "build/r12/src/rtl/common/icc_sram_tag.sv",
-    "build/r12/src/rtl/common/icc_sync2.sv",
-    "build/r12/src/rtl/bank/icc_bank.sv",
-    "build/r12/src/rtl/bank/icc_bank_entry.sv",
-    "build/r12/src/rtl/bank/icc_bank_fifo.sv",
-    "build/r12/src/rtl/bank/icc_bank_node.sv",
-    "build/r12/src/rtl/bank/icc_bank_output.sv",
-    "build/r12/src/rtl/bank/icc_bank_plru.sv",
-    "build/r12/src/rtl/bank/icc_bank_update.sv",
-    "build/r12/src/rtl/top/icc_assembly_buffer.sv",
-    "build/r12/src/rtl/top/icc_channel.sv",
-    "build/r12/src/rtl/top/icc_dram_end.sv",
-    "build/r12/src/rtl/top/icc_fifo.sv",
-    "build/r12/src/rtl/top/icc_gather_column.sv",
-    "build/r12/src/rtl/top/icc_ingress.sv",
-    "build/r12/src/rtl/top/icc_leaf_path.sv",
-    "build/r12/src/rtl/top/icc_mac_end.sv",
-    "build/r12/src/rtl/top/icc_reenc_queue.sv",
-    "build/r12/src/rtl/top/icc_reg_file.sv",
-    "build/r12/src/rtl/top/icc_reg_port.sv",
-    "build/r12/src/rtl/top/icc_rsp_return.sv",
-    "build/r12/src/rtl/top/icc_top.sv",
-    "build/r12/src/rtl/top/icc_walk_tracker.sv"
+    "build/grade900/src/rtl/common/icc_clock_gate.sv",
+    "build/grade900/src/rtl/common/icc_reset_sync.sv",
+    "build/grade900/src/rtl/common/icc_sram_data.sv",
+    "build/grade900/src/rtl/common/icc_sram_tag.sv",
+    "build/grade900/src/rtl/common/icc_sync2.sv",
+    "build/grade900/src/rtl/bank/icc_bank.sv",
+    "build/grade900/src/rtl/bank/icc_bank_entry.sv",
+    "build/grade900/src/rtl/bank/icc_bank_fifo.sv",
+    "build/grade900/src/rtl/bank/icc_bank_node.sv",
+    "build/grade900/src/rtl/bank/icc_bank_output.sv",
+    "build/grade900/src/rtl/bank/icc_bank_plru.sv",
+    "build/grade900/src/rtl/bank/icc_bank_update.sv",
+    "build/grade900/src/rtl/top/icc_assembly_buffer.sv",
+    "build/grade900/src/rtl/top/icc_channel.sv",
+    "build/grade900/src/rtl/top/icc_dram_end.sv",
+    "build/grade900/src/rtl/top/icc_fifo.sv",
+    "build/grade900/src/rtl/top/icc_gather_column.sv",
+    "build/grade900/src/rtl/top/icc_ingress.sv",
+    "build/grade900/src/rtl/top/icc_leaf_path.sv",
+    "build/grade900/src/rtl/top/icc_mac_end.sv",
+    "build/grade900/src/rtl/top/icc_reenc_queue.sv",
+    "build/grade900/src/rtl/top/icc_reg_file.sv",
+    "build/grade900/src/rtl/top/icc_reg_port.sv",
+    "build/grade900/src/rtl/top/icc_rsp_return.sv",
+    "build/grade900/src/rtl/top/icc_top.sv",
+    "build/grade900/src/rtl/top/icc_walk_tracker.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,37 +56,37 @@
   "bench": {
     "top": "icc_tb",
     "files": [
-      "build/r12/src/tb/icc_tb.sv"
+      "tb/r12/icc_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/r12/src/tests/cases/backpressure.hex",
-      "build/r12/src/tests/cases/mac_error.hex",
-      "build/r12/src/tests/cases/misses.hex",
-      "build/r12/src/tests/cases/outstanding.hex",
-      "build/r12/src/tests/cases/overflow_l1.hex",
-      "build/r12/src/tests/cases/overflow_leaf.hex",
-      "build/r12/src/tests/cases/overflow_root.hex",
-      "build/r12/src/tests/cases/registers.hex",
-      "build/r12/src/tests/cases/reset_both.hex",
-      "build/r12/src/tests/cases/reset_core.hex",
-      "build/r12/src/tests/cases/same_node.hex",
-      "build/r12/src/tests/cases/workload.hex"
+      "tests/cases/r12/backpressure.hex",
+      "tests/cases/r12/mac_error.hex",
+      "tests/cases/r12/misses.hex",
+      "tests/cases/r12/outstanding.hex",
+      "tests/cases/r12/overflow_l1.hex",
+      "tests/cases/r12/overflow_leaf.hex",
+      "tests/cases/r12/overflow_root.hex",
+      "tests/cases/r12/registers.hex",
+      "tests/cases/r12/reset_both.hex",
+      "tests/cases/r12/reset_core.hex",
+      "tests/cases/r12/same_node.hex",
+      "tests/cases/r12/workload.hex"
     ],
     "seconds": 16,
     "plusargs": [
-      "+test=workload +cases=build/r12/src/tests/cases",
-      "+test=same_node +cases=build/r12/src/tests/cases",
-      "+test=misses +cases=build/r12/src/tests/cases",
-      "+test=overflow_leaf +cases=build/r12/src/tests/cases",
-      "+test=overflow_l1 +cases=build/r12/src/tests/cases",
-      "+test=overflow_root +cases=build/r12/src/tests/cases",
-      "+test=mac_error +cases=build/r12/src/tests/cases",
-      "+test=backpressure +cases=build/r12/src/tests/cases",
-      "+test=registers +cases=build/r12/src/tests/cases",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5 +cases=build/r12/src/tests/cases",
-      "+test=reset_both +cases=build/r12/src/tests/cases",
-      "+test=outstanding +cases=build/r12/src/tests/cases"
+      "+test=workload +cases=tests/cases/r12",
+      "+test=same_node +cases=tests/cases/r12",
+      "+test=misses +cases=tests/cases/r12",
+      "+test=overflow_leaf +cases=tests/cases/r12",
+      "+test=overflow_l1 +cases=tests/cases/r12",
+      "+test=overflow_root +cases=tests/cases/r12",
+      "+test=mac_error +cases=tests/cases/r12",
+      "+test=backpressure +cases=tests/cases/r12",
+      "+test=registers +cases=tests/cases/r12",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5 +cases=tests/cases/r12",
+      "+test=reset_both +cases=tests/cases/r12",
+      "+test=outstanding +cases=tests/cases/r12"
     ],
     "timescale": "1ns/1ps"
   },
@@ -99,9 +99,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/study900/trial.mk",
+    "config": "flow/grade900/top.mk",
     "sdc": [
-      "constraints/study900/icc_top.sdc"
+      "constraints/grade900/icc_top.sdc"
     ]
   },
   "goal": {
