@@ -91,7 +91,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "build/r12/src/model/icc_ref.py",
+  "model": "build/grade900/src/model/icc_ref.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x21",

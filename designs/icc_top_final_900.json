@@ -91,7 +91,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "build/r12f/src/model/icc_ref.py",
+  "model": "build/grade900f/src/model/icc_ref.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x21",
