@@ -21,6 +21,7 @@ include eco/handoff12.mk
 include eco/faults11/faults11.mk
 include eco/faults12/faults12.mk
 include eco/bench12.mk
+include eco/grade900.mk
 include flow/study900/routed.mk
 include flow/study900/trial.mk
 
@@ -67,6 +68,18 @@ function-top-12: r12-src
 
 function-top-final-12: r12f-src
 	signoff run signoff/icc_top_final_12.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top_final_12 -j $(SIGNOFF_CORES)
+
+# The 900 MHz grade: the bank through the base top, and both tops, each on
+# its revision's grade sources
+.PHONY: function-bank-900 function-top-900 function-top-final-900
+function-bank-900: grade900-src
+	signoff run signoff/icc_bank_900.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_bank_900 -j $(SIGNOFF_CORES)
+
+function-top-900: grade900-src
+	signoff run signoff/icc_top_900.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top_900 -j $(SIGNOFF_CORES)
+
+function-top-final-900: grade900f-src
+	signoff run signoff/icc_top_final_900.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top_final_900 -j $(SIGNOFF_CORES)
 
 # Own checks of the final revision, on its folder and its sign-off run, and
 # the comparison of its macros with the base
