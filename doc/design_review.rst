@@ -944,3 +944,54 @@ stays open until a level is laid out again.
        drops and compares the two databases' cell and net properties by
        script, with a fixture that drops one.
      - none yet
+
+Review of the 900 MHz study
+---------------------------
+
+The run records "Release 1.2 bench at other core periods" and "900 MHz
+timing study", the study's pictures and plan, the committed 1.2 testbenches
+and the 900 MHz configurations were read after release 1.2. One run was
+made for that review: the committed 1.2 testbenches through sign-off's
+``lock``, ``design`` and ``bench`` groups at 1.111 ns on the release 1.2 RTL
+of the bank (through the base top) and of both tops, which all passed (hit
+latency 8 cycles, throughput 100%, no same-node bubble, five outstanding
+misses per bank). R6-1, R6-2 and R6-3 are closed by what had landed, and
+R6-4 and R6-5 stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R7-1
+     - In the routed base top at 1.111 ns the worst port paths run from the
+       re-encryption pins on the north edge about 160 um down the west
+       region to ``u_reenc_queue``'s data register, and from the DRAM fill
+       pins on the south edge about 85 um up to the landing gate. Each port
+       path keeps 391 to 571 ps after its external delay and uncertainty,
+       and the wire from pin to register is part of what fails. The final's
+       response port (-92.0 ps flat) is the same case.
+     - medium
+     - The grade places each interface's boundary registers beside its
+       pins, lands a ready input on a skid stage's flop and drives every
+       output from a flop, so the logic behind them gets the whole period.
+     - open: the grade's run record gives, for each port group, the
+       distance from each pin to its first or last register and the
+       group's flat setup and hold slack
+   * - R7-2
+     - The hit latency is 8 of the 9 cycles allowed, and two hit-path
+       classes ask for the ninth: the gathered response buses at column 2
+       and the counter ingress (``u_ingress.credits_q``, -81.3 ps routed at
+       1.111 ns). A stage on each would make 10 cycles.
+     - medium
+     - The grade adds at most one cycle to the hit path, on the one class
+       that the placed and globally routed grade with its clock tree shows
+       cannot close otherwise. The ingress's credit update is retimed from
+       the registered request.
+     - open: sign-off's bench gives ``hit_latency_cycles`` at most 9 and
+       ``same_node_bubbles`` 0 on the grade's sources, and the grade's run
+       record says where the ninth cycle went, or that none was needed
