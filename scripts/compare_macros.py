@@ -69,9 +69,9 @@ def where(macro):
     return f"{master} at ({float(x):.3f}, {float(y):.3f}) {orientation}"
 
 
-def compare_level(level, base_path, final_path, differences):
+def compare_level(level, base_path, final_path, differences, labels=("base", "final")):
     macros = {}
-    for revision, path in (("base", base_path), ("final", final_path)):
+    for revision, path in zip(labels, (base_path, final_path)):
         print(f"compare_macros: {level}: reading the {revision} {path}")
         try:
             macros[revision] = read_macros(path)
@@ -85,16 +85,17 @@ def compare_level(level, base_path, final_path, differences):
             print("  DIFF  " + message)
             differences.append(message)
             return 0
-    base, final = macros["base"], macros["final"]
-    print(f"compare_macros: {level}: {len(base)} macros in the base, {len(final)} in the final")
+    first, second = labels
+    base, final = macros[first], macros[second]
+    print(f"compare_macros: {level}: {len(base)} macros in the {first}, {len(final)} in the {second}")
 
     for name in sorted(base.keys() | final.keys()):
         if name not in final:
-            message = f"{level}: {name} ({where(base[name])}) is missing from the final"
+            message = f"{level}: {name} ({where(base[name])}) is missing from the {second}"
         elif name not in base:
-            message = f"{level}: {name} ({where(final[name])}) is extra in the final"
+            message = f"{level}: {name} ({where(final[name])}) is extra in the {second}"
         elif base[name] != final[name]:
-            message = f"{level}: {name} is {where(base[name])} in the base and {where(final[name])} in the final"
+            message = f"{level}: {name} is {where(base[name])} in the {first} and {where(final[name])} in the {second}"
         else:
             print(f"  ok    {name} {where(base[name])}")
             continue
@@ -105,17 +106,27 @@ def compare_level(level, base_path, final_path, differences):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("base_dir", help="build folder of the base revision")
-    parser.add_argument("final_dir", help="build folder of the final revision")
+    parser.add_argument("base_dir", nargs="?", help="build folder of the base revision")
+    parser.add_argument("final_dir", nargs="?", help="build folder of the final revision")
     parser.add_argument("--levels", nargs="+", default=["icc_top", "icc_bank"])
     parser.add_argument("--def-name", default="final.def")
+    parser.add_argument("--pair", nargs=3, action="append", metavar=("LEVEL", "FIRST_DEF", "SECOND_DEF"),
+                        help="compare two DEF files of a level instead of two build folders")
+    parser.add_argument("--labels", nargs=2, default=["base", "final"], help="names of the two sides")
     args = parser.parse_args()
 
+    # Compare named files, or each level of two build folders
+    if args.pair:
+        pairs = args.pair
+    elif args.base_dir and args.final_dir:
+        pairs = [(level, os.path.join(args.base_dir, level, args.def_name),
+                  os.path.join(args.final_dir, level, args.def_name)) for level in args.levels]
+    else:
+        parser.error("give two build folders or at least one --pair")
     differences = []
     compared = 0
-    for level in args.levels:
-        compared += compare_level(level, os.path.join(args.base_dir, level, args.def_name),
-                                  os.path.join(args.final_dir, level, args.def_name), differences)
+    for level, first_path, second_path in pairs:
+        compared += compare_level(level, first_path, second_path, differences, tuple(args.labels))
 
     if differences:
         count = len(differences)
