@@ -22,6 +22,7 @@ include eco/faults11/faults11.mk
 include eco/faults12/faults12.mk
 include eco/bench12.mk
 include eco/grade900.mk
+include flow/grade900/bank.mk
 include flow/study900/routed.mk
 include flow/study900/trial.mk
 

@@ -1,0 +1,94 @@
+# 900 MHz grade: bank layout from synthesis to GDS and timing views
+#
+# Run from the repository root after make grade900-src: make grade900-bank
+# A stage is redone when the hash of its inputs differs from its stamp.
+# Included after eco/grade900.mk, which names the grade's source folder.
+
+G900_BANK_DIR := $(GRADE900_DIR)/icc_bank
+G900_BANK_FLOW := flow/grade900/bank
+G900_BANK_SDC := constraints/grade900/icc_bank.sdc
+G900_BANK_REFERENCE := flow/grade900/released/icc_bank.def
+G900_BANK_RTL = $(sort $(wildcard $(GRADE900_DIR)/src/rtl/common/*.sv)) \
+  $(sort $(wildcard $(GRADE900_DIR)/src/rtl/bank/*.sv))
+G900_BANK_SETUP := $(FLOW_LIBRARY) $(G900_BANK_FLOW)/setup.tcl
+
+G900_BANK_SYNTH_HASH = $(call hash,$(G900_BANK_RTL) $(G900_BANK_SDC) tools/synth.tcl $(SIGNOFF_SDC),$(TOOL_VERSIONS))
+G900_BANK_FLOORPLAN_HASH = $(call hash,$(G900_BANK_SETUP) $(G900_BANK_FLOW)/floorplan.tcl $(G900_BANK_REFERENCE),$(G900_BANK_SYNTH_HASH))
+G900_BANK_PDN_HASH = $(call hash,$(G900_BANK_FLOW)/pdn.tcl,$(G900_BANK_FLOORPLAN_HASH))
+G900_BANK_PLACE_HASH = $(call hash,$(G900_BANK_FLOW)/place.tcl,$(G900_BANK_PDN_HASH))
+G900_BANK_SPARES_HASH = $(call hash,$(G900_BANK_FLOW)/spares.tcl flow/spares.tcl,$(G900_BANK_PLACE_HASH))
+G900_BANK_CTS_HASH = $(call hash,$(G900_BANK_FLOW)/cts.tcl,$(G900_BANK_SPARES_HASH))
+G900_BANK_ROUTE_HASH = $(call hash,$(G900_BANK_FLOW)/route.tcl,$(G900_BANK_CTS_HASH))
+G900_BANK_FINAL_HASH = $(call hash,$(G900_BANK_FLOW)/final.tcl,$(G900_BANK_ROUTE_HASH))
+G900_BANK_GDS_HASH = $(call hash,flow/gds_merge.py,$(G900_BANK_FINAL_HASH))
+G900_BANK_VIEWS_HASH = $(call hash,$(G900_BANK_FLOW)/views.tcl $(G900_BANK_SDC),$(G900_BANK_FINAL_HASH))
+G900_BANK_PICTURE_HASH = $(call hash,flow/picture.tcl,$(G900_BANK_FINAL_HASH))
+
+.PHONY: grade900-bank grade900-bank-synth grade900-bank-floorplan grade900-bank-pdn grade900-bank-place \
+  grade900-bank-spares grade900-bank-cts grade900-bank-route grade900-bank-final grade900-bank-gds \
+  grade900-bank-views grade900-bank-picture
+
+grade900-bank: grade900-bank-gds grade900-bank-views grade900-bank-picture
+
+grade900-bank-synth: $(G900_BANK_DIR)/synth.stamp
+grade900-bank-floorplan: $(G900_BANK_DIR)/floorplan.stamp
+grade900-bank-pdn: $(G900_BANK_DIR)/pdn.stamp
+grade900-bank-place: $(G900_BANK_DIR)/place.stamp
+grade900-bank-spares: $(G900_BANK_DIR)/spares.stamp
+grade900-bank-cts: $(G900_BANK_DIR)/cts.stamp
+grade900-bank-route: $(G900_BANK_DIR)/route.stamp
+grade900-bank-final: $(G900_BANK_DIR)/final.stamp
+grade900-bank-gds: $(G900_BANK_DIR)/gds.stamp
+grade900-bank-views: $(G900_BANK_DIR)/views.stamp
+grade900-bank-picture: $(G900_BANK_DIR)/picture.stamp
+
+# Synthesis of the grade's sources
+# The sources are a copy that make grade900-src writes, so a missing copy
+# stops the stage rather than hashing nothing.
+$(G900_BANK_DIR)/synth.stamp: $(call stale,$(G900_BANK_DIR)/synth.stamp,$(G900_BANK_SYNTH_HASH))
+	@test -f $(GRADE900_DIR)/src/rtl/bank/icc_bank.sv \
+	  || { echo "grade900-bank-synth: no sources in $(GRADE900_DIR)/src, run make grade900-src first"; exit 1; }
+	mkdir -p $(G900_BANK_DIR)/synth
+	$(call synthesize,icc_bank,$(G900_BANK_SDC),$(G900_BANK_DIR)/icc_bank.v,$(G900_BANK_DIR)/synth,,$(G900_BANK_RTL))
+	grep -i 'slack\|tns' $(G900_BANK_DIR)/synth/wns.rpt
+	echo $(G900_BANK_SYNTH_HASH) > $@
+
+# Bank layout on release 1.2's floorplan
+$(G900_BANK_DIR)/floorplan.stamp: $(call stale,$(G900_BANK_DIR)/floorplan.stamp,$(G900_BANK_FLOORPLAN_HASH)) | $(G900_BANK_DIR)/synth.stamp
+	FLOORPLAN_REFERENCE=$(abspath $(G900_BANK_REFERENCE)) \
+	  $(call layout_session,$(G900_BANK_DIR),$(G900_BANK_FLOW)/floorplan.tcl,$(G900_BANK_DIR)/floorplan.log)
+	grep '^floorplan:\|^scan:' $(G900_BANK_DIR)/floorplan.log
+	echo $(G900_BANK_FLOORPLAN_HASH) > $@
+
+# The floorplan must stop when its layout differs from the reference: the
+# fixture compares it with a copy whose first FILL data pin lies one track
+# east.
+G900_BANK_FIXTURE_DIR := $(G900_BANK_DIR)/floorplan_fixture
+.PHONY: grade900-bank-floorplan-fixture
+grade900-bank-floorplan-fixture: $(G900_BANK_DIR)/synth.stamp
+	rm -rf $(G900_BANK_FIXTURE_DIR)
+	mkdir -p $(G900_BANK_FIXTURE_DIR)
+	cp $(G900_BANK_DIR)/icc_bank.v $(G900_BANK_FIXTURE_DIR)/
+	awk '/^    - fill_data\[0\] / { moving = 1 } moving && /PLACED|FIXED/ { $$4 += 48; moving = 0 } { print }' \
+	  $(G900_BANK_REFERENCE) > $(G900_BANK_FIXTURE_DIR)/moved_pin.def
+	@if (FLOORPLAN_REFERENCE=$(abspath $(G900_BANK_REFERENCE)) FLOORPLAN_COMPARE=$(abspath $(G900_BANK_FIXTURE_DIR))/moved_pin.def \
+	  $(call layout_session,$(G900_BANK_FIXTURE_DIR),$(G900_BANK_FLOW)/floorplan.tcl,$(G900_BANK_FIXTURE_DIR)/floorplan.log)) \
+	  > /dev/null; then \
+	  echo "grade900-bank-floorplan-fixture: the moved pin was accepted"; exit 1; \
+	elif grep -q 'floorplan: 1 sections differ' $(G900_BANK_FIXTURE_DIR)/floorplan.log; then \
+	  grep -o 'floorplan: 1 sections differ.*' $(G900_BANK_FIXTURE_DIR)/floorplan.log; \
+	  echo "grade900-bank-floorplan-fixture: the moved pin was rejected, as it must be"; \
+	else \
+	  tail -5 $(G900_BANK_FIXTURE_DIR)/floorplan.log; \
+	  echo "grade900-bank-floorplan-fixture: the session failed for another reason"; exit 1; \
+	fi
+
+$(G900_BANK_DIR)/pdn.stamp: $(call stale,$(G900_BANK_DIR)/pdn.stamp,$(G900_BANK_PDN_HASH)) | $(G900_BANK_DIR)/floorplan.stamp
+	$(call layout_session,$(G900_BANK_DIR),$(G900_BANK_FLOW)/pdn.tcl,$(G900_BANK_DIR)/pdn.log)
+	echo $(G900_BANK_PDN_HASH) > $@
+
+$(G900_BANK_DIR)/place.stamp: $(call stale,$(G900_BANK_DIR)/place.stamp,$(G900_BANK_PLACE_HASH)) | $(G900_BANK_DIR)/pdn.stamp
+	$(call layout_session,$(G900_BANK_DIR),$(G900_BANK_FLOW)/place.tcl,$(G900_BANK_DIR)/place.log)
+	grep '^place' $(G900_BANK_DIR)/place.log
+	echo $(G900_BANK_PLACE_HASH) > $@
+
