@@ -92,3 +92,9 @@ $(G900_BANK_DIR)/place.stamp: $(call stale,$(G900_BANK_DIR)/place.stamp,$(G900_B
 	grep '^place' $(G900_BANK_DIR)/place.log
 	echo $(G900_BANK_PLACE_HASH) > $@
 
+# Spare groups after placement, each flop stitched into a chain
+$(G900_BANK_DIR)/spares.stamp: $(call stale,$(G900_BANK_DIR)/spares.stamp,$(G900_BANK_SPARES_HASH)) | $(G900_BANK_DIR)/place.stamp
+	$(call layout_session,$(G900_BANK_DIR),$(G900_BANK_FLOW)/spares.tcl,$(G900_BANK_DIR)/spares.log)
+	grep '^spares' $(G900_BANK_DIR)/spares.log
+	echo $(G900_BANK_SPARES_HASH) > $@
+
