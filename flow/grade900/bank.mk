@@ -98,3 +98,19 @@ $(G900_BANK_DIR)/spares.stamp: $(call stale,$(G900_BANK_DIR)/spares.stamp,$(G900
 	grep '^spares' $(G900_BANK_DIR)/spares.log
 	echo $(G900_BANK_SPARES_HASH) > $@
 
+$(G900_BANK_DIR)/cts.stamp: $(call stale,$(G900_BANK_DIR)/cts.stamp,$(G900_BANK_CTS_HASH)) | $(G900_BANK_DIR)/spares.stamp
+	$(call layout_session,$(G900_BANK_DIR),$(G900_BANK_FLOW)/cts.tcl,$(G900_BANK_DIR)/cts.log)
+	grep '^cts' $(G900_BANK_DIR)/cts.log
+	echo $(G900_BANK_CTS_HASH) > $@
+
+# Clock insertion and skew, bank pin to every register and SRAM (slow corner)
+# The limits are the released bank's own figures on its clock-tree database
+# (218.4 ps of insertion, 14.4 ps of skew), inside the bank's share of 250 ps
+# and 40 ps.
+G900_BANK_CLOCK_LIMITS := 218.4 14.4
+.PHONY: grade900-bank-clock-report
+grade900-bank-clock-report: $(G900_BANK_DIR)/cts.stamp
+	CLOCK_SETUP=$(G900_BANK_FLOW)/setup.tcl CLOCK_STAGE=cts CLOCK_LIMITS="$(G900_BANK_CLOCK_LIMITS)" \
+	  $(call layout_session,$(G900_BANK_DIR),scripts/clock_report.tcl,$(G900_BANK_DIR)/clock_report.log)
+	grep '^clock_report:' $(G900_BANK_DIR)/clock_report.log
+
