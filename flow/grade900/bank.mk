@@ -114,3 +114,34 @@ grade900-bank-clock-report: $(G900_BANK_DIR)/cts.stamp
 	  $(call layout_session,$(G900_BANK_DIR),scripts/clock_report.tcl,$(G900_BANK_DIR)/clock_report.log)
 	grep '^clock_report:' $(G900_BANK_DIR)/clock_report.log
 
+$(G900_BANK_DIR)/route.stamp: $(call stale,$(G900_BANK_DIR)/route.stamp,$(G900_BANK_ROUTE_HASH)) | $(G900_BANK_DIR)/cts.stamp
+	$(call layout_session,$(G900_BANK_DIR),$(G900_BANK_FLOW)/route.tcl,$(G900_BANK_DIR)/route.log)
+	grep '^groute\|^grepair\|^route' $(G900_BANK_DIR)/route.log
+	echo $(G900_BANK_ROUTE_HASH) > $@
+
+$(G900_BANK_DIR)/final.stamp: $(call stale,$(G900_BANK_DIR)/final.stamp,$(G900_BANK_FINAL_HASH)) | $(G900_BANK_DIR)/route.stamp
+	$(call layout_session,$(G900_BANK_DIR),$(G900_BANK_FLOW)/final.tcl,$(G900_BANK_DIR)/final.log)
+	grep '^final' $(G900_BANK_DIR)/final.log
+	echo $(G900_BANK_FINAL_HASH) > $@
+
+# GDS from the final DEF and the kit's cell layouts; the SRAMs have none.
+$(G900_BANK_DIR)/gds.stamp: $(call stale,$(G900_BANK_DIR)/gds.stamp,$(G900_BANK_GDS_HASH)) | $(G900_BANK_DIR)/final.stamp
+	$(PYTHON) flow/gds_merge.py --def $(G900_BANK_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram.*' \
+	  --out $(G900_BANK_DIR)/final.gds > $(G900_BANK_DIR)/gds.log 2>&1 || { tail -20 $(G900_BANK_DIR)/gds.log; exit 1; }
+	tail -3 $(G900_BANK_DIR)/gds.log
+	echo $(G900_BANK_GDS_HASH) > $@
+
+# Timing views, one session a corner, from constraints without driving cells
+$(G900_BANK_DIR)/views.stamp: $(call stale,$(G900_BANK_DIR)/views.stamp,$(G900_BANK_VIEWS_HASH)) | $(G900_BANK_DIR)/final.stamp
+	grep -v '^set_driving_cell' $(G900_BANK_SDC) > $(G900_BANK_DIR)/icc_bank_views.sdc
+	for corner in slow typical fast; do \
+	  LIBERTY_CORNERS=$$corner $(call layout_session,$(G900_BANK_DIR),$(G900_BANK_FLOW)/views.tcl,$(G900_BANK_DIR)/views_$$corner.log); \
+	  grep '^views:' $(G900_BANK_DIR)/views_$$corner.log; \
+	done
+	echo $(G900_BANK_VIEWS_HASH) > $@
+
+$(G900_BANK_DIR)/picture.stamp: $(call stale,$(G900_BANK_DIR)/picture.stamp,$(G900_BANK_PICTURE_HASH)) | $(G900_BANK_DIR)/final.stamp
+	PICTURE_DEF=$(G900_BANK_DIR)/final.def PICTURE_LEFS= PICTURE_PNG=$(G900_BANK_DIR)/final.png PICTURE_RESOLUTION=0.1 \
+	  $(call picture_session,flow/picture.tcl,$(G900_BANK_DIR)/picture.log)
+	echo $(G900_BANK_PICTURE_HASH) > $@

@@ -15,6 +15,7 @@ set hold_strip_density 30
 set min_layer M2
 set max_layer M6
 set route_adjustment 0.25
+set route_top_adjustment 0.10
 set route_start_slack -10
 
 # Scan
