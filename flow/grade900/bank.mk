@@ -145,3 +145,55 @@ $(G900_BANK_DIR)/picture.stamp: $(call stale,$(G900_BANK_DIR)/picture.stamp,$(G9
 	PICTURE_DEF=$(G900_BANK_DIR)/final.def PICTURE_LEFS= PICTURE_PNG=$(G900_BANK_DIR)/final.png PICTURE_RESOLUTION=0.1 \
 	  $(call picture_session,flow/picture.tcl,$(G900_BANK_DIR)/picture.log)
 	echo $(G900_BANK_PICTURE_HASH) > $@
+
+# Own checks of the routed bank: scan shift, SLVT share and utilization
+# Every check runs whatever the others give, and the target fails at the end
+# if any failed. The reset synchronizer's two stages are the only flops that
+# may stay off the chains, so a spare flop left off them fails the shift.
+G900_CHECK_DIR := $(GRADE900_DIR)/checks
+G900_SCAN_DIR := $(G900_CHECK_DIR)/scan_icc_bank
+G900_SCAN_BROKEN_DIR := $(G900_CHECK_DIR)/scan_broken
+G900_BANK_OFF_CHAIN := 'u_reset_sync.stage*'
+G900_BANK_CHECKS := grade900-bank-scan grade900-bank-scan-fixture grade900-bank-vt-share grade900-bank-utilization
+.PHONY: grade900-bank-checks $(G900_BANK_CHECKS)
+
+grade900-bank-checks:
+	@failed=""; \
+	for step in $(G900_BANK_CHECKS); do \
+	  echo "grade900-bank-checks: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "grade900-bank-checks: failed:$$failed"; exit 1; fi; \
+	echo "grade900-bank-checks: pass"
+
+grade900-bank-scan: $(G900_BANK_DIR)/final.stamp
+	rm -rf $(G900_SCAN_DIR)
+	mkdir -p $(G900_SCAN_DIR)
+	$(call write_netlist,$(G900_BANK_DIR)/final.odb,$(G900_SCAN_DIR)/icc_bank.v,$(G900_SCAN_DIR)/netlist.log)
+	python3 scripts/scan_shift.py prepare --top icc_bank --chains 2 --netlist $(G900_SCAN_DIR)/icc_bank.v \
+	  $(SCAN_MODELS) $(addprefix --off-chain ,$(G900_BANK_OFF_CHAIN)) --out $(G900_SCAN_DIR)
+	$(call shift_simulate,$(G900_SCAN_DIR),simulation.log) || { tail -20 $(G900_SCAN_DIR)/simulation.log; exit 1; }
+	python3 scripts/scan_shift.py judge --out $(G900_SCAN_DIR)
+
+# The shift must reject the bank with one chain cut at one flop.
+grade900-bank-scan-fixture: $(G900_BANK_DIR)/final.stamp
+	rm -rf $(G900_SCAN_BROKEN_DIR)
+	mkdir -p $(G900_SCAN_BROKEN_DIR)
+	$(call write_netlist,$(G900_BANK_DIR)/final.odb,$(G900_SCAN_BROKEN_DIR)/intact.v,$(G900_SCAN_BROKEN_DIR)/netlist.log)
+	python3 scripts/scan_shift.py break $(G900_SCAN_BROKEN_DIR)/intact.v $(G900_SCAN_BROKEN_DIR)/icc_bank.v
+	python3 scripts/scan_shift.py prepare --top icc_bank --chains 2 --netlist $(G900_SCAN_BROKEN_DIR)/icc_bank.v \
+	  $(SCAN_MODELS) --out $(G900_SCAN_BROKEN_DIR)
+	$(call shift_simulate,$(G900_SCAN_BROKEN_DIR),simulation.log) || { tail -20 $(G900_SCAN_BROKEN_DIR)/simulation.log; exit 1; }
+	@python3 scripts/scan_shift.py judge --out $(G900_SCAN_BROKEN_DIR) > $(G900_SCAN_BROKEN_DIR)/judge.log; \
+	status=$$?; cat $(G900_SCAN_BROKEN_DIR)/judge.log; \
+	if [ $$status -eq 1 ] && grep -q '^scan_shift: FAIL, chain' $(G900_SCAN_BROKEN_DIR)/judge.log; then \
+	  echo "grade900-bank-scan-fixture: the broken chain was rejected, as it must be"; \
+	else \
+	  echo "grade900-bank-scan-fixture: the broken chain was not rejected"; exit 1; \
+	fi
+
+grade900-bank-vt-share: $(G900_BANK_DIR)/final.stamp
+	python3 scripts/vt_share.py --level icc_bank --def $(G900_BANK_DIR)/final.def
+
+grade900-bank-utilization: $(G900_BANK_DIR)/final.stamp
+	python3 scripts/utilization.py --level icc_bank --def $(G900_BANK_DIR)/final.def

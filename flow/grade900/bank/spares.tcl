@@ -158,7 +158,7 @@ foreach inst [scan_flops clk] {
     lappend chain_flops $inst
   }
 }
-set file [open $level_dir/reports/spares.rpt w]
+set file [open $level_dir/reports/spare_groups.rpt w]
 set farthest 0.0
 set count 0
 foreach entry $groups {
