@@ -54,9 +54,3 @@ report_stage place
 report_vt_share place
 save_stage place
 
-# Write the abstract and the slow timing view that the top places with
-# The ports lose their driving cells first, because a model counts the
-# clock port's driver into every arc.
-write_abstract_lef -bloat_occupied_layers $level_dir/$design.lef
-set_drive 0 [all_inputs]
-write_timing_model -scene slow -library_name ${design}_slow $level_dir/${design}_slow.lib
