@@ -71,7 +71,7 @@ proc report_vt_share {name} {
   set endpoints 0
   foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 100] {
     set endpoint [get_full_name [$path_end pin]]
-    regsub {[\[.].*} [string map {\\ {}} $endpoint] {} unit
+    regsub {[\[.$/].*} [string map {\\ {}} $endpoint] {} unit
     dict incr units $unit 0
     incr endpoints
     foreach pin [[$path_end path] pins] {
