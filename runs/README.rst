@@ -352,6 +352,15 @@ gcell edges over real capacity. Area is the die.
      -
      -
      - 199,372 um2
+   * - `900 MHz grade bank <2026-12-27-grade900-bank.rst>`_, at 1.111 ns
+     - ``icc_bank``
+     - whole sign-off, FAIL (record only)
+     - +0.099 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 19,440 um2
 
 The run record `Release 1.2 bench at other core periods
 <2026-12-27-bench-periods.rst>`_ holds testbench and sign-off function runs
