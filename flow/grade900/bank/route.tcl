@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 open_stage cts
+set_propagated_clock [all_clocks]
 
 # Count the gcell edges over their adjusted capacity in a congestion report
 # The router stops on its own where an edge has no free track left, and goes
@@ -14,7 +15,6 @@ proc report_overflow {name report} {
   puts "$name: $count gcell edges over their adjusted capacity"
   return $count
 }
-set_propagated_clock [all_clocks]
 
 # Route globally, stopping on any overflow
 # Over the data SRAMs only M6 runs east to west, and the read data of all
