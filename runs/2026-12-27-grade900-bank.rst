@@ -10,7 +10,7 @@ the released top floorplans. The stages are the targets
 ``grade900-bank-<stage>`` of ``flow/grade900/bank.mk``, and
 ``make grade900-bank`` runs them all. This record covers the first routed
 bank, built by ``make grade900-bank`` at commit ``f7e1018``. The same
-target at ``6a5ece2`` writes the same ``final.def`` and ``final.gds``, byte
+target at ``bdd438c`` writes the same ``final.def`` and ``final.gds``, byte
 for byte.
 
 Flow
