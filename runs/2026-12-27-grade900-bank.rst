@@ -110,10 +110,12 @@ repair had inserted. The walk now follows buffers and inverters. Each spare
 flop sits ahead of its nearest chain flop and takes over that flop's scan
 input net, so no net gains a pin.
 
-**The placed stage overwrote the views.** The released place stage writes an
-abstract and a slow view for the top, and a placement redone after the views
-stage left a placed ``icc_bank_slow.lib`` that the views stamp did not
-notice. The grade's place stage writes neither.
+**The place stage could overwrite the views.** The released place stage
+writes an abstract and a slow view for the top to start with. A placement
+run again with unchanged inputs, after its stamp is removed, would leave
+that placed ``icc_bank_slow.lib`` behind a views stamp that still holds. The
+grade's place stage writes neither, and only the final and views stages
+write ``icc_bank.lef`` and the three views.
 
 Stage figures
 -------------

@@ -141,9 +141,11 @@ $(G900_BANK_DIR)/views.stamp: $(call stale,$(G900_BANK_DIR)/views.stamp,$(G900_B
 	done
 	echo $(G900_BANK_VIEWS_HASH) > $@
 
+# Picture of the final layout, in a session held to the flow's threads
 $(G900_BANK_DIR)/picture.stamp: $(call stale,$(G900_BANK_DIR)/picture.stamp,$(G900_BANK_PICTURE_HASH)) | $(G900_BANK_DIR)/final.stamp
 	PICTURE_DEF=$(G900_BANK_DIR)/final.def PICTURE_LEFS= PICTURE_PNG=$(G900_BANK_DIR)/final.png PICTURE_RESOLUTION=0.1 \
-	  $(call picture_session,flow/picture.tcl,$(G900_BANK_DIR)/picture.log)
+	  QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) openroad -threads $(THREADS) -no_init -exit flow/picture.tcl \
+	  > $(G900_BANK_DIR)/picture.log 2>&1 || { tail -20 $(G900_BANK_DIR)/picture.log; exit 1; }
 	echo $(G900_BANK_PICTURE_HASH) > $@
 
 # Own checks of the routed bank: scan shift, SLVT share and utilization
