@@ -402,8 +402,9 @@ The 6,479 scan flops are the 6,458 swapped flops and the 21 spare flops.
 Run times
 ---------
 
-Wall time and the peak resident memory of the largest process, each stage
-run alone on eight threads at ``9abd93e`` (``/usr/bin/time``).
+Wall time and the peak resident memory of the largest process, one stage at
+a time on eight threads at ``9abd93e`` (``/usr/bin/time``), beside other
+jobs on the machine.
 
 .. list-table::
    :header-rows: 1
