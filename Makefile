@@ -22,11 +22,8 @@ include eco/faults11/faults11.mk
 include eco/faults12/faults12.mk
 include eco/bench12.mk
 include eco/grade900.mk
-<<<<<<< HEAD
 include scripts/grade900_checks.mk
-=======
 include flow/grade900/bank.mk
->>>>>>> 957036f17462fd2630e133356d35b1fe474fc2e2
 include flow/study900/routed.mk
 include flow/study900/trial.mk
 
