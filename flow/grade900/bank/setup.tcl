@@ -6,6 +6,9 @@ set netlist $::env(LEVEL_DIR)/$design.v
 set design_sdc $root/constraints/grade900/icc_bank.sdc
 
 # Floorplan
+# The outline and pins are release 1.2's, which were sized for these two.
+set utilization 0.52
+set port_span 48.0
 set core_margin 1.08
 set macro_halo 1.08
 set hold_strip 4.0
