@@ -1,0 +1,147 @@
+# Port registers of the grade's top
+
+# Registers and blocks end a search; every other cell is passed through.
+proc ends_search {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [$master isSequential]}
+}
+
+# Cone of a port: its first registers (an input) or last registers (an
+# output), and the cells between the port and them, as {registers cells}
+proc port_cone {bterm} {
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set registers {}
+  set cells {}
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return {{} {}}
+  }
+  set queue [list $net]
+  array set seen [list [$net getName] 1]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[ends_search $inst]} {
+        if {![[$inst getMaster] isBlock]} {
+          dict set registers [$inst getName] 1
+        }
+        continue
+      }
+      dict set cells [$inst getName] 1
+      foreach other [$inst getITerms] {
+        if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} {
+          continue
+        }
+        set next [$other getNet]
+        if {$next ne "NULL" && ![info exists seen([$next getName])]} {
+          set seen([$next getName]) 1
+          lappend queue $next
+        }
+      }
+    }
+  }
+  list [dict keys $registers] [dict keys $cells]
+}
+
+proc input_registers {bterm} {
+  lindex [port_cone $bterm] 0
+}
+
+proc output_registers {bterm} {
+  lindex [port_cone $bterm] 0
+}
+
+# Ports of a group, by name patterns
+proc group_ports {patterns} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+# Map each port group to {port {registers}} by query
+proc port_register_map {} {
+  global port_groups
+  set map {}
+  foreach {group edge patterns} $port_groups {
+    set ports {}
+    foreach bterm [group_ports $patterns] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        dict set ports [$bterm getName] [input_registers $bterm]
+      } else {
+        dict set ports [$bterm getName] [output_registers $bterm]
+      }
+    }
+    dict set map $group $ports
+  }
+  return $map
+}
+
+# Registers of one group, each once
+proc group_registers {map group} {
+  set names {}
+  dict for {port registers} [dict get $map $group] {
+    lappend names {*}$registers
+  }
+  lsort -unique $names
+}
+
+# Centre of a port's pin, in database units
+proc pin_centre {bterm} {
+  set box [$bterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Write each port's farthest register and print each group's spread, in um
+proc report_port_distances {name map} {
+  global level_dir
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open $level_dir/reports/${name}_port_distances.rpt w]
+  puts $report "# port, registers, farthest register and its distance from the pin in um"
+  dict for {group ports} $map {
+    set distances {}
+    set registers 0
+    dict for {port names} $ports {
+      lassign [pin_centre [$block findBTerm $port]] pin_x pin_y
+      set farthest 0.0
+      set farthest_name -
+      foreach register $names {
+        set inst [$block findInst $register]
+        if {$inst eq "NULL" || ![$inst isPlaced]} {
+          continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance >= $farthest} {
+          set farthest $distance
+          set farthest_name $register
+        }
+      }
+      if {[llength $names]} {
+        lappend distances $farthest
+        incr registers [llength $names]
+      }
+      puts $report [format "%-22s %5d %-60s %7.1f" $port [llength $names] $farthest_name $farthest]
+    }
+    if {[llength $distances]} {
+      set distances [lsort -real $distances]
+      set mean [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]
+      puts [format "%s: port group %-5s %4d ports, %5d port registers, pin to farthest register mean %.1f um, max %.1f um" \
+        $name $group [llength $distances] $registers $mean [lindex $distances end]]
+    }
+  }
+  close $report
+}
