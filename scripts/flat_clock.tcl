@@ -5,6 +5,11 @@
 # whole sign-off run of each level writes them.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set report_dir $::env(FLAT_DIR)
+# The released constraints, unless FLAT_SDC names a grade's own
+set flat_sdc $root/constraints/icc_top.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  set flat_sdc [file normalize $::env(FLAT_SDC)]
+}
 file mkdir $report_dir
 lassign $::env(CLOCK_LIMITS) insertion_limit skew_limit
 set banks {}
@@ -40,7 +45,7 @@ puts "flat_clock: linked icc_top with [llength $banks] banks and read the slow p
 # Time the functional mode with the built trees
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
-read_sdc $root/constraints/icc_top.sdc
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 # Collect the clock pins of every register and SRAM on the core clock

@@ -5,6 +5,11 @@
 # without parasitics can be asked for with FLAT_TRIAL=1, and still fails.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set report_dir $::env(FLAT_DIR)
+# The released constraints, unless FLAT_SDC names a grade's own
+set flat_sdc $root/constraints/icc_top.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  set flat_sdc [file normalize $::env(FLAT_SDC)]
+}
 file mkdir $report_dir
 set corners {slow fast}
 set banks {}
@@ -64,7 +69,7 @@ set failures {}
 foreach mode {func shift} {
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
-  read_sdc $root/constraints/icc_top.sdc
+  read_sdc $flat_sdc
   set_propagated_clock [all_clocks]
   set report $report_dir/$mode.rpt
   set channel [open $report w]
