@@ -12,7 +12,7 @@ GRADE_TOP_SCRIPTS := flow/grade900/top
 GRADE_TOP_SDC := constraints/grade900/icc_top.sdc
 GRADE_BANK_DIR := build/grade900/icc_bank
 GRADE_BANK_VIEWS := $(addprefix $(GRADE_BANK_DIR)/,icc_bank.lef icc_bank_slow.lib icc_bank_typical.lib icc_bank_fast.lib)
-GRADE_TOP_LIBRARY := $(FLOW_LIBRARY) flow/top/setup.tcl $(GRADE_TOP_SCRIPTS)/setup.tcl $(GRADE_TOP_SCRIPTS)/ports.tcl
+GRADE_TOP_LIBRARY := $(FLOW_LIBRARY) flow/top/setup.tcl $(addprefix $(GRADE_TOP_SCRIPTS)/,setup.tcl ports.tcl mouth.tcl)
 
 # Synthesis runs eight threads of its own, so it is held to four cores.
 GRADE_TOP_CPUS ?= 0-3
@@ -57,12 +57,12 @@ $(1)_SYNTH_HASH := $$(call hash,$$(TOP_RTL) $(GRADE_TOP_SDC) tools/synth.tcl $(S
 $(1)_FLOORPLAN_HASH := $$(call hash,$(GRADE_TOP_LIBRARY) $(GRADE_TOP_SCRIPTS)/floorplan.tcl $(5),$$($(1)_SYNTH_HASH) $$(GRADE_BANK_VIEWS_HASH))
 $(1)_PDN_HASH := $$(call hash,$(GRADE_TOP_SCRIPTS)/pdn.tcl,$$($(1)_FLOORPLAN_HASH))
 $(1)_PLACE_HASH := $$(call hash,$(GRADE_TOP_SCRIPTS)/place.tcl,$$($(1)_PDN_HASH))
-$(1)_GROUTE_HASH := $$(call hash,$(GRADE_TOP_SCRIPTS)/groute.tcl $(GRADE_TOP_SCRIPTS)/mouth.tcl,$$($(1)_PLACE_HASH))
+$(1)_GROUTE_HASH := $$(call hash,$(GRADE_TOP_SCRIPTS)/groute.tcl,$$($(1)_PLACE_HASH))
 $(1)_CTS_HASH := $$(call hash,$(GRADE_TOP_SCRIPTS)/cts.tcl,$$($(1)_PLACE_HASH))
-$(1)_CTS_GROUTE_HASH := $$(call hash,$(GRADE_TOP_SCRIPTS)/groute.tcl $(GRADE_TOP_SCRIPTS)/mouth.tcl,$$($(1)_CTS_HASH) cts)
-$(1)_ROUTE_HASH := $$(call hash,$(GRADE_TOP_SCRIPTS)/route.tcl $(GRADE_TOP_SCRIPTS)/mouth.tcl,$$($(1)_CTS_HASH))
+$(1)_CTS_GROUTE_HASH := $$(call hash,$(GRADE_TOP_SCRIPTS)/groute.tcl,$$($(1)_CTS_HASH) cts)
+$(1)_ROUTE_HASH := $$(call hash,$(GRADE_TOP_SCRIPTS)/route.tcl,$$($(1)_CTS_HASH))
 $(1)_ECO_HASH := $$(call hash,$(GRADE_TOP_SCRIPTS)/eco.tcl,$$($(1)_ROUTE_HASH))
-$(1)_FINAL_HASH := $$(call hash,$(GRADE_TOP_SCRIPTS)/final.tcl,$$($(1)_ECO_HASH))
+$(1)_FINAL_HASH := $$(call hash,$(GRADE_TOP_SCRIPTS)/final.tcl $(GRADE_TOP_SCRIPTS)/spef.tcl,$$($(1)_ECO_HASH))
 $(1)_GDS_HASH := $$(call hash,flow/gds_merge.py,$$($(1)_FINAL_HASH) $$(GRADE_BANK_GDS_HASH))
 $(1)_VIEWS_HASH := $$(call hash,$(GRADE_TOP_SCRIPTS)/views.tcl $(GRADE_TOP_SDC),$$($(1)_FINAL_HASH))
 $(1)_PICTURE_HASH := $$(call hash,flow/picture.tcl,$$($(1)_FINAL_HASH))
@@ -70,7 +70,7 @@ $(1)_PICTURE_HASH := $$(call hash,flow/picture.tcl,$$($(1)_FINAL_HASH))
 .PHONY: $(1)-top $(1)-top-synth $(1)-top-floorplan $(1)-top-pdn $(1)-top-place $(1)-top-groute \
   $(1)-top-cts $(1)-top-cts-groute $(1)-top-route $(1)-top-eco $(1)-top-final $(1)-top-gds \
   $(1)-top-views $(1)-top-picture $(1)-top-drop-in $(1)-top-macros $(1)-top-vt-share \
-  $(1)-top-flat-timing $(1)-top-flat-clock $(1)-top-checks
+  $(1)-top-flat-timing $(1)-top-flat-clock $(1)-top-flat-ports $(1)-top-checks
 
 $(1)-top: $(1)-top-gds $(1)-top-views $(1)-top-picture
 $(1)-top-synth: $(2)/icc_top/synth.stamp
@@ -150,6 +150,11 @@ $(2)/icc_top/eco.stamp: $$(call stale,$(2)/icc_top/eco.stamp,$$($(1)_ECO_HASH)) 
 $(2)/icc_top/final.stamp: $$(call stale,$(2)/icc_top/final.stamp,$$($(1)_FINAL_HASH)) | $(2)/icc_top/eco.stamp
 	GRADE_REFERENCE=$(abspath $(5)) $$(call layout_session,$(2)/icc_top,$(GRADE_TOP_SCRIPTS)/final.tcl,$(2)/icc_top/final.log)
 	grep '^final' $(2)/icc_top/final.log
+	for corner in slow fast; do \
+	  GRADE_REFERENCE=$(abspath $(5)) LIBERTY_CORNERS=$$$$corner \
+	    $$(call layout_session,$(2)/icc_top,$(GRADE_TOP_SCRIPTS)/spef.tcl,$(2)/icc_top/spef_$$$$corner.log); \
+	  grep '^spef:' $(2)/icc_top/spef_$$$$corner.log; \
+	done
 	@$$(call drop_in,$(5),$(2)/icc_top/final.def,all)
 	echo $$($(1)_FINAL_HASH) > $$@
 
@@ -207,10 +212,21 @@ $(1)-top-flat-clock: $(2)/icc_top/final.stamp
 	  $$(flat_clock) > $(2)/checks/flat/clock.log 2>&1; status=$$$$?; \
 	  grep '^flat_clock:' $(2)/checks/flat/clock.log || tail -20 $(2)/checks/flat/clock.log; exit $$$$status
 
+# Port paths flat with the banks, beside the top's own figures
+$(1)-top-flat-ports: $(2)/icc_top/final.stamp
+	mkdir -p $(2)/checks/flat
+	FLAT_SDC=$(abspath $(GRADE_TOP_SDC)) PORT_REGISTERS=$(abspath $(2))/icc_top/port_registers.txt \
+	  BANK_NETLIST=$(abspath $(GRADE_BANK_NETLIST)) TOP_NETLIST=$(abspath $(2))/icc_top/final.v \
+	  BANK_SPEF_SLOW=$(abspath $(GRADE_BANK_SPEF))/SS.spef BANK_SPEF_FAST=$(abspath $(GRADE_BANK_SPEF))/FF.spef \
+	  TOP_SPEF_SLOW=$(abspath $(2))/icc_top/final_slow.spef TOP_SPEF_FAST=$(abspath $(2))/icc_top/final_fast.spef \
+	  $$(call layout_session,$(2)/checks/flat,$(GRADE_TOP_SCRIPTS)/flat_ports.tcl,$(2)/checks/flat/ports.log)
+	grep '^flat_ports:' $(2)/checks/flat/ports.log
+	grep '^final: port group' $(2)/icc_top/final.log
+
 # Every check above, each run whatever the others give
 $(1)-top-checks:
 	@failed=""; \
-	for step in drop-in macros vt-share flat-timing flat-clock; do \
+	for step in drop-in macros vt-share flat-timing flat-clock flat-ports; do \
 	  $$(MAKE) --no-print-directory $(1)-top-$$$$step || failed="$$$$failed $$$$step"; \
 	done; \
 	if [ -n "$$$$failed" ]; then echo "$(1)-top-checks: failed:$$$$failed"; exit 1; fi; \

@@ -102,30 +102,58 @@ proc bound_cells {name insts boxes} {
 
 # Find each port group's registers and the cells in front of or behind them
 # The placer keeps every other cell out of a bound, so a bound takes the
-# group's port paths whole, and only those of ports with few registers.
-# Bounding the landing buffers with their multiplexers, four registers to a
-# fill data pin, left the logic that reads them outside the band, and their
-# wires ran through it at twice the vertical capacity. A register or cell
-# that two groups share, such as the core reset synchronizer, stays free.
+# group's port paths whole. A port with many registers joins it only where
+# nearly all of them are bounded already, as the load enables of a port
+# register are: bounding the landing buffers with their multiplexers, four
+# registers to a fill data pin, left the logic that reads them outside the
+# band, and their wires ran through it at twice the vertical capacity. A
+# register or cell that two groups share, such as the core reset
+# synchronizer, stays free.
 set port_map {}
-set owner {}
-set free_ports 0
+set cones {}
 foreach {group edge patterns} $port_groups {
   set ports {}
   foreach bterm [group_ports $patterns] {
-    lassign [port_cone $bterm] registers cells
-    dict set ports [$bterm getName] $registers
+    set cone [port_cone $bterm]
+    dict set ports [$bterm getName] [lindex $cone 0]
+    dict set cones $group [$bterm getName] $cone
+  }
+  dict set port_map $group $ports
+}
+set owner {}
+set narrow {}
+dict for {group ports} $cones {
+  dict for {port cone} $ports {
+    lassign $cone registers cells
+    if {[llength $registers] <= $port_bound_fanout} {
+      foreach name $registers {
+        dict set narrow $group $name 1
+      }
+    }
+  }
+}
+set free_ports 0
+dict for {group ports} $cones {
+  dict for {port cone} $ports {
+    lassign $cone registers cells
     if {[llength $registers] > $port_bound_fanout} {
-      incr free_ports
-      continue
+      set bounded 0
+      foreach name $registers {
+        if {[dict exists $narrow $group $name]} {
+          incr bounded
+        }
+      }
+      if {$bounded < $port_bound_share * [llength $registers]} {
+        incr free_ports
+        continue
+      }
     }
     foreach name [concat $registers $cells] {
       dict set owner $name $group 1
     }
   }
-  dict set port_map $group $ports
 }
-puts "floorplan: $free_ports ports reach more than $port_bound_fanout registers, which stay free"
+puts "floorplan: $free_ports ports reach more than $port_bound_fanout registers that are mostly not port registers, and stay free"
 set group_insts {}
 dict for {name groups} $owner {
   if {[dict size $groups] == 1} {

@@ -1,6 +1,7 @@
 # Counter cache top global route, 900 MHz grade
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] ports.tcl]
 source [file join [file dirname [info script]] mouth.tcl]
 
 # Read the placed layout, or the one with the clock tree
@@ -14,7 +15,9 @@ if {$from eq "cts"} {
 }
 set name [expr {$from eq "cts" ? "cts_groute" : "groute"}]
 
-# Route, keeping the result where it overflows so that the channel can be judged
+# Hold the planned buses to their layers, then route, keeping the result
+# where it overflows so that the channel can be judged
+plan_bus_routes $name
 set congestion_file $level_dir/reports/${name}_congestion.rpt
 file delete $congestion_file
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
@@ -24,7 +27,9 @@ global_route -congestion_iterations 50 -allow_congestion \
 # Judge the timing, the channel and its mouth on the routes
 estimate_parasitics -global_routing
 report_stage $name
+report_hold $name
 report_vt_share $name
+report_port_slacks $name
 mouth_overflow $name $congestion_file
 off_way_buffers $name 100
 channel_slack $name

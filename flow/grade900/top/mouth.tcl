@@ -208,3 +208,69 @@ proc mouth_overflow {name report_file} {
   puts "mouth: $name $edges congested gcell edges in the mouth, $over tracks over capacity"
   return $over
 }
+
+# Nets of the channel's planned buses: the gathered buses of the planned
+# columns from their gather cells to the next column's, through their buffers
+proc planned_bus_nets {} {
+  global planned_bus_columns
+  set block [ord::get_db_block]
+  set nets {}
+
+  # Follow each gather cell of the planned columns forward to the next one
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set columns {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach term [[$iterm getNet] getITerms] {
+          if {[$term isOutputSignal] && [regexp {^u_bank(\d)$} [[$term getInst] getName] -> number]} {
+            lappend columns [expr {$number % 4}]
+          }
+        }
+      }
+    }
+    if {[llength $columns] != 2 || [lindex $columns 0] != [lindex $columns 1]
+        || [lindex $columns 0] ni $planned_bus_columns} {
+      continue
+    }
+    set queue {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      dict set nets [$net getName] 1
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [buffer_like [$term getInst]]} {
+          foreach next [[$term getInst] getITerms] {
+            if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
+              lappend queue [$next getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  dict keys $nets
+}
+
+# Hold the planned buses to their layers
+# The trunk hook holds whatever nets it is given to a layer range.
+proc plan_bus_routes {name} {
+  global trunk trunk_layers planned_bus_layers
+  set saved [list [info exists trunk] [expr {[info exists trunk] ? $trunk : ""}] \
+    [expr {[info exists trunk_layers] ? $trunk_layers : ""}]]
+  set trunk [planned_bus_nets]
+  set trunk_layers $planned_bus_layers
+  run_hook trunk_routing
+  puts "mouth: $name [llength $trunk] planned bus nets on $planned_bus_layers"
+  lassign $saved existed old_trunk old_layers
+  if {$existed} {
+    set trunk $old_trunk
+    set trunk_layers $old_layers
+  }
+}

@@ -2,13 +2,15 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] ports.tcl]
+source [file join [file dirname [info script]] mouth.tcl]
 open_stage pdn
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Place
+# Plan the channel's bus routes, then place
+plan_bus_routes place
 global_placement -timing_driven -density $place_density
 
 # Put release 1.1's spare groups at their spots
@@ -180,6 +182,8 @@ check_supplies
 
 estimate_parasitics -placement
 report_stage place
+report_hold place
 report_vt_share place
+report_port_slacks place
 report_port_distances place [port_register_map]
 save_stage place

@@ -1,5 +1,16 @@
 # Port registers of the grade's top
 
+# Port groups, each with its ports and the edge that they face
+# The scan, test, clock and reset ports are left out: they reach every
+# scan flop or a synchronizer, not an interface's registers.
+set port_groups {
+  cnt   west  {cnt_*}
+  reg   west  {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
+  dram  south {dram_*}
+  mac   south {mac_*}
+  reenc north {reenc_*}
+}
+
 # Registers and blocks end a search; every other cell is passed through.
 proc ends_search {inst} {
   set master [$inst getMaster]
@@ -144,4 +155,101 @@ proc report_port_distances {name map} {
     }
   }
   close $report
+}
+
+# Worst setup slack at the slow corner and hold slack at the fast corner of
+# each group's port paths, in ps
+# It asks the timer alone, so that a flat session without a layout can use it.
+proc report_port_slacks {name} {
+  global port_groups
+  set result {}
+  foreach {group edge patterns} $port_groups {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports $patterns] {
+      if {[get_property $port direction] eq "input"} {
+        lappend inputs $port
+      } else {
+        lappend outputs $port
+      }
+    }
+    set figures {}
+    foreach {corner kind} {slow max fast min} {
+      set worst ""
+      foreach {option ports} [list -from $inputs -to $outputs] {
+        if {![llength $ports]} {
+          continue
+        }
+        set paths [find_timing_paths -corner $corner -path_delay $kind $option $ports]
+        if {[llength $paths]} {
+          set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+          set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+        }
+      }
+      lappend figures [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+    }
+    lassign $figures setup hold
+    puts [format "%s: port group %-5s setup %7s ps at SS, hold %7s ps at FF" $name $group $setup $hold]
+    dict set result $group [list $setup $hold]
+  }
+  return $result
+}
+
+# Read each register's clock arrival, midway between early and late, in ps
+# The port budgets count from the register nearest the mean of these, the
+# reference, which the constraints pick with the same procedure.
+proc register_arrivals {clock corner} {
+  dict get [::clock_arrival::sinks $clock] $corner
+}
+
+# Clock of a port group's budgets
+proc group_clock {group} {
+  expr {$group eq "reg" ? "reg_clk" : "clk"}
+}
+
+# Each port register's group, the first group that names it
+proc register_owners {map} {
+  set owners {}
+  dict for {group ports} $map {
+    foreach register [group_registers $map $group] {
+      if {![dict exists $owners $register]} {
+        dict set owners $register $group
+      }
+    }
+  }
+  return $owners
+}
+
+# Report the port groups' clock arrivals against the budgets' reference
+proc report_port_clock {name map} {
+  set result {}
+  foreach clock {clk reg_clk} {
+    set reference [lindex [at_mean_arrival $clock] end]
+    foreach corner {slow fast} {
+      set arrivals [register_arrivals $clock $corner]
+      set reference_arrival [dict get $arrivals $reference]
+      dict for {group ports} $map {
+        if {[group_clock $group] ne $clock} {
+          continue
+        }
+        set values {}
+        foreach register [group_registers $map $group] {
+          set pin [get_pins -quiet $register/CLK]
+          if {$pin ne "" && [dict exists $arrivals $pin]} {
+            lappend values [expr {[dict get $arrivals $pin] - $reference_arrival}]
+          }
+        }
+        if {![llength $values]} {
+          continue
+        }
+        set values [lsort -real $values]
+        puts [format "%s: %-4s port group %-5s %5d registers from %+6.1f to %+6.1f ps of the reference, mean %+6.1f" \
+          $name $corner $group [llength $values] [lindex $values 0] [lindex $values end] \
+          [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        dict set result $corner $group $values
+      }
+      puts [format "%s: %-4s %-7s reference %s at %.1f ps" $name $corner $clock [get_full_name $reference] $reference_arrival]
+    }
+  }
+  return $result
 }

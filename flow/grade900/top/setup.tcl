@@ -9,25 +9,16 @@ set_thread_count 4
 # Release 1.2 reference of this revision: outline, rows, tracks, banks and pins
 set reference_def $::env(GRADE_REFERENCE)
 
-# Port groups, each with its ports and the edge that they face
-# The scan, test, clock and reset ports are left out: they reach every
-# scan flop or a synchronizer, not an interface's registers.
-set port_groups {
-  cnt   west  {cnt_*}
-  reg   west  {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
-  dram  south {dram_*}
-  mac   south {mac_*}
-  reenc north {reenc_*}
-}
-
 # Least depth of a group's bound from its edge, in um, and the share of the
 # bound that the group's registers and port paths fill, which deepens a
 # crowded bound
 set port_bound_depth 12.0
 set port_bound_fill 0.45
 
-# Most registers that a port may reach and still be bounded
+# Most registers that a port may reach and still be bounded, and the share
+# of a wider port's registers that must be bounded already for it to join
 set port_bound_fanout 2
+set port_bound_share 0.9
 
 # Channel mouth: the density of the screen over the mouth east of the
 # gathering registers' bound, in percent
@@ -39,6 +30,14 @@ set mouth_screen_density 35
 set gather_span {46.0 94.0}
 set gather_rows 8
 
+# Gathered buses of these columns, held to the upper layers
+# M7 runs north and south here and carries the top's supply straps every
+# 10.8 um, so the buses run along the channel on M4 and M6. Holding the
+# request and fill buses there as well overflowed the channel by 1,639
+# tracks at global route and made the request bus 95 ps later.
+set planned_bus_columns {2 3}
+set planned_bus_layers M4-M7
+
 # Spare groups of release 1.1, with a scan flop in place of the plain one
 set spare_spots {
   12 30    30 30    48 30    66 30
@@ -49,10 +48,20 @@ set spare_spots {
   190 149  335 149  480 149  625 149
 }
 
-# Port registers' clock, in ps: the largest distance from the budgets'
-# reference arrival left without a delay buffer
+# Port registers' clock: the largest distance from the budgets' reference
+# arrival in ps, and the buffer that parts a port group's pins behind a
+# clock gate
 set port_clock_window 20.0
-set port_clock_delay_cell BUFx2_ASAP7_75t_R
+set gated_leaf_buffer BUFx4f_ASAP7_75t_SL
+
+# Delay cell on a bank's clock pin, and the least gap that takes another
+set bank_clock_delay_cell BUFx4f_ASAP7_75t_SL
+set bank_balance_step 8.0
+
+# Print the worst hold slack over both corners, beside report_stage's setup
+proc report_hold {name} {
+  puts [format "%s: worst hold slack %.1f ps" $name [worst_slack -min]]
+}
 
 # Count logic cells by threshold voltage, taps, fill and macros aside
 proc report_vt_share {name} {
