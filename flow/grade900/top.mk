@@ -49,7 +49,7 @@ drop_in = reference=$$($(call drop_in_items,$(1),$(3)) | wc -l); \
   fi
 
 # Stages of one revision:
-# $(call grade_top_rules,NAME,BUILD,DESIGN,PATCHES,REFERENCE)
+# $(call grade_top_rules,NAME,BUILD,DESIGN,PATCHES,REFERENCE,RELEASE)
 define grade_top_rules
 $(1)_TOP_DIR := $(2)/icc_top
 $(1)_TOP_RTL = $$(call R11_RTL,$(3))
@@ -70,7 +70,7 @@ $(1)_PICTURE_HASH := $$(call hash,flow/picture.tcl,$$($(1)_FINAL_HASH))
 .PHONY: $(1)-top $(1)-top-synth $(1)-top-floorplan $(1)-top-pdn $(1)-top-place $(1)-top-groute \
   $(1)-top-cts $(1)-top-cts-groute $(1)-top-route $(1)-top-eco $(1)-top-final $(1)-top-gds \
   $(1)-top-views $(1)-top-picture $(1)-top-drop-in $(1)-top-macros $(1)-top-vt-share \
-  $(1)-top-flat-timing $(1)-top-flat-clock $(1)-top-flat-ports $(1)-top-checks
+  $(1)-top-flat-timing $(1)-top-flat-clock $(1)-top-flat-ports $(1)-top-mouth-release $(1)-top-record-picture $(1)-top-checks
 
 $(1)-top: $(1)-top-gds $(1)-top-views $(1)-top-picture
 $(1)-top-synth: $(2)/icc_top/synth.stamp
@@ -223,6 +223,23 @@ $(1)-top-flat-ports: $(2)/icc_top/final.stamp
 	grep '^flat_ports:' $(2)/checks/flat/ports.log
 	grep '^final: port group' $(2)/icc_top/final.log
 
+# The same mouth figures on release 1.2's routed top of this revision, timed
+# at the grade's period, from the release's build folder
+$(1)-top-mouth-release:
+	mkdir -p $(2)/checks/release12/icc_top
+	ln -sfn $(abspath $(GRADE_BANK_DIR)) $(2)/checks/release12/icc_bank
+	RELEASE_DB=$(abspath $(GRADE_RELEASE_BUILD))/$(6)/icc_top/final.odb \
+	  RELEASE_MARKERS=$(abspath $(GRADE_RELEASE_BUILD))/$(6)/icc_top/reports/route_check.rpt \
+	  GRADE_REFERENCE=$(abspath $(5)) \
+	  $$(call layout_session,$(2)/checks/release12/icc_top,$(GRADE_TOP_SCRIPTS)/mouth_release.tcl,$(2)/checks/release12/mouth.log)
+	grep '^mouth:' $(2)/checks/release12/mouth.log
+
+# Picture of the routed top without its supplies, for the run record
+$(1)-top-record-picture: $(2)/icc_top/final.stamp
+	PICTURE_DEF=$(2)/icc_top/final.def PICTURE_LEFS=$(GRADE_BANK_DIR)/icc_bank.lef \
+	  PICTURE_PNG=runs/img/$(1)_top.png PICTURE_RESOLUTION=1.0 \
+	  $$(call picture_session,$(GRADE_TOP_SCRIPTS)/picture.tcl,$(2)/icc_top/record_picture.log)
+
 # Every check above, each run whatever the others give
 $(1)-top-checks:
 	@failed=""; \
@@ -233,12 +250,15 @@ $(1)-top-checks:
 	echo "$(1)-top-checks: pass"
 endef
 
+# Build folder of release 1.2, whose routed tops the mouth figures compare with
+GRADE_RELEASE_BUILD ?= build
+
 # The bank's routed netlist and extracted parasitics for flat timing
 GRADE_BANK_NETLIST ?= $(GRADE_BANK_DIR)/final.v
 GRADE_BANK_SPEF ?= $(GRADE_BANK_DIR)/parasitics
 
-$(eval $(call grade_top_rules,grade900,build/grade900,icc_top_900,$(GRADE900_PATCHES),flow/grade900/released/icc_top.def))
-$(eval $(call grade_top_rules,grade900f,build/grade900f,icc_top_final_900,$(GRADE900F_PATCHES),flow/grade900/released/icc_top_final.def))
+$(eval $(call grade_top_rules,grade900,build/grade900,icc_top_900,$(GRADE900_PATCHES),flow/grade900/released/icc_top.def,r12))
+$(eval $(call grade_top_rules,grade900f,build/grade900f,icc_top_final_900,$(GRADE900F_PATCHES),flow/grade900/released/icc_top_final.def,r12f))
 
 # The drop-in check must reject a layout with one pin moved by one unit.
 GRADE_TOP_FIXTURE_DIR := build/grade900/checks/drop_in_fixture

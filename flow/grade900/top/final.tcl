@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] ports.tcl]
+source [file join [file dirname [info script]] mouth.tcl]
 set ::clock_tree_built 1
 open_stage eco
 set_propagated_clock [all_clocks]
@@ -15,6 +16,7 @@ report_hold final
 report_limits final
 report_vt_share final
 report_port_slacks final
+hit_path_slacks final
 set port_map [port_register_map]
 report_port_clock final $port_map
 report_port_distances final $port_map

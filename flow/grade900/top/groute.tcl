@@ -33,4 +33,5 @@ report_port_slacks $name
 mouth_overflow $name $congestion_file
 off_way_buffers $name 100
 channel_slack $name
+hit_path_slacks $name
 save_stage $name

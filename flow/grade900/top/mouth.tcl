@@ -274,3 +274,68 @@ proc plan_bus_routes {name} {
     set trunk_layers $old_layers
   }
 }
+
+# Signal wire over the banks, in um: what runs there is a detour, since
+# every bank pin faces the channel. Pieces under 2 um are the ways into
+# the banks' pins and are not counted.
+proc bank_wires {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set banks [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+  set length 0
+  set nets 0
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set over 0
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      foreach bank $banks {
+        set x1 [expr {max([$shape xMin], [$bank xMin])}]
+        set y1 [expr {max([$shape yMin], [$bank yMin])}]
+        set x2 [expr {min([$shape xMax], [$bank xMax])}]
+        set y2 [expr {min([$shape yMax], [$bank yMax])}]
+        if {$x2 > $x1 && $y2 > $y1 && max($x2 - $x1, $y2 - $y1) >= 2 * $dbu} {
+          set over [expr {$over + max($x2 - $x1, $y2 - $y1)}]
+        }
+      }
+    }
+    if {$over > 0} {
+      incr nets
+      set length [expr {$length + $over}]
+    }
+  }
+  puts [format "mouth: %s %d signal nets run %.0f um over the banks" $name $nets [expr {$length / double($dbu)}]]
+  return $nets
+}
+
+# Worst setup slack of the hit path's two channel classes at the slow
+# corner, in ps: the gathered buses from column 2's banks, and the counter
+# ingress from the request ports through the request bus to the banks
+proc hit_path_slacks {name} {
+  set result {}
+  set column [get_pins -quiet {u_bank2/rsp_* u_bank2/node_* u_bank6/rsp_* u_bank6/node_*}]
+  set request [get_pins -quiet {u_bank*/req_data* u_bank*/req_valid}]
+  set ports [get_ports {cnt_req_valid cnt_req_data*}]
+  foreach {class args} [list "column 2 gathered buses" [list -through $column] \
+      "counter ingress to the banks" [list -through $request] "counter ingress ports" [list -from $ports]] {
+    set paths [find_timing_paths -corner slow -path_delay max {*}$args]
+    if {![llength $paths]} {
+      error "mouth: no path of the class $class was found"
+    }
+    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+    puts [format "mouth: %s %s worst setup slack %.1f ps" $name $class $slack]
+    lappend result $slack
+  }
+  return $result
+}
