@@ -237,7 +237,7 @@ $(1)-top-mouth-release:
 # Picture of the routed top without its supplies, for the run record
 $(1)-top-record-picture: $(2)/icc_top/final.stamp
 	PICTURE_DEF=$(2)/icc_top/final.def PICTURE_LEFS=$(GRADE_BANK_DIR)/icc_bank.lef \
-	  PICTURE_PNG=runs/img/$(1)_top.png PICTURE_RESOLUTION=1.0 \
+	  PICTURE_PNG=runs/img/$(1)_top.png PICTURE_RESOLUTION=1.25 \
 	  $$(call picture_session,$(GRADE_TOP_SCRIPTS)/picture.tcl,$(2)/icc_top/record_picture.log)
 
 # Every check above, each run whatever the others give

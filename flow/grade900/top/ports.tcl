@@ -114,12 +114,21 @@ proc pin_centre {bterm} {
 }
 
 # Write each port's farthest register and print each group's spread, in um
+# A register that several groups reach, such as the core reset
+# synchronizer behind the valid outputs, belongs to none of them and is
+# left out.
 proc report_port_distances {name map} {
   global level_dir
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set groups_of {}
+  dict for {group ports} $map {
+    foreach register [group_registers $map $group] {
+      dict set groups_of $register $group 1
+    }
+  }
   set report [open $level_dir/reports/${name}_port_distances.rpt w]
-  puts $report "# port, registers, farthest register and its distance from the pin in um"
+  puts $report "# port, its registers, the farthest and its distance from the pin in um"
   dict for {group ports} $map {
     set distances {}
     set registers 0
@@ -127,7 +136,8 @@ proc report_port_distances {name map} {
       lassign [pin_centre [$block findBTerm $port]] pin_x pin_y
       set farthest 0.0
       set farthest_name -
-      foreach register $names {
+      set own [lmap register $names { expr {[dict size [dict get $groups_of $register]] == 1 ? $register : [continue]} }]
+      foreach register $own {
         set inst [$block findInst $register]
         if {$inst eq "NULL" || ![$inst isPlaced]} {
           continue
@@ -141,11 +151,11 @@ proc report_port_distances {name map} {
           set farthest_name $register
         }
       }
-      if {[llength $names]} {
+      if {[llength $own]} {
         lappend distances $farthest
-        incr registers [llength $names]
+        incr registers [llength $own]
       }
-      puts $report [format "%-22s %5d %-60s %7.1f" $port [llength $names] $farthest_name $farthest]
+      puts $report [format "%-22s %5d %-60s %7.1f" $port [llength $own] $farthest_name $farthest]
     }
     if {[llength $distances]} {
       set distances [lsort -real $distances]
