@@ -70,7 +70,7 @@ $(1)_PICTURE_HASH := $$(call hash,flow/picture.tcl,$$($(1)_FINAL_HASH))
 .PHONY: $(1)-top $(1)-top-synth $(1)-top-floorplan $(1)-top-pdn $(1)-top-place $(1)-top-groute \
   $(1)-top-cts $(1)-top-cts-groute $(1)-top-route $(1)-top-eco $(1)-top-final $(1)-top-gds \
   $(1)-top-views $(1)-top-picture $(1)-top-drop-in $(1)-top-macros $(1)-top-vt-share \
-  $(1)-top-flat-timing $(1)-top-flat-clock $(1)-top-flat-ports $(1)-top-mouth-release $(1)-top-record-picture $(1)-top-checks
+  $(1)-top-flat-timing $(1)-top-flat-clock $(1)-top-flat-ports $(1)-top-mouth-release $(1)-top-record-picture $(1)-top-scan $(1)-top-checks
 
 $(1)-top: $(1)-top-gds $(1)-top-views $(1)-top-picture
 $(1)-top-synth: $(2)/icc_top/synth.stamp
@@ -234,6 +234,12 @@ $(1)-top-mouth-release:
 	  $$(call layout_session,$(2)/checks/release12/icc_top,$(GRADE_TOP_SCRIPTS)/mouth_release.tcl,$(2)/checks/release12/mouth.log)
 	grep '^mouth:' $(2)/checks/release12/mouth.log
 
+# Scan shift of the routed top with the bank's routed netlist: every chain,
+# the spare flops on them, and only the synchronizers off them
+$(1)-top-scan: $(2)/icc_top/final.stamp
+	$$(MAKE) --no-print-directory -f scripts/checks.mk BUILD_DIR=$(2) CHECK_DIR=$(2)/checks \
+	  SCAN_OFF_CHAIN="$$(SCAN_SYNCHRONIZERS)" scan-top
+
 # Picture of the routed top without its supplies, for the run record
 $(1)-top-record-picture: $(2)/icc_top/final.stamp
 	PICTURE_DEF=$(2)/icc_top/final.def PICTURE_LEFS=$(GRADE_BANK_DIR)/icc_bank.lef \
@@ -243,7 +249,7 @@ $(1)-top-record-picture: $(2)/icc_top/final.stamp
 # Every check above, each run whatever the others give
 $(1)-top-checks:
 	@failed=""; \
-	for step in drop-in macros vt-share flat-timing flat-clock flat-ports; do \
+	for step in drop-in macros vt-share flat-timing flat-clock flat-ports scan; do \
 	  $$(MAKE) --no-print-directory $(1)-top-$$$$step || failed="$$$$failed $$$$step"; \
 	done; \
 	if [ -n "$$$$failed" ]; then echo "$(1)-top-checks: failed:$$$$failed"; exit 1; fi; \
