@@ -70,7 +70,7 @@ $(1)_PICTURE_HASH := $$(call hash,flow/picture.tcl,$$($(1)_FINAL_HASH))
 .PHONY: $(1)-top $(1)-top-synth $(1)-top-floorplan $(1)-top-pdn $(1)-top-place $(1)-top-groute \
   $(1)-top-cts $(1)-top-cts-groute $(1)-top-route $(1)-top-eco $(1)-top-final $(1)-top-gds \
   $(1)-top-views $(1)-top-picture $(1)-top-drop-in $(1)-top-macros $(1)-top-vt-share \
-  $(1)-top-flat-timing $(1)-top-flat-clock $(1)-top-flat-ports $(1)-top-mouth-release $(1)-top-record-picture $(1)-top-scan $(1)-top-checks
+  $(1)-top-flat-timing $(1)-top-flat-clock $(1)-top-flat-ports $(1)-top-mouth-release $(1)-top-record-picture $(1)-top-scan $(1)-top-taps-grid $(1)-top-checks
 
 $(1)-top: $(1)-top-gds $(1)-top-views $(1)-top-picture
 $(1)-top-synth: $(2)/icc_top/synth.stamp
@@ -233,6 +233,26 @@ $(1)-top-mouth-release:
 	  GRADE_REFERENCE=$(abspath $(5)) \
 	  $$(call layout_session,$(2)/checks/release12/icc_top,$(GRADE_TOP_SCRIPTS)/mouth_release.tcl,$(2)/checks/release12/mouth.log)
 	grep '^mouth:' $(2)/checks/release12/mouth.log
+
+# Taps and supply grid against release 1.2's routed top of this revision
+$(1)-top-taps-grid: $(2)/icc_top/final.stamp
+	@mkdir -p $(2)/checks/taps_grid; \
+	release=$(abspath $(GRADE_RELEASE_BUILD))/$(6)/icc_top/final.def; \
+	test -s $$$$release || { echo "taps_grid: FAIL, $$$$release is missing"; exit 1; }; \
+	for side in grade release; do \
+	  def=$$$$(test $$$$side = grade && echo $(2)/icc_top/final.def || echo $$$$release); \
+	  awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && /TAPCELL_ASAP7/' $$$$def \
+	    | sed 's/  */ /g' | sort > $(2)/checks/taps_grid/$$$$side.taps; \
+	  awk '/^SPECIALNETS/ { inside = 1 } /^END SPECIALNETS/ { inside = 0 } inside' $$$$def \
+	    | sed 's/  */ /g' > $(2)/checks/taps_grid/$$$$side.grid; \
+	done; \
+	taps=$$$$(wc -l < $(2)/checks/taps_grid/grade.taps); \
+	test $$$$taps -gt 0 || { echo "taps_grid: FAIL, no taps in $(2)/icc_top/final.def"; exit 1; }; \
+	cmp -s $(2)/checks/taps_grid/grade.taps $(2)/checks/taps_grid/release.taps \
+	  || { echo "taps_grid: FAIL, the taps differ from $$$$release"; exit 1; }; \
+	cmp -s $(2)/checks/taps_grid/grade.grid $(2)/checks/taps_grid/release.grid \
+	  || { echo "taps_grid: FAIL, the supply grid differs from $$$$release"; exit 1; }; \
+	echo "taps_grid: $$$$taps taps and the supply grid equal release 1.2's in $$$$release"
 
 # Scan shift of the routed top with the bank's routed netlist: every chain,
 # the spare flops on them, and only the synchronizers off them
