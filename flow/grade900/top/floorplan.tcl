@@ -72,8 +72,8 @@ puts [format "floorplan: west region to x = %.2f um, channel from y = %.2f to %.
   $west_end $channel_low $channel_high]
 
 # Bound a list of instances to boxes {x1 y1 x2 y2 ..} in um
-# The region is inclusive: its members stay inside, and other cells may
-# still use the room that they leave.
+# The region is inclusive, so its members stay inside. The placer still
+# keeps every other cell out of it, so each bound is sized to what it holds.
 proc bound_cells {name insts boxes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -92,7 +92,6 @@ foreach inst $spares {
 # location order, then the core flops that stand in its bank's column of
 # the channel, then its bank chain. A chain so enters a bank from the
 # bank's own column wherever that column holds a flop.
-set bank_column {}
 set column_spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "icc_bank"} {

@@ -38,7 +38,6 @@ set gather_rows 8
 set planned_bus_columns {2 3}
 set planned_bus_layers M4-M7
 
-
 # Spare groups of release 1.1, with a scan flop in place of the plain one
 set spare_spots {
   12 30    30 30    48 30    66 30
