@@ -352,6 +352,24 @@ gcell edges over real capacity. Area is the die.
      -
      -
      - 199,372 um2
+   * - `900 MHz grade top <2026-12-27-grade900-top.rst>`_
+     - ``icc_top``, base
+     - routed, ECO and views
+     - +0.012 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 199,372 um2
+   * - same
+     - ``icc_top``, final
+     - routed, ECO and views
+     - +0.021 ns
+     - 0
+     - +0.007 ns
+     - 0
+     - 0
+     - 199,372 um2
 
 The run record `Release 1.2 bench at other core periods
 <2026-12-27-bench-periods.rst>`_ holds testbench and sign-off function runs
@@ -362,3 +380,5 @@ The pictures in ``img/`` are the flow's pictures (``flow/picture.tcl``, in
 ``convert final.png -resize 1200x -colors 64`` (500 wide for a bank). The
 pictures of used spares (``img/*_spares_12.png``) are
 ``scripts/picture_eco.py``'s, as written.
+The grade tops' pictures (``img/grade900*_top.png``) are drawn at that size by
+``flow/grade900/top/picture.tcl``, with the supply nets hidden.
