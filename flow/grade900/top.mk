@@ -1,12 +1,4 @@
 # 900 MHz grade: top layout of both revisions
-#
-# Run from the repository root: make grade900-top-final grade900f-top-final
-# The base revision is built from build/grade900/src into
-# build/grade900/icc_top, the final from build/grade900f/src into
-# build/grade900f/icc_top, both on the grade's bank in build/grade900/icc_bank
-# and against the matching release 1.2 reference. A stage is redone when
-# the hash of its inputs differs from its stamp. Included after
-# eco/grade900.mk.
 
 GRADE_TOP_SCRIPTS := flow/grade900/top
 GRADE_TOP_SDC := constraints/grade900/icc_top.sdc
@@ -283,6 +275,8 @@ GRADE_RELEASE_BUILD ?= build
 GRADE_BANK_NETLIST ?= $(GRADE_BANK_DIR)/final.v
 GRADE_BANK_SPEF ?= $(GRADE_BANK_DIR)/parasitics
 
+# The base revision from build/grade900/src, the final from build/grade900f/src,
+# both on the grade's bank in build/grade900/icc_bank
 $(eval $(call grade_top_rules,grade900,build/grade900,icc_top_900,$(GRADE900_PATCHES),flow/grade900/released/icc_top.def,r12))
 $(eval $(call grade_top_rules,grade900f,build/grade900f,icc_top_final_900,$(GRADE900F_PATCHES),flow/grade900/released/icc_top_final.def,r12f))
 
