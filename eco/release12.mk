@@ -117,24 +117,24 @@ r11-stray: r12-src r11-src
 	  echo "r11-stray: the stray-fill run did not fail on release 1.1"; exit 1; \
 	fi
 
-# Whole sign-off of release 1.2 from an empty build folder
+# Whole sign-off of release 1.2 from an empty build folder (make signoff-12)
 # It builds release 1.0's databases and the 1.1 bank and tops that the 1.2
 # stages start from, and signs off the 1.1 bank and both 1.2 tops with their
 # own scripts. The folder is emptied rather than removed, because build may
 # be a link. Each step runs whatever the earlier ones gave, and the target
 # fails at the end if any of them failed.
-SIGNOFF_STEPS := release10-databases signoff-bank-11 signoff-top-12 r12-scripts \
+SIGNOFF_12_STEPS := release10-databases signoff-bank-11 signoff-top-12 r12-scripts \
   signoff-top-final-12 r12f-scripts
-.PHONY: signoff release-function
-signoff:
+.PHONY: signoff-12 release-function
+signoff-12:
 	rm -rf build/*
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
+	for step in $(SIGNOFF_12_STEPS); do \
+	  echo "signoff-12: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: pass"
+	if [ -n "$$failed" ]; then echo "signoff-12: failed:$$failed"; exit 1; fi; \
+	echo "signoff-12: pass"
 
 # Function checks that CI leaves out, which the release run makes in a
 # checkout of its own beside make signoff: those of releases 1.0 and 1.1,

@@ -32,3 +32,62 @@ grade900-compare-macros-fixture:
 	  grep 'DIFF' $(GRADE900_CHECK_DIR)/macros/compare.log; \
 	  echo "grade900-compare-macros-fixture: the moved bank was rejected, as it must be"; \
 	fi
+
+# Floorplan and scan targets of the placed bank and both placed tops
+# The grade's top settings start from the released ones, which hold the
+# floorplan figures that the check reads.
+.PHONY: grade900-check-floorplan grade900-equiv-bank grade900-early-bank grade900-early-top \
+  grade900-early-top-final grade900-ci-flow
+grade900-check-floorplan:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py --level icc_bank \
+	  --def $(GRADE900_DIR)/icc_bank/place.def --netlist $(GRADE900_DIR)/icc_bank/icc_bank.v \
+	  --setup flow/grade900/bank/setup.tcl
+	for dir in $(GRADE900_DIR) $(GRADE900F_DIR); do \
+	  FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py --level icc_top --def $$dir/icc_top/place.def \
+	    --setup flow/top/setup.tcl --lef $(GRADE900_DIR)/icc_bank/icc_bank.lef || exit 1; \
+	done
+
+# Equivalence of the placed grade bank with its RTL
+# The released checks' make file runs alone on the grade's folder, so that
+# no released stage is asked to rebuild it.
+grade900-equiv-bank:
+	$(MAKE) --no-print-directory -f tools/tools.mk -f scripts/checks.mk BUILD_DIR=$(GRADE900_DIR) \
+	  BANK_DIR=$(GRADE900_DIR)/icc_bank BANK_RTL="$(addprefix $(GRADE900_DIR)/src/,$(BANK_RTL))" equiv-bank
+
+# Early sign-off of each level on its placed database
+grade900-early-bank:
+	signoff run signoff/icc_bank_900.toml -j $(SIGNOFF_CORES) --early $(GRADE900_DIR)/icc_bank/place.def \
+	  --out $(SIGNOFF_OUT)/early_icc_bank_900
+
+grade900-early-top:
+	signoff run signoff/icc_top_900.toml -j $(SIGNOFF_CORES) --early $(GRADE900_DIR)/icc_top/place.def \
+	  --out $(SIGNOFF_OUT)/early_icc_top_900
+
+grade900-early-top-final:
+	signoff run signoff/icc_top_final_900.toml -j $(SIGNOFF_CORES) --early $(GRADE900F_DIR)/icc_top/place.def \
+	  --out $(SIGNOFF_OUT)/early_icc_top_final_900
+
+# CI flow: the grade's bank to its views and both tops through placement,
+# which stop on their own checks, then every check after them, each run
+# whatever the others give
+GRADE900_CI_BUILD := grade900-src grade900f-src grade900-bank grade900-top-place grade900f-top-place
+GRADE900_CI_STEPS := grade900-check-floorplan grade900-bank-floorplan-fixture grade900-top-drop-in-fixture \
+  grade900-compare-macros-fixture grade900-equiv-bank grade900-early-bank grade900-early-top grade900-early-top-final
+grade900-ci-flow:
+	@start=$$(date +%s); failed=""; \
+	for step in $(GRADE900_CI_BUILD); do \
+	  begin=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || { echo "grade900-ci-flow: $$step FAILED"; exit 1; }; \
+	  echo "grade900-ci-flow: $$step took $$(( $$(date +%s) - begin )) s"; \
+	done; \
+	for step in $(GRADE900_CI_STEPS); do \
+	  begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "grade900-ci-flow: $$step passed in $$(( $$(date +%s) - begin )) s"; \
+	  else \
+	    echo "grade900-ci-flow: $$step FAILED after $$(( $$(date +%s) - begin )) s"; failed="$$failed $$step"; \
+	  fi; \
+	done; \
+	echo "grade900-ci-flow: $$(( $$(date +%s) - start )) s in all"; \
+	if [ -n "$$failed" ]; then echo "grade900-ci-flow: failed:$$failed"; exit 1; fi; \
+	echo "grade900-ci-flow: pass"

@@ -271,9 +271,10 @@ endef
 # Build folder of release 1.2, whose routed tops the mouth figures compare with
 GRADE_RELEASE_BUILD ?= build
 
-# The bank's routed netlist and extracted parasitics for flat timing
-GRADE_BANK_NETLIST ?= $(GRADE_BANK_DIR)/final.v
-GRADE_BANK_SPEF ?= $(GRADE_BANK_DIR)/parasitics
+# The bank's routed netlist and extracted parasitics for flat timing, from
+# the bank's whole sign-off run
+GRADE_BANK_NETLIST ?= $(SIGNOFF_OUT)/icc_bank_900/layout/final.v
+GRADE_BANK_SPEF ?= $(SIGNOFF_OUT)/icc_bank_900/parasitics
 
 # The base revision from build/grade900/src, the final from build/grade900f/src,
 # both on the grade's bank in build/grade900/icc_bank
