@@ -28,6 +28,7 @@ include flow/study900/routed.mk
 include flow/study900/trial.mk
 include flow/grade900/top.mk
 include eco/grade900_release.mk
+include eco/handoff900.mk
 
 .PHONY: ci function-ci function-bank function-top function-top-final signoff-bank signoff-top \
   function-bank-11 function-top-11 function-top-final-11 function-top-12 function-top-final-12 function-10-11
