@@ -62,6 +62,28 @@ from their own commits (README, section Status).
 
 The handoff stays under ``build/`` and is not committed.
 
+900 MHz grade: what changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 900 MHz grade, for DDR5-7200 channels, is release 1.2's function in both
+revisions, laid out again from RTL on release 1.2's outlines, pins,
+partition ports and bank places. For you, three things change:
+
+* **Core clock.** ``clk`` runs at 1.111 ns (900 MHz) at the same slow
+  corner. ``reg_clk`` stays at 10 ns and scan shifts at 10 ns. The port
+  budgets are the same absolute delays as release 1.2's, so your timing
+  arcs to the block keep their values.
+* **SRAM power at full load.** The grid and IR drop are judged at 1.69 mW
+  for each 256x128 SRAM and 0.34 mW for each 64x21 SRAM, the 800 MHz figures
+  scaled to 900 MHz.
+* **Hit latency.** It stays at 8 cycles from the counter request port to the
+  response port without contention (sign-off's testbench on the grade's
+  sources), which is now 8.89 ns.
+
+Registers, ``ID`` values, handshakes, pins and the hand-off's file names are
+those of release 1.2. The grade's hand-off is ``make handoff-900``, into
+``build/handoff/base-900/`` and ``build/handoff/final-900/``.
+
 Release 1.2: what changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
