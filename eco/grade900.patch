@@ -1,3 +1,76 @@
+diff --git a/rtl/top/icc_dram_end.sv b/rtl/top/icc_dram_end.sv
+index 502bc87..85d28fd 100644
+--- a/rtl/top/icc_dram_end.sv
++++ b/rtl/top/icc_dram_end.sv
+@@ -35,7 +35,9 @@ module icc_dram_end (
+   logic [6:0] tag_q;
+   logic [6:0] outstanding_tag_q;
+   logic       outstanding_q;
+-  logic       landing_load;
++  logic [7:0] fill_tag_q;
++  logic       landing_match;
++  logic       landing_open;
+   logic       landing_clk;
+   logic       request_sent;
+ 
+@@ -62,7 +64,7 @@ module icc_dram_end (
+       if (request_sent && !dram_req_data[39]) begin
+         outstanding_q     <= 1'b1;
+         outstanding_tag_q <= dram_req_data[38:32];
+-      end else if (landing_load) begin
++      end else if (landing_match) begin
+         outstanding_q <= 1'b0;
+       end
+     end
+@@ -75,21 +77,11 @@ module icc_dram_end (
+ 
+   assign dram_req_valid = request_valid_q & rst_n;
+ 
+-  // the leaf path sets the ready; keep the sequencer's own fill
++  // the leaf path sets the ready
+   assign dram_fill_ready = fill_ready & rst_n;
+-  assign landing_load    = dram_fill_valid && dram_fill_ready && outstanding_q
+-                        && (dram_fill_data[519:512] == {1'b0, outstanding_tag_q});
+-
+-  always_ff @(posedge clk) begin
+-    if (!rst_n) begin
+-      fetch_done <= 1'b0;
+-    end else begin
+-      fetch_done <= landing_load;
+-    end
+-  end
+ 
+   // a fill was transferred at the last edge, whatever its tag, for the
+-  // stray-fill status
++  // landing match and the stray-fill status
+   // The core reset gates only the port's ready, and it holds the status bit
+   // clear by itself, so the register takes the leaf path's ready ungated and
+   // needs no reset of its own.
+@@ -97,10 +89,22 @@ module icc_dram_end (
+     fill_taken <= dram_fill_valid && fill_ready;
+   end
+ 
+-  // sequencer's landing register
++  // register the fill's tag, then match it with the sequencer's fetch
++  always_ff @(posedge clk) begin
++    fill_tag_q <= dram_fill_data[519:512];
++  end
++
++  assign landing_match = fill_taken && outstanding_q && (fill_tag_q == {1'b0, outstanding_tag_q});
++  assign fetch_done    = landing_match;
++
++  // The sequencer's landing register is clocked at every edge while its fetch is outstanding,
++  // up to the edge that transfers the matching fill, so the gate's enable comes from registers
++  // alone. The sequencer reads the register only after fetch_done.
++  assign landing_open = outstanding_q && !landing_match;
++
+   icc_clock_gate u_landing_gate (
+     .clk       (clk),
+-    .enable    (landing_load),
++    .enable    (landing_open),
+     .scan_en   (scan_en),
+     .gated_clk (landing_clk)
+   );
 diff --git a/rtl/top/icc_reenc_queue.sv b/rtl/top/icc_reenc_queue.sv
 index 9c24c39..1887f77 100644
 --- a/rtl/top/icc_reenc_queue.sv
