@@ -71,6 +71,93 @@ index 502bc87..85d28fd 100644
      .scan_en   (scan_en),
      .gated_clk (landing_clk)
    );
+diff --git a/rtl/top/icc_ingress.sv b/rtl/top/icc_ingress.sv
+index bf6e37f..cfed044 100644
+--- a/rtl/top/icc_ingress.sv
++++ b/rtl/top/icc_ingress.sv
+@@ -42,6 +42,8 @@ module icc_ingress #(
+   logic [2:0] credits_q [8];
+   logic [2:0] target_bank;
+   logic [7:0] spend;
++  logic [7:0] spent;
++  logic [2:0] available [8];
+   logic [7:0] bank_open;
+   logic [7:0] bank_spare;
+   logic       ready_d;
+@@ -54,18 +56,27 @@ module icc_ingress #(
+   // pick a slot for a walk command while the port is closed
+   assign command_ack = command_request & !ready_q & rst_n;
+ 
+-  // spend and return credits
++  // steer an accepted request to its bank
+   always_comb begin
+     for (int b = 0; b < 8; b++) begin
+       spend[b] = accept && (target_bank == 3'(b));
+     end
+   end
+ 
++  // The counters take a request's credit off one cycle late, from the REQ bus register, so the
++  // port reaches no adder. The credit of the request in that register is still counted.
++  always_comb begin
++    for (int b = 0; b < 8; b++) begin
++      spent[b]     = req_valid[b] && !req_data[0];
++      available[b] = credits_q[b] - {2'b0, spent[b]};
++    end
++  end
++
+   // decide whether every bank still holds a credit after this edge, with the port's valid last
+   always_comb begin
+     for (int b = 0; b < 8; b++) begin
+-      bank_open[b]  = (credits_q[b] != 3'd0) || credit_return[b];
+-      bank_spare[b] = (credits_q[b] > 3'd1) || ((credits_q[b] == 3'd1) && credit_return[b]);
++      bank_open[b]  = (available[b] != 3'd0) || credit_return[b];
++      bank_spare[b] = (available[b] > 3'd1) || ((available[b] == 3'd1) && credit_return[b]);
+     end
+   end
+ 
+@@ -81,12 +92,12 @@ module icc_ingress #(
+     end else begin
+       ready_q <= ready_d;
+       for (int b = 0; b < 8; b++) begin
+-        credits_q[b] <= credits_q[b] - {2'b0, spend[b]} + {2'b0, credit_return[b]};
++        credits_q[b] <= available[b] + {2'b0, credit_return[b]};
+       end
+     end
+   end
+ 
+-  // load the REQ bus register from the port or the walk tracker
++  // load the REQ bus valids from the port or the walk tracker
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       req_valid <= '0;
+@@ -100,18 +111,16 @@ module icc_ingress #(
+   // look up the way mask of the request's key ID
+   assign way_mask = key_ways[{cnt_req_data[54:49], 2'b00} +: 4];
+ 
+-  // The mask bits are loaded in every cycle in which the port is ready, whatever its valid, so
+-  // that the late port inputs pass only the table's multiplexer and one gate. A bank reads them
+-  // only with a request, and a walk command, sent while the port is not ready, gets zero.
++  // The REQ bus data takes the port in every cycle in which the port is ready, whatever its
++  // valid, so the port's valid reaches no load enable and the key ID passes only the table's
++  // multiplexer. A bank reads the data only with a valid, and a walk command is loaded while
++  // the port is not ready.
+   always_ff @(posedge clk) begin
+-    req_data[11:8] <= ready_q ? way_mask : 4'b0000;
+-    if (accept) begin
+-      req_data[51:12] <= {cnt_req_data[11:6], cnt_req_data[35:15], cnt_req_data[48:36]};
+-      req_data[7:0]   <= {cnt_req_data[54:49], cnt_req_data[55], 1'b0};
+-    end else if (command_ack) begin
+-      req_data[51:12] <= '0;
+-      req_data[7:0]   <= {2'b0, command_entry, command_code, 1'b1};
+-    end
++    if (ready_q)
++      req_data <= {cnt_req_data[11:6], cnt_req_data[35:15], cnt_req_data[48:36], way_mask,
++                   cnt_req_data[54:49], cnt_req_data[55], 1'b0};
++    else
++      req_data <= {46'b0, command_entry, command_code, 1'b1};
+   end
+ 
+   // report when every credit is home
 diff --git a/rtl/top/icc_reenc_queue.sv b/rtl/top/icc_reenc_queue.sv
 index c648806..1887f77 100644
 --- a/rtl/top/icc_reenc_queue.sv
