@@ -211,7 +211,7 @@ index bf6e37f..cfed044 100644
  
    // report when every credit is home
 diff --git a/rtl/top/icc_leaf_path.sv b/rtl/top/icc_leaf_path.sv
-index 310b83a..0970a2f 100644
+index 310b83a..720a0de 100644
 --- a/rtl/top/icc_leaf_path.sv
 +++ b/rtl/top/icc_leaf_path.sv
 @@ -19,8 +19,8 @@ module icc_leaf_path #(
@@ -236,7 +236,19 @@ index 310b83a..0970a2f 100644
    input  logic         result_valid,
    input  logic [1:0]   result_buffer,
    input  logic [63:0]  result_mac,
-@@ -63,14 +63,12 @@ module icc_leaf_path #(
+@@ -47,9 +47,10 @@ module icc_leaf_path #(
+   input  logic [2:0]   error_entry,
+   output logic         error_ack,
+ 
+-  // FILL bus
++  // FILL bus, the data in two copies: columns 0 and 1, and columns 2 and 3
+   output logic [7:0]   fill_valid,
+   output logic [70:0]  fill_data,
++  output logic [70:0]  fill_data_east,
+ 
+   output logic         integrity_error,
+   output logic         idle
+@@ -63,14 +64,12 @@ module icc_leaf_path #(
      LANDED,
      WAITING,
      GRANTED,
@@ -251,7 +263,7 @@ index 310b83a..0970a2f 100644
    logic [7:0][FILL_ENTRIES-1:0] record_clk;
    logic [7:0][FILL_ENTRIES-1:0] record_load;
    logic [20:0] record_leaf_q  [8][FILL_ENTRIES];
-@@ -117,6 +115,7 @@ module icc_leaf_path #(
+@@ -117,6 +116,7 @@ module icc_leaf_path #(
    /* verilator lint_on UNUSEDSIGNAL */
    logic [2:0] claim_bank;
    logic [2:0] claim_entry;
@@ -259,7 +271,7 @@ index 310b83a..0970a2f 100644
    logic       claim_hit;
    logic       claim_take;
    logic [20:0] claim_leaf;
-@@ -126,6 +125,7 @@ module icc_leaf_path #(
+@@ -126,6 +126,7 @@ module icc_leaf_path #(
    // verify and result
    logic [1:0]  verify_pick;
    logic [63:0] buffer_mac;
@@ -267,7 +279,15 @@ index 310b83a..0970a2f 100644
    logic        result_take;
    logic        result_fail;
    logic        error_q;
-@@ -162,14 +162,14 @@ module icc_leaf_path #(
+@@ -141,6 +142,7 @@ module icc_leaf_path #(
+   logic       stream_start_error;
+   logic       stream_start_buffer;
+   logic [1:0] stream_pick;
++  logic [70:0] fill_beat;
+ 
+   // find a free parent register
+   always_comb begin
+@@ -162,14 +164,14 @@ module icc_leaf_path #(
    assign claim_entry = claim_tag[2:0];
  
    always_comb begin
@@ -284,7 +304,7 @@ index 310b83a..0970a2f 100644
            claim_leaf   = record_leaf_q[b][e];
            claim_minor  = record_minor_q[b][e];
            claim_parent = record_parent_q[b][e];
-@@ -178,6 +178,9 @@ module icc_leaf_path #(
+@@ -178,6 +180,9 @@ module icc_leaf_path #(
      end
    end
  
@@ -294,7 +314,7 @@ index 310b83a..0970a2f 100644
    assign claim_take = landed_q && claim_hit;
  
    // the fill that landed at the last edge found its record
-@@ -229,22 +232,17 @@ module icc_leaf_path #(
+@@ -229,22 +234,17 @@ module icc_leaf_path #(
      end
    end
  
@@ -320,7 +340,7 @@ index 310b83a..0970a2f 100644
          end
        end
      end
-@@ -377,8 +375,11 @@ module icc_leaf_path #(
+@@ -377,8 +377,11 @@ module icc_leaf_path #(
                              node_q[verify_pick][223:128], node_q[verify_pick][95:0]};
  
    // compare the result with the fetched node's MAC
@@ -333,7 +353,7 @@ index 310b83a..0970a2f 100644
    assign result_fail = result_take && (result_mac != buffer_mac);
  
    always_ff @(posedge clk) begin
-@@ -433,8 +434,6 @@ module icc_leaf_path #(
+@@ -433,8 +436,6 @@ module icc_leaf_path #(
            state_q[k] <= WAITING;
          else if (verify_grant && verify_pick == 2'(k))
            state_q[k] <= GRANTED;
@@ -342,6 +362,26 @@ index 310b83a..0970a2f 100644
          else if (result_take && result_buffer == 2'(k))
            state_q[k] <= VERIFIED;
          else if (stream_start_buffer && stream_pick == 2'(k))
+@@ -478,10 +479,16 @@ module icc_leaf_path #(
+     end
+   end
+ 
++  assign fill_beat = {!stream_pass_q && (beat_q == 3'd7), stream_entry_q, beat_q,
++                      stream_is_error_q ? 64'b0 : node_q[stream_buffer_q][64*beat_q +: 64]};
++
++  // The banks of columns 2 and 3 take the beat from a copy of the data register, which the
++  // layout places at the channel mouth. Synthesis must keep both copies.
+   always_ff @(posedge clk) begin
+-    if (stream_active_q)
+-      fill_data <= {!stream_pass_q && (beat_q == 3'd7), stream_entry_q, beat_q,
+-                    stream_is_error_q ? 64'b0 : node_q[stream_buffer_q][64*beat_q +: 64]};
++    if (stream_active_q) begin
++      fill_data      <= fill_beat;
++      fill_data_east <= fill_beat;
++    end
+   end
+ 
+   assign idle = !fetches_outstanding && (&free_now) && !stream_active_q;
 diff --git a/rtl/top/icc_mac_end.sv b/rtl/top/icc_mac_end.sv
 index 46b8670..d794d73 100644
 --- a/rtl/top/icc_mac_end.sv
@@ -522,10 +562,18 @@ index c648806..1887f77 100644
  
  endmodule
 diff --git a/rtl/top/icc_top.sv b/rtl/top/icc_top.sv
-index 4784852..5dd2c73 100644
+index 4784852..bfcda03 100644
 --- a/rtl/top/icc_top.sv
 +++ b/rtl/top/icc_top.sv
-@@ -115,10 +115,10 @@ module icc_top (
+@@ -62,6 +62,7 @@ module icc_top (
+   logic [51:0]     req_data;
+   logic [7:0]      fill_valid;
+   logic [70:0]     fill_data;
++  logic [70:0]     fill_data_east;
+   logic [7:0]      rsp_grant;
+   logic [7:0]      bank_cnt_credit;
+   logic [7:0]      bank_rsp_request;
+@@ -115,10 +116,10 @@ module icc_top (
    logic         parent_end;
    logic         record_ready;
    logic         fetches_outstanding;
@@ -540,7 +588,43 @@ index 4784852..5dd2c73 100644
    logic         error_request;
    logic         error_ack;
    logic         leaf_fill_ready;
-@@ -487,8 +487,8 @@ module icc_top (
+@@ -268,7 +269,7 @@ module icc_top (
+     .req_data    (req_data),
+     .cnt_credit  (bank_cnt_credit[2]),
+     .fill_valid  (fill_valid[2]),
+-    .fill_data   (fill_data),
++    .fill_data   (fill_data_east),
+     .rsp_request (bank_rsp_request[2]),
+     .rsp_grant   (rsp_grant[2]),
+     .rsp_valid   (bank_rsp_valid[2]),
+@@ -289,7 +290,7 @@ module icc_top (
+     .req_data    (req_data),
+     .cnt_credit  (bank_cnt_credit[3]),
+     .fill_valid  (fill_valid[3]),
+-    .fill_data   (fill_data),
++    .fill_data   (fill_data_east),
+     .rsp_request (bank_rsp_request[3]),
+     .rsp_grant   (rsp_grant[3]),
+     .rsp_valid   (bank_rsp_valid[3]),
+@@ -352,7 +353,7 @@ module icc_top (
+     .req_data    (req_data),
+     .cnt_credit  (bank_cnt_credit[6]),
+     .fill_valid  (fill_valid[6]),
+-    .fill_data   (fill_data),
++    .fill_data   (fill_data_east),
+     .rsp_request (bank_rsp_request[6]),
+     .rsp_grant   (rsp_grant[6]),
+     .rsp_valid   (bank_rsp_valid[6]),
+@@ -373,7 +374,7 @@ module icc_top (
+     .req_data    (req_data),
+     .cnt_credit  (bank_cnt_credit[7]),
+     .fill_valid  (fill_valid[7]),
+-    .fill_data   (fill_data),
++    .fill_data   (fill_data_east),
+     .rsp_request (bank_rsp_request[7]),
+     .rsp_grant   (rsp_grant[7]),
+     .rsp_valid   (bank_rsp_valid[7]),
+@@ -487,8 +488,8 @@ module icc_top (
      .parent_end          (parent_end),
      .record_ready        (record_ready),
      .fetches_outstanding (fetches_outstanding),
@@ -551,7 +635,7 @@ index 4784852..5dd2c73 100644
      .dram_fill_valid     (dram_fill_valid),
      .dram_fill_data      (dram_fill_data),
      .fill_ready          (leaf_fill_ready),
-@@ -499,8 +499,8 @@ module icc_top (
+@@ -499,8 +500,8 @@ module icc_top (
      .verify_parent       (verify_parent),
      .verify_counters     (verify_counters),
      .verify_grant        (verify_grant),
@@ -562,7 +646,15 @@ index 4784852..5dd2c73 100644
      .result_valid        (leaf_result),
      .result_buffer       (leaf_result_buffer),
      .result_mac          (leaf_result_mac),
-@@ -552,8 +552,8 @@ module icc_top (
+@@ -510,6 +511,7 @@ module icc_top (
+     .error_ack           (error_ack),
+     .fill_valid          (fill_valid),
+     .fill_data           (fill_data),
++    .fill_data_east      (fill_data_east),
+     .integrity_error     (leaf_error),
+     .idle                (leaf_idle)
+   );
+@@ -552,8 +554,8 @@ module icc_top (
      .fetch_done      (fetch_done),
      .fill_taken      (fill_taken),
      .landing         (landing),
@@ -573,7 +665,7 @@ index 4784852..5dd2c73 100644
      .idle            (dram_idle)
    );
  
-@@ -582,8 +582,8 @@ module icc_top (
+@@ -582,8 +584,8 @@ module icc_top (
      .verify_parent  (verify_parent),
      .verify_counters (verify_counters),
      .verify_grant   (verify_grant),
