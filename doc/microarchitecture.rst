@@ -582,3 +582,288 @@ and the base top drives the mask bits to zero.
 Synthesis at the slow corner gives the final top 28,419 cells against
 25,271 for the base top, 3,148 more. Counted over the unique logic, the top
 and one bank, that is 6.5%.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade runs ``clk`` at 1.111 ns with release 1.2's function in
+both revisions. Its RTL is release 1.2's with one set of changes for each
+revision, all of them in the top. The bank, the buses between the
+partitions, the ID register values and the behaviour at every port are those
+of release 1.2. Each change answers a path of the run record "900 MHz timing
+study" (section Worst paths), timed on the routed 1.2 databases at 1.111 ns
+at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - path in the study
+     - class
+     - slack (ps)
+   * - re-encryption queue
+     - ``reenc_req_ready`` to ``u_reenc_queue.reenc_req_data[2]``
+     - port paths
+     - -81.7
+   * - landing clock gate
+     - ``dram_fill_data[517]`` to the enable of ``u_dram_end.u_landing_gate``
+     - port paths
+     - -97.5
+   * - credit counters
+     - ``cnt_req_data[13]`` to ``u_ingress.credits_q[4][2]``
+     - port paths
+     - -81.3
+   * - link ends and leaf path
+     - none named, part of the 253 failing port endpoints of the base top
+     - port paths
+     -
+   * - FILL data copy, final revision
+     - ``u_leaf_path.fill_data[13]`` to ``u_bank3/fill_data[13]``
+     - leaf path and landing
+     - -85.8
+
+Re-encryption queue
+~~~~~~~~~~~~~~~~~~~
+
+The port register carries its own transfer number in bits 99:97, so the
+queue keeps no transfer counter and no busy flag. The next transfer and its
+stop form are selected from that number, the old counters and the stop
+register. ``reenc_req_ready`` reaches only the valid register, which falls
+after the fifth transfer, and the load select of the 100-bit data register,
+which is ``start`` or a transfer at the port. The walk tracker learns of the
+end of a request from the fall of the valid register, in the cycle after the
+fifth transfer as before, and every transfer leaves at the edge of release
+1.2.
+
+The ready cannot be registered on its own. A queue that sees the ready a
+cycle late learns of each transfer a cycle late, so it must leave the port
+idle in the cycle after every transfer. The testbench checks that a request
+held after its second transfer is still offered, and the runs
+``overflow_leaf`` and ``stop_in_flight`` failed that check on such a queue.
+
+Landing clock gate
+~~~~~~~~~~~~~~~~~~
+
+The DRAM end registers the fill's tag straight from the port
+(``fill_tag_q``) and compares it in the next cycle with the tag of the
+sequencer's outstanding fetch. The match is ``fetch_done``, high in the cycle
+in which release 1.2's registered ``fetch_done`` was high, and it clears the
+outstanding flag one edge later. The landing gate is enabled while the
+sequencer's fetch is outstanding and not yet matched, from registers alone,
+so the gate's early clock and its setup no longer count against the fill
+port. The landing register then takes the fill port at every edge of that
+window and keeps the fill of the matching edge. The sequencer reads it only
+after ``fetch_done`` and before its next fetch. Note that the 512 landing
+flops are now clocked in every cycle of a sequencer fetch's DRAM latency.
+
+Credit counters and the REQ bus register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The credit counters take a request's credit off one cycle after its accept,
+from the REQ bus register (a bank's valid with bit 0 clear). The ready
+decision subtracts the credit of the request in that register, so
+``cnt_req_ready`` follows the edges of release 1.2 and the credit loop stays
+at four cycles. The REQ bus data register loads the port in every cycle in
+which ``cnt_req_ready`` is high and the walk command otherwise, so the port's
+valid reaches no load enable. A bank reads the REQ bus data only with its
+valid.
+
+Link ends and leaf path
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``dram_req_ready`` and ``mac_req_ready`` set only the valid and outstanding
+flags of their link end. Each end takes the outstanding tag while the
+sequencer's request waits in its register, because no other sequencer
+request enters the register before the result. The MAC result register loads
+the port in every cycle, and only its valid follows the handshake.
+
+The leaf path keeps no sent flag for its records and no verifying state for
+its landing buffers. A record takes a fill once its fetch no longer waits in
+the fetch register, and a granted buffer takes a MAC result once its verify
+no longer waits in the MAC request register. These are the edges at which the
+flag and the state changed in release 1.2.
+
+FILL data copy
+~~~~~~~~~~~~~~
+
+In the final revision the leaf path loads each FILL beat into two 71-bit
+registers at once. ``fill_data`` drives banks 0, 1, 4 and 5, and
+``fill_data_east`` drives banks 2, 3, 6 and 7 and is placed at the channel
+mouth, which takes the west region's wire to column 3 off the register's
+cycle. Synthesis must keep both registers, although they are equal. The base
+revision keeps one register, because its paths to column 3 pass.
+
+Ports
+~~~~~
+
+The table gives, for each port of the grade's top, the register that drives
+it or the first registers it reaches, and what lies between. A reset gate is
+the AND with the domain's synchronized reset. A handshake gate is the AND of
+the port with the block's own registered valid or ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - driver, or first registers
+     - between
+   * - ``cnt_req_ready``
+     - ``u_ingress.ready_q``
+     - reset gate
+   * - ``cnt_rsp_valid``
+     - ``u_rsp_return.port_valid_q``
+     - reset gate
+   * - ``cnt_rsp_data``
+     - ``u_rsp_return.cnt_rsp_data``
+     - nothing
+   * - ``dram_req_valid``
+     - ``u_dram_end.request_valid_q``
+     - reset gate
+   * - ``dram_req_data``
+     - ``u_dram_end.dram_req_data``
+     - nothing
+   * - ``dram_fill_ready``
+     - ``u_leaf_path.fill_ready_q``
+     - reset gate
+   * - ``mac_req_valid``
+     - ``u_mac_end.request_valid_q``
+     - reset gate
+   * - ``mac_req_data``
+     - ``u_mac_end.mac_req_data``
+     - nothing
+   * - ``mac_rsp_ready``
+     - ``u_mac_end.result_ready_q``
+     - reset gate
+   * - ``reenc_req_valid``
+     - ``u_reenc_queue.valid_q``
+     - reset gate
+   * - ``reenc_req_data``
+     - ``u_reenc_queue.reenc_req_data``
+     - nothing
+   * - ``reg_ack``
+     - ``u_reg_port.ack_q``
+     - reset gate of the register domain
+   * - ``reg_rdata``
+     - ``u_reg_port.reg_rdata``
+     - nothing
+   * - ``scan_out``
+     - tied to 0, the chains' last flops after stitching
+     - nothing
+   * - ``clk``, ``reg_clk``
+     - the clock trees and their gates
+     -
+   * - ``rst_n``
+     - ``u_core_reset`` and each bank's own synchronizer, asynchronous clear
+     - nothing
+   * - ``reg_rst_n``
+     - ``u_reg_reset`` and ``u_crossing_reset``, asynchronous clear
+     - nothing
+   * - ``cnt_req_valid``
+     - ``u_ingress.req_valid``, ``u_ingress.ready_q``, ``u_rsp_return.accept_q``
+     - handshake gate, the bank decode and the spare-credit select
+   * - ``cnt_req_data[14:12]``
+     - ``u_ingress.req_valid``, ``u_ingress.ready_q``
+     - the bank decode and the spare-credit select
+   * - ``cnt_req_data[55:15]``, ``cnt_req_data[11:6]``
+     - ``u_ingress.req_data``
+     - its load select, from ``ready_q``
+   * - ``cnt_req_data[54:49]``, final revision
+     - ``u_ingress.req_data[11:8]`` as well
+     - the way-mask table's 64-to-1 select
+   * - ``cnt_req_data[5:0]``
+     - none, not read
+     -
+   * - ``cnt_rsp_ready``
+     - ``u_rsp_return.port_valid_q``, ``cnt_rsp_data``, the return FIFO's pointers, ``returned_q``
+     - the port register's load select
+   * - ``dram_req_ready``
+     - ``u_dram_end.request_valid_q``, ``outstanding_q``
+     - handshake gate
+   * - ``dram_fill_valid``
+     - ``u_dram_end.fill_taken``, the landing state of ``u_leaf_path``, its ``allocate_q``, ``fill_ready_q`` and the enables of its four buffer clock gates
+     - handshake gate, the leaf-tag decode of bits 519:518 and the buffer allocation
+   * - ``dram_fill_data[519:512]``
+     - ``u_dram_end.fill_tag_q``, the buffer tags of ``u_leaf_path``, and for bits 519:518 the leaf path's registers above
+     - nothing, and for bits 519:518 the leaf-tag decode
+   * - ``dram_fill_data[511:0]``
+     - ``u_dram_end.landing``, ``u_leaf_path`` buffer nodes
+     - nothing
+   * - ``mac_req_ready``
+     - ``u_mac_end.request_valid_q``, ``outstanding_q``
+     - handshake gate
+   * - ``mac_rsp_valid``
+     - ``u_mac_end.result_valid_q``
+     - handshake gate
+   * - ``mac_rsp_data``
+     - ``u_mac_end.result_q``
+     - nothing
+   * - ``reenc_req_ready``
+     - ``u_reenc_queue.valid_q``, ``reenc_req_data``
+     - handshake gate, the last-transfer term and the load select
+   * - ``reg_req``
+     - ``u_reg_port.request_q``
+     - its synchronous reset
+   * - ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``u_reg_port.write_q``, ``address_q``, ``wdata_q``
+     - nothing
+   * - ``scan_en``, ``test_mode``
+     - the clock gates' test pins, the reset synchronizers and every bank
+     - the reset synchronizers' OR, static in functional use
+   * - ``scan_in``
+     - each bank's chain inputs, and the register domain's chain after stitching
+     - nothing
+
+Logic stays next to these ports for the reasons below.
+
+* Every valid and ready output and ``reg_ack`` leave through the reset
+  gate, so that they fall as soon as the reset is asserted, without waiting
+  for a clock edge (interface specification, section Resets). The testbench
+  checks them at the first edge after ``rst_n`` falls.
+* ``cnt_req_valid`` and the bank field reach the REQ bus valids through the
+  bank decode. Moving the decode behind a register would put it on the
+  channel's path to the banks, where the final's paths to column 3 already
+  miss.
+* ``cnt_req_ready`` must fall at the edge after a request that takes a
+  bank's last credit, so the ready register sees the accept and the bank's
+  spare credit. A ready one cycle late would need a fifth credit, which the
+  bank's four-entry FIFO does not have, or would leave idle cycles in a run
+  of writes to one leaf.
+* ``cnt_rsp_ready``, ``reenc_req_ready``, ``dram_req_ready`` and
+  ``mac_req_ready`` end the offer at the edge of each transfer, and the
+  response and re-encryption port registers take their next item at that
+  edge, so that one item leaves per cycle.
+* ``dram_fill_ready`` must fall at the edge after the fill that takes the
+  last free landing buffer, and each leaf fill lands in the buffer chosen at
+  the previous edge, so the fill's valid and leaf-tag bits reach the landing
+  state and the buffers' clock gates. Gate enables from registers alone would
+  clock 520 flops in every cycle in which a buffer is free.
+* In the final revision, the way mask travels with the request on the REQ
+  bus, which each bank registers at its pin. A look-up behind the ingress
+  register would add a cycle to the hit path.
+
+Latency
+~~~~~~~
+
+The grade adds no cycle to the hit path. The same-node compare, increment
+and merge stay in one cycle, the credit loop stays at four cycles, and the
+request pipeline is the one of section Request pipeline. The testbench at
+1.111 ns gives these figures in both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - bound
+   * - hit latency (cycles)
+     - 8
+     - at most 9
+   * - idle response cycles in back-to-back writes to one leaf
+     - 0
+     - 0
+   * - throughput with hits spread across banks (%)
+     - 100
+     - at least 100
+   * - outstanding misses per bank
+     - 5
+     - at least 5
