@@ -33,17 +33,19 @@ include eco/handoff900.mk
 .PHONY: ci function-ci function-bank function-top function-top-final signoff-bank signoff-top \
   function-bank-11 function-top-11 function-top-final-11 function-top-12 function-top-final-12 function-10-11
 
-# Continuous integration: the function checks of release 1.2, the 1.1 bank
-# with spares and both 1.2 tops, then the bank's flow through global placement
-# with its checks. The function checks of releases 1.0 and 1.1 run in the
-# release run (make signoff) through function-10-11. Sign-off's bench runs
-# at 1.25 ns; bench12-ci runs the 19 runs of both 1.2 revisions at 1.111 ns,
-# whose ratio to reg_clk's period is not whole, and bench12-copies-check
-# compares the committed 1.2 testbenches with fresh copies (eco/bench12.mk).
-ci: function-ci ci-flow
+# Continuous integration: the function checks of the 900 MHz grade, the bank
+# through the base top and both tops, with the tops' fault patches, at
+# 1.111 ns, then the grade's flow: the bank to its views and both tops
+# through placement, with their checks and early sign-off. grade900-bench
+# and grade900f-bench run all 19 runs of each revision's locked testbench on
+# the grade's sources, and grade900-locked compares the testbenches in the
+# patched trees with the locked copies. bench12-copies-check compares the
+# committed 1.2 testbenches with fresh copies (eco/bench12.mk). The function
+# checks of releases 1.0 to 1.2 run in make release-function.
+ci: function-ci grade900-ci-flow
 
-function-ci: function-bank-11 function-top-12 function-top-final-12 bench12-ci \
-  bench12-copies-check bench12-copies-check-fixture
+function-ci: function-bank-900 function-top-900 function-top-final-900 grade900-bench grade900f-bench \
+  grade900-locked grade900-locked-fixture bench12-copies-check bench12-copies-check-fixture
 
 function-10-11: function-bank function-top function-top-final function-top-11 function-top-final-11
 
@@ -74,17 +76,17 @@ function-top-12: r12-src
 function-top-final-12: r12f-src
 	signoff run signoff/icc_top_final_12.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top_final_12 -j $(SIGNOFF_CORES)
 
-# The 900 MHz grade: the bank through the base top, and both tops, each on
-# its revision's grade sources
+# The 900 MHz grade: the bank through the base top, and both tops with their
+# fault patches, each on its revision's grade sources
 .PHONY: function-bank-900 function-top-900 function-top-final-900
 function-bank-900: grade900-src
 	signoff run signoff/icc_bank_900.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_bank_900 -j $(SIGNOFF_CORES)
 
 function-top-900: grade900-src
-	signoff run signoff/icc_top_900.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top_900 -j $(SIGNOFF_CORES)
+	signoff run signoff/icc_top_900.toml --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/ci_icc_top_900 -j $(SIGNOFF_CORES)
 
 function-top-final-900: grade900f-src
-	signoff run signoff/icc_top_final_900.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_icc_top_final_900 -j $(SIGNOFF_CORES)
+	signoff run signoff/icc_top_final_900.toml --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/ci_icc_top_final_900 -j $(SIGNOFF_CORES)
 
 # Own checks of the final revision, on its folder and its sign-off run, and
 # the comparison of its macros with the base
