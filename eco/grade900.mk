@@ -1,4 +1,4 @@
-# 900 MHz grade: the sources of both revisions
+# 900 MHz grade: the sources of both revisions, their locked bench and their faults
 #
 # Each revision's grade sources are its release 1.2 sources with the grade's
 # own patch applied last, so that releases 1.0 to 1.2 still build from this
@@ -101,3 +101,81 @@ grade900-locked-fixture: grade900-src
 	done; \
 	if [ -n "$$failed" ]; then echo "grade900-locked-fixture: wrong verdict for:$$failed"; exit 1; fi; \
 	echo "grade900-locked-fixture: the check passed the unchanged copy and failed on each changed one, as it must"
+
+# Faults of releases 1.1 and 1.2 and the grade's own, each planted in a copy
+# of the grade's sources, where some run of the locked bench must fail on a
+# check at the grade's period
+#
+# A patch in a final/ folder replaces the base's patch of the same name for
+# the final revision, or is the final's alone.
+GRADE900_FAULTS_DIR := build/grade900-faults
+GRADE900_FAULT_FOLDERS := eco/faults11 eco/faults12 eco/faults900
+GRADE900_FAULTS := $(wildcard $(addsuffix /*.patch,$(GRADE900_FAULT_FOLDERS)))
+GRADE900_FINAL_ONLY := $(wildcard $(addsuffix /final/*.patch,$(GRADE900_FAULT_FOLDERS)))
+grade900_final_fault = $(firstword $(wildcard $(dir $(1))final/$(notdir $(1))) $(1))
+GRADE900F_FAULTS := $(foreach patch,$(GRADE900_FAULTS),$(call grade900_final_fault,$(patch))) \
+  $(filter-out $(foreach patch,$(GRADE900_FAULTS),$(call grade900_final_fault,$(patch))),$(GRADE900_FINAL_ONLY))
+
+# $(call grade900_fault,DIR,PATCH,ROOT): plant PATCH in a copy of DIR/src under
+# ROOT and run the bench there; ROOT/result says whether a run failed on a check
+define grade900_fault
+rm -rf $(3); mkdir -p $(3); cp -r $(1)/src $(3)/; \
+if ! patch -p1 -d $(3)/src --batch --forward -i $(abspath $(2)) > $(3)/patch.log; then \
+  cat $(3)/patch.log; echo "$(2) does not apply" > $(3)/result; \
+elif ! $(MAKE) --no-print-directory -C $(3)/src -f $(abspath tools/sim.mk) $(abspath $(3))/bench/Vicc_tb \
+    BENCH_DIR=$(abspath $(3))/bench SIM_THREADS=$(GRADE900_SIM_THREADS) > $(3)/build.log 2>&1; then \
+  tail -n 20 $(3)/build.log; echo "$(2): the build failed" > $(3)/result; \
+else \
+  $(MAKE) --no-print-directory -C $(3)/src -f $(abspath tools/sim.mk) -o $(abspath $(3))/bench/Vicc_tb bench \
+    BENCH_RUNS="$(R12_BENCH_RUNS)" BENCH_DIR=$(abspath $(3))/bench PERIOD_NS=$(GRADE900_PERIOD_NS) > $(3)/bench.log 2>&1; \
+  status=$$?; \
+  if [ $$status -ne 0 ] && grep -q "^FAIL .*BENCH FAIL" $(3)/bench.log; then \
+    echo "$(2): $$(grep -c "^FAIL" $(3)/bench.log) of $(words $(R12_BENCH_RUNS)) runs failed" > $(3)/result; \
+  else \
+    echo "$(2): no run failed on a check" > $(3)/result; \
+  fi; \
+fi
+endef
+
+.PHONY: grade900-faults
+grade900-faults: grade900-bench grade900f-bench
+	rm -rf $(GRADE900_FAULTS_DIR)
+	@for patch in $(GRADE900_FAULTS); do \
+	  root=$(GRADE900_FAULTS_DIR)/base/$$(echo $${patch#eco/} | sed 's|/|-|g; s|\.patch$$||'); \
+	  echo "grade900-faults: base, $$patch"; \
+	  $(call grade900_fault,$(GRADE900_DIR),$$patch,$$root); \
+	  cat $$root/result; grep "^FAIL" $$root/bench.log 2>/dev/null | sed 's/^/  /'; \
+	done
+	@for patch in $(GRADE900F_FAULTS); do \
+	  root=$(GRADE900_FAULTS_DIR)/final/$$(echo $${patch#eco/} | sed 's|/|-|g; s|\.patch$$||'); \
+	  echo "grade900-faults: final, $$patch"; \
+	  $(call grade900_fault,$(GRADE900F_DIR),$$patch,$$root); \
+	  cat $$root/result; grep "^FAIL" $$root/bench.log 2>/dev/null | sed 's/^/  /'; \
+	done
+	@failed=0; total=0; \
+	for result in $$(find $(GRADE900_FAULTS_DIR) -name result | sort); do \
+	  total=$$((total + 1)); \
+	  grep -q " runs failed$$" $$result || { failed=$$((failed + 1)); echo "grade900-faults: missed: $$(cat $$result) ($$result)"; }; \
+	done; \
+	expected=$$(( $(words $(GRADE900_FAULTS)) + $(words $(GRADE900F_FAULTS)) )); \
+	if [ $$total -ne $$expected ]; then echo "grade900-faults: $$total results for $$expected faults"; exit 1; fi; \
+	if [ $$failed -ne 0 ]; then echo "grade900-faults: $$failed of $$total faults made no run fail"; exit 1; fi; \
+	echo "grade900-faults: each of the $$total faults made a run fail"
+
+# The fault check must report a miss for a patch that changes only a comment
+GRADE900_FAULTS_FIXTURE := build/grade900-faults-fixture
+
+.PHONY: grade900-faults-fixture
+grade900-faults-fixture: grade900-bench
+	rm -rf $(GRADE900_FAULTS_FIXTURE)
+	mkdir -p $(GRADE900_FAULTS_FIXTURE)/a/rtl/top $(GRADE900_FAULTS_FIXTURE)/b/rtl/top
+	cp $(GRADE900_DIR)/src/rtl/top/icc_reenc_queue.sv $(GRADE900_FAULTS_FIXTURE)/a/rtl/top/
+	sed '1s/$$/ (fixture)/' $(GRADE900_FAULTS_FIXTURE)/a/rtl/top/icc_reenc_queue.sv > $(GRADE900_FAULTS_FIXTURE)/b/rtl/top/icc_reenc_queue.sv
+	cd $(GRADE900_FAULTS_FIXTURE) && diff -u a/rtl/top/icc_reenc_queue.sv b/rtl/top/icc_reenc_queue.sv > comment.patch; test $$? -eq 1
+	@$(call grade900_fault,$(GRADE900_DIR),$(GRADE900_FAULTS_FIXTURE)/comment.patch,$(GRADE900_FAULTS_FIXTURE)/comment); \
+	cat $(GRADE900_FAULTS_FIXTURE)/comment/result; \
+	if grep -q " runs failed$$" $(GRADE900_FAULTS_FIXTURE)/comment/result; then \
+	  echo "grade900-faults-fixture: a comment made a run fail"; exit 1; \
+	fi; \
+	grep -q "no run failed on a check" $(GRADE900_FAULTS_FIXTURE)/comment/result || exit 1; \
+	echo "grade900-faults-fixture: the check reports the comment as a miss, as it must"
