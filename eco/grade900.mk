@@ -107,9 +107,7 @@ grade900-locked-fixture: grade900-src
 # check at the grade's period
 #
 # A patch in a final/ folder replaces the base's patch of the same name for
-# the final revision, or is the final's alone. Each copy's build starts from
-# the revision's own bench build, so only what the fault changes is compiled
-# again.
+# the final revision, or is the final's alone.
 GRADE900_FAULTS_DIR := build/grade900-faults
 GRADE900_FAULT_FOLDERS := eco/faults11 eco/faults12 eco/faults900
 GRADE900_FAULTS := $(wildcard $(addsuffix /*.patch,$(GRADE900_FAULT_FOLDERS)))
@@ -121,7 +119,7 @@ GRADE900F_FAULTS := $(foreach patch,$(GRADE900_FAULTS),$(call grade900_final_fau
 # $(call grade900_fault,DIR,PATCH,ROOT): plant PATCH in a copy of DIR/src under
 # ROOT and run the bench there; ROOT/result says whether a run failed on a check
 define grade900_fault
-rm -rf $(3); mkdir -p $(3); cp -r $(1)/src $(3)/; cp -a $(1)/bench $(3)/bench; rm -f $(3)/bench/*.log; \
+rm -rf $(3); mkdir -p $(3); cp -r $(1)/src $(3)/; \
 if ! patch -p1 -d $(3)/src --batch --forward -i $(abspath $(2)) > $(3)/patch.log; then \
   cat $(3)/patch.log; echo "$(2) does not apply" > $(3)/result; \
 elif ! $(MAKE) --no-print-directory -C $(3)/src -f $(abspath tools/sim.mk) $(abspath $(3))/bench/Vicc_tb \
