@@ -514,12 +514,18 @@ laid out again.
        lie more than 100 um off their way (4 in the base), and the final
        reaches its flat setup slack only by a repair after routing.
      - medium
-     - Open. The next change of the top that may move cells plans the
-       mouth: buses over the banks on M7 as a planned path, the gathering
-       registers at the mouth, density screens in it.
-     - the utilization script now reports the mouth's density (final 51.3%
-       against a limit of 55%, base 30.1%); the off-way buffer count is not
-       yet scripted
+     - Closed by the 900 MHz grade, which lays the top out again: the
+       gathering registers are bounded at the mouth, a density screen
+       covers the mouth east of them, and the gathered buses of columns 2
+       and 3 are planned routes held to M4 to M7 along the channel. M7 runs
+       north and south in this grid and carries the supply straps, so the
+       east-west buses take M4 and M6 rather than M7 over the banks.
+     - the grade's top flow counts the buffers more than 100 um off their
+       way (release 1.2 final 43, base 4; grade 0 in both), the router
+       markers in the mouth (0) and the channel class's worst setup slack
+       (release 1.2 final -70.3 ps at 1.111 ns; grade base +123.0 ps and
+       final +156.3 ps, release run 5); mouth density 14.5% and 16.9%
+       (utilization script)
    * - R4-4
      - The base's flat hold at the fast corner has 0.8 ps left, from
        ``dram_fill_data[514]`` to a landing-buffer tag register, because the
@@ -687,10 +693,14 @@ that review. Its three findings are release 1.2's. R4-2 and R4-3 stay open.
      - low
      - The two registers of release 1.2 are stated off the chains with the
        reason (specification, section Scan), and the bit's reset is built
-       from the core reset in spare gates. The next change that lays out a
-       level again gives its spare groups a scan flop.
+       from the core reset in spare gates. Closed by the 900 MHz grade, in
+       which every spare group's flop is an ``SDFHx1`` stitched into the
+       chains by location.
      - the scan shift check names every clocked flop off the chains and
-       fails on a list that misses one (``scan-off-chain-fixture``)
+       fails on a list that misses one (``scan-off-chain-fixture``); in
+       release run 5 the grade bank's 2 chains shift all 6,479 scan flops,
+       the 21 spare flops among them, and the base top's 17 chains all
+       61,127, with the top's 24 spare flops and only the synchronizers off
    * - R5-3
      - The 1.1 tops' configurations list about 600 removed cells under
        ``[frozen]`` except, copied from the ECO stage's record with nothing
@@ -928,13 +938,13 @@ stays open until a level is laid out again.
        the port budget's reference register is clocked at 314.6 ps flat and
        the new register at 373.7 ps. It is the cause of R4-4 again.
      - low
-     - Open. In the next level laid out again, the registers of each port
-       group get leaf nets of their own and are brought within 20 ps of the
-       mean arrival after the tree (run record "900 MHz timing study",
-       section Plan).
-     - the 900 MHz study gives the flat fast-corner hold of the routed 1.2
-       port paths (base +1.5 ps, final +3.9 ps) against the tops alone
-       (none within 10 ps)
+     - Closed by the 900 MHz grade: the registers of each port group are
+       on clock leaf nets of their own, brought within 20 ps of the
+       budgets' reference arrival after the tree and before timing repair.
+     - the grade's flat port check (release run 5, base): every port
+       register within -11.8 to +12.7 ps of the flat reference at SS and
+       -5.5 to +22.0 ps at FF; the port groups' flat hold at FF is 4.9 ps
+       (DRAM) to 26.0 ps, against 7.7 to 29.8 ps at the top alone
    * - R6-5
      - The 1.2 databases are read back from the spliced DEF with only the
        dont_touch flags of cells and nets carried over, and nothing lists or
@@ -955,8 +965,9 @@ made for that review: the committed 1.2 testbenches through sign-off's
 ``lock``, ``design`` and ``bench`` groups at 1.111 ns on the release 1.2 RTL
 of the bank (through the base top) and of both tops, which all passed (hit
 latency 8 cycles, throughput 100%, no same-node bubble, five outstanding
-misses per bank). R6-1, R6-2 and R6-3 are closed by what had landed, and
-R6-4 and R6-5 stay open.
+misses per bank). R6-1, R6-2 and R6-3 are closed by what had landed. The
+900 MHz grade closes R4-3, R5-2 and R6-4 (their rows above give the
+figures), and R4-2 and R6-5 stay open.
 
 .. list-table::
    :header-rows: 1
@@ -979,9 +990,15 @@ R6-4 and R6-5 stay open.
      - The grade places each interface's boundary registers beside its
        pins, lands a ready input on a skid stage's flop and drives every
        output from a flop, so the logic behind them gets the whole period.
-     - open: the grade's run record gives, for each port group, the
-       distance from each pin to its first or last register and the
-       group's flat setup and hold slack
+     - run record "Release run 5": pin-to-register distance of each port
+       group (mean 11.5 to 16.1 um for the counter, register, MAC and
+       re-encryption groups; the DRAM fill pins 57.8 um to the four landing
+       buffers, which are left free) and each group's flat slack at SS
+       (+23.2 to +121.6 ps) and FF (+4.9 to +26.0 ps) in the base. The
+       re-encryption ready still reaches the data register's load select
+       through one gate, because a queue that sees it a cycle late fails
+       the locked testbench; that group meets setup flat by +23.2 ps (base)
+       and +29.7 ps (final)
    * - R7-2
      - The hit latency is 8 of the 9 cycles allowed, and two hit-path
        classes ask for the ninth: the gathered response buses at column 2
@@ -992,6 +1009,8 @@ R6-4 and R6-5 stay open.
        that the placed and globally routed grade with its clock tree shows
        cannot close otherwise. The ingress's credit update is retimed from
        the registered request.
-     - open: sign-off's bench gives ``hit_latency_cycles`` at most 9 and
-       ``same_node_bubbles`` 0 on the grade's sources, and the grade's run
-       record says where the ninth cycle went, or that none was needed
+     - sign-off's bench on the grade's sources: ``hit_latency_cycles`` 8
+       and ``same_node_bubbles`` 0 in every level; no cycle was added,
+       because both classes close after routing (base: column-2 gathered
+       buses +175.2 ps and counter ingress ports +56.4 ps in the base,
+       +156.3 ps and +51.5 ps in the final, release run 5)
