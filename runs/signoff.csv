@@ -33,6 +33,23 @@ icc_bank_11,setup_slack_ns,0.113715
 icc_bank_11,synth_cells,23007
 icc_bank_11,timed_endpoints,27488
 icc_bank_11,wire_length_um,258066
+icc_bank_900,bench_hit_latency_cycles,8
+icc_bank_900,bench_outstanding_misses_per_bank,5
+icc_bank_900,bench_same_node_bubbles,0
+icc_bank_900,bench_throughput_pct,100
+icc_bank_900,cell_area_um2,4382.95
+icc_bank_900,core_area_um2,18842.5
+icc_bank_900,die_area_um2,19440.2
+icc_bank_900,excepted_endpoints,8
+icc_bank_900,exceptions,4
+icc_bank_900,hold_slack_ns,0.009054
+icc_bank_900,max_delays_ns,11.111
+icc_bank_900,period_ns,1.111
+icc_bank_900,power_mw,32.6131
+icc_bank_900,setup_slack_ns,0.098807
+icc_bank_900,synth_cells,23206
+icc_bank_900,timed_endpoints,27530
+icc_bank_900,wire_length_um,268408
 icc_top,bench_hit_latency_cycles,8
 icc_top,bench_outstanding_misses_per_bank,5
 icc_top,bench_same_node_bubbles,0
@@ -84,6 +101,23 @@ icc_top_12,setup_slack_ns,0.046963
 icc_top_12,synth_cells,25726
 icc_top_12,timed_endpoints,41125
 icc_top_12,wire_length_um,525801
+icc_top_900,bench_hit_latency_cycles,8
+icc_top_900,bench_outstanding_misses_per_bank,5
+icc_top_900,bench_same_node_bubbles,0
+icc_top_900,bench_throughput_pct,100
+icc_top_900,cell_area_um2,6421.34
+icc_top_900,core_area_um2,197296
+icc_top_900,die_area_um2,199372
+icc_top_900,excepted_endpoints,488
+icc_top_900,exceptions,11
+icc_top_900,hold_slack_ns,0.008627
+icc_top_900,max_delays_ns,11.111
+icc_top_900,period_ns,1.111
+icc_top_900,power_mw,267.233
+icc_top_900,setup_slack_ns,0.023802
+icc_top_900,synth_cells,24304
+icc_top_900,timed_endpoints,41021
+icc_top_900,wire_length_um,621266
 icc_top_final,bench_hit_latency_cycles,8
 icc_top_final,bench_outstanding_misses_per_bank,5
 icc_top_final,bench_same_node_bubbles,0
@@ -135,3 +169,20 @@ icc_top_final_12,setup_slack_ns,0.044024
 icc_top_final_12,synth_cells,28158
 icc_top_final_12,timed_endpoints,44229
 icc_top_final_12,wire_length_um,571057
+icc_top_final_900,bench_hit_latency_cycles,8
+icc_top_final_900,bench_outstanding_misses_per_bank,5
+icc_top_final_900,bench_same_node_bubbles,0
+icc_top_final_900,bench_throughput_pct,100
+icc_top_final_900,cell_area_um2,7244.64
+icc_top_final_900,core_area_um2,197296
+icc_top_final_900,die_area_um2,199372
+icc_top_final_900,excepted_endpoints,3560
+icc_top_final_900,exceptions,11
+icc_top_final_900,hold_slack_ns,0.009898
+icc_top_final_900,max_delays_ns,11.111
+icc_top_final_900,period_ns,1.111
+icc_top_final_900,power_mw,268.834
+icc_top_final_900,setup_slack_ns,0.02617
+icc_top_final_900,synth_cells,28339
+icc_top_final_900,timed_endpoints,44417
+icc_top_final_900,wire_length_um,683857
