@@ -8,17 +8,78 @@ tree consistent when dirty nodes are written back. Each bank keeps five leaf
 misses in flight, forty for the block. It is built in ASAP7 at 800 MHz as
 eight identical hardened cache-bank partitions (`icc_bank`) under a top
 partition (`icc_top`), with 64 SRAM macros, in two revisions: the base, and
-the final revision with key-ID way reservation.
+the final revision with key-ID way reservation. A 900 MHz grade for
+DDR5-7200 channels, both revisions laid out again from RTL as a drop-in for
+release 1.2, is signed off level by level and waits for its release bars
+(release 2.0, section Status).
 
-<img src="runs/img/top_base_12.png" width="560" alt="icc_top of release 1.2 routed, eight banks in two rows with the channel between them">
+<img src="runs/img/release5_top_base.png" width="560" alt="icc_top of the 900 MHz grade routed, eight banks in two rows with the channel between them">
 
-The picture is the routed base top of release 1.2 from the run record
-"Release run 4" (`runs/2026-12-27-release-4.rst`). It looks as release
-1.1's does, because release 1.2 changed lower-layer wires of a few nets
-alone; the run record "Release 1.2: stray-fill status in metal alone" shows
-the spares that it used and their wires.
+The picture is the routed base top of the 900 MHz grade from the run record
+"Release run 5" (`runs/2026-12-27-release-5.rst`), drawn without its
+supply nets. Release 1.2's base top is in the run record "Release run 4".
 
 ## Status
+
+### Release 2.0: the 900 MHz grade
+
+**Release 2.0 is not declared yet.** Its three levels (`icc_bank_900`,
+`icc_top_900`, `icc_top_final_900`) are laid out again from RTL at a core
+period of 1.111 ns on release 1.2's outlines, pins, partition ports and bank
+places. One `make signoff` from a clean checkout of `53d36de` with an
+empty `build/` (run record "Release run 5", `runs/2026-12-27-release-5.rst`)
+laid them out in 103 minutes, gave SIGNOFF PASS with `--record` for the bank
+and the final top, and passed the project's scripts of both revisions. The
+base top's whole sign-off failed its `faults` check alone, because the disk
+ran full while sign-off copied the project for each fault. On the same
+databases and commit the `faults` group alone then passed 8 of 8. A repeat
+of the base's whole sign-off with `--record` was started at 19:26 and had
+no result when these records were written, so the base top has no whole
+run with SIGNOFF PASS yet.
+`signoff run --release` has not been run on any of them, and the grade's
+hand-off (`make handoff-900`) has not been built, so the release bars stay
+open. The configurations changed after `53d36de` (two more fault patches
+of release 1.2 planted by both tops' sign-off, and the fault check's
+copies), so the release bars need a new `make signoff` at the commit that
+is released.
+
+| item | `icc_bank_900` | `icc_top_900` (base) | `icc_top_final_900` (final) |
+|---|---|---|---|
+| whole sign-off, recorded, in `make signoff` | PASS, 29 checks | 30 passed, `faults` failed (the disk ran full while copying the project); `faults` alone then 8 of 8 | PASS, 31 checks |
+| whole sign-off of the base repeated, recorded | | started at 19:26, no result when this was written | |
+| release bars (`--release`) | not run | not run | not run |
+| frozen against release 1.2: ports, pins, pin order, outline | PASS | PASS | PASS |
+| setup slow, hold fast (alone) | +0.099 ns, 9.1 ps | +0.024 ns, 8.6 ps | +0.026 ns, 9.9 ps |
+| flat timing with the banks, setup slow and hold fast | | +23.2 ps, 4.9 ps | +29.7 ps, 9.1 ps |
+| flat clock, insertion and skew | | 460.8 to 502.7 ps, 41.9 ps | 449.4 to 495.3 ps, 45.9 ps |
+| hit latency, throughput (sign-off's testbench) | 8 cycles, 100% | 8 cycles, 100% | 8 cycles, 100% |
+| own scripts | scan shift (2 chains, 6,479 flops with 21 spares) and its fixture, SLVT share, utilization: pass | scan shift (17 chains, 61,127 flops with 24 spares), drop-in and its fixture, bank places, SLVT share, flat timing, flat clock, port groups, utilization, four-state reset of RTL and netlists: pass | the same (61,974 flops), and the macro comparisons against release 1.2 and the grade's base with their fixture: pass |
+
+The grade's RTL is release 1.2's of each revision with one patch more
+(`eco/grade900.patch`, `eco/grade900_final.patch`), all of it in the top
+(microarchitecture, section 900 MHz grade): the re-encryption queue's enable
+logic taken off `reenc_req_ready`, the DRAM end's landing clock gate enabled
+from registers, the ingress's credits counted from the registered request,
+the DRAM and MAC readies and the MAC result off wide enables, and in the
+final a copy of the FILL data register for the east columns. Release
+1.2's testbenches are locked, and all 19 runs of each revision pass at
+1.111 ns on the grade's sources. Every fault patch of releases 1.1 and 1.2
+and each of the grade's five new ones makes a run fail (`make
+grade900-faults`, 21 faults). No cycle was added to the hit path (design
+review R7-2): the hit latency stays 8 cycles, since both hit-path classes
+that could have asked for the ninth close after routing. The layout places
+each interface's registers beside its pins (R7-1), lays the channel mouth
+out anew (R4-3), clocks each port group from leaf nets of its own within
+20 ps of the budgets' reference (R6-4) and gives every spare group a scan
+flop on the chains (R5-2). `doc/integration.rst` (section 900 MHz grade:
+what changed) says what changes for an integrator.
+
+Releases 1.0 to 1.2 still build from this tree: `make signoff-12` repeats
+release 1.2's whole sign-off, `make signoff-10` release 1.0's. To rebuild a
+release as it was released, check out its commit (`d4b3785` for 1.2,
+`dac0254` for 1.1, `b1e403c` for 1.0) and run `make signoff` there.
+
+### Release 1.2
 
 **Release 1.2 is declared at commit `d4b3785`: both revisions are signed
 off.** Release 1.2 adds `STATUS.STRAY_FILL` (design review R5-1): bit 4 of
@@ -268,6 +329,34 @@ against its 1.1 database.
 
 ## Targets
 
+### 900 MHz grade
+
+Figures of the grade from the run record "Release run 5"
+(`runs/2026-12-27-release-5.rst`), `make signoff` at commit `53d36de`.
+Every target of the 800 MHz grade stands, with the core clock at 900 MHz
+and the SRAM power at 1.69 mW and 0.34 mW a macro.
+
+| target | limit | base | final | how measured |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | setup slack bank +0.099 ns, top +0.024 ns, flat +23.2 ps | top +0.026 ns, flat +29.7 ps | sign-off `slack`, flat timing |
+| hold, fast corner | 0 | bank +0.009 ns, top +0.009 ns, flat +4.9 ps | top +0.010 ns, flat +9.1 ps | sign-off `slack`, flat timing |
+| scan shift, register clock | 100 MHz each | flat shift setup +4.71 ns | flat shift setup +4.71 ns | sign-off, flat timing |
+| port budgets | counter 500 ps, DRAM 625 ps, MAC 560 ps, re-encryption 680 ps, register 5 ns | met; port groups flat +23.2 to +121.6 ps at SS | met; port groups flat +29.7 to +101.7 ps at SS | sign-off `sdc`, `slack`, own port check |
+| SLVT share | at most 25% of each level's cells | bank 1.9%, top 10.7% | top 10.1% | own script |
+| clock insertion, port to any flop or SRAM | at most 600 ps | 460.8 to 502.7 ps flat | 449.4 to 495.3 ps flat | own flat clock check |
+| clock skew | at most 100 ps | 41.9 ps flat | 45.9 ps flat | own flat clock check |
+| drop-in: outline, pins, pin order, ports, bank and SRAM places | as release 1.2 | sign-off `frozen` 4 of 4, macro comparison 16 SRAMs and 8 banks | the same, and the final's banks against the grade's base | sign-off `frozen`, own scripts |
+| bank utilization | 52% at the floorplan (outline as released) | 54.8% routed with spares | the same bank | own script |
+| top's own density, west region and channel mouth | 60% and 55% | 25.5% and 14.5% | 28.4% and 16.9% | own utilization script |
+| layers | bank M1 to M6, top M1 to M7 | sign-off `routing` passes | passes | sign-off `routing` |
+| static IR drop | 2.5% per rail (bank 1.5%, top 1.0%) | bank 0.67%, top 0.85% | top 0.85% | sign-off `ir` |
+| throughput, hit latency, same-node bubbles, misses per bank | 100%, at most 9, 0, 5 | 100%, 8, 0, 5 | 100%, 8, 0, 5 | sign-off `bench` |
+| bank and top size | 24,000 and 16,000 cells (estimates) | bank 23,206, top 24,304 from synthesis | top 28,339 from synthesis | synthesis |
+| whole block | about 208,000 cells, 64 SRAMs | 209,541 cells, 64 SRAMs | 213,575 cells, 64 SRAMs | sign-off `levels` |
+| power at the workload, typical corner | | bank 32.6 mW, top 267.2 mW | top 268.8 mW | sign-off `power` |
+
+### Release 1.2
+
 Figures of release 1.2 from the run record "Release run 4"
 (`runs/2026-12-27-release-4.rst`), commit `d4b3785`. Release 1.1's are in
 the run record "Release run 3" and release 1.0's in "Release run 2".
@@ -311,19 +400,53 @@ for ASAP7.
 
 ## Open items
 
-No check of either revision failed in release 1.2's release run ("Release
-run 4"), except in the first release-bar run of the final, whose `record`
-check failed because its new clone of `d4b3785` lacked the rows that make
-signoff had recorded; with them it passed. The pending list is now
-`tb/pending`, and it holds one row for each configuration of the 900 MHz
-grade, none of which is laid out yet; releases 1.0 to 1.2 have no row.
+The pending list is `tb/pending`, and it is empty. In the grade's release
+run ("Release run 5") the base top's whole sign-off failed its `faults`
+check alone, because the disk ran full while sign-off copied the project for
+each fault. On the same databases the `faults` group passed 8 of 8, and the
+repeat of the whole run had no result when this was written.
+
+The grade's open items:
+
+- Release 2.0's bars are not run: no `signoff run --release` on the three
+  grade configurations, and no grade hand-off (`make handoff-900`). Both need
+  a `make signoff` at the commit to be released, because the configurations
+  changed after the release run.
+- The re-encryption ready does not land on a skid stage's flop (design
+  review R7-1). A queue that sees `reenc_req_ready` a cycle late must leave
+  the port idle after every transfer, and the locked testbench fails that
+  (`overflow_leaf` and `stop_in_flight`: the re-encryption is not held after
+  two transfers). The grade instead takes the enable logic off the port:
+  `reenc_req_ready` reaches the valid register and the data register's load
+  select through one gate. The re-encryption group meets setup flat by
+  +23.2 ps. A pair of output registers selected by a flop would take the
+  load select off the port as well, and was not built.
+- The gathered buses of columns 2 and 3 run on M4 and M6 along the channel,
+  held to M4 to M7, rather than on M7 over the banks as planned (R4-3): M7
+  runs north and south in this grid and carries the supply straps every
+  10.8 um. No buffer lies more than 100 um off its way and the mouth has no
+  router marker.
+- Six of the top's sixteen functional chains (4, 5, 6, 7, 12 and 14) enter
+  banks of columns 2 and 3 from the west region, so the stitch still
+  crosses the die there.
+- The DRAM end compares a fill's tag a cycle after it arrives. A fill at the
+  same edge as its own sequencer fetch, which the interface forbids, would
+  now be taken as a match; no run sends one. The landing register is clocked
+  every cycle while a sequencer fetch is outstanding, and that power was not
+  measured apart from sign-off's workload figure.
+- A mutant of the bank's error path (`icc_bank.sv`, `u_entry.error` stuck at
+  0 in `candidate_error`) survives in the bank's sign-off on the grade's
+  sources, as on release 1.2's; the locked testbench cannot get a new check.
+- The interface specification still names 1.25 ns as the core period; the
+  grade's period is given in the integration guide and the grade's
+  constraints.
 
 The items below are not failures of a check, but they are not closed either.
 
 - Release 1.2: the fill transfer's register and `STRAY_FILL` are spare
   flops without scan, so scan patterns cannot reach them or the gates
-  between them and the chains (design review R5-2). The next change that
-  lays out a level again should give each spare group a scan flop.
+  between them and the chains (design review R5-2). The 900 MHz grade gives
+  each spare group a scan flop on the chains.
 - Release 1.2: the same-edge rule of `STRAY_FILL` (a write of 1 at the
   set's edge leaves it set) is tested from the ports by sweeping a stray
   fill against a read and a write of 1 with the same timing. The test rests
@@ -373,10 +496,10 @@ The items below are not failures of a check, but they are not closed either.
   hold agree, and the bank's failing paths at 1.111 ns are internal. The
   study timed the functional mode alone, at the slow and fast corners, and
   the placed trial has an ideal clock and no hold repair.
-- Design review R6-4 (port registers clocked away from the port budgets'
-  reference, the cause of the least flat hold) and R6-5 (the metal-only
-  database read back from DEF with only dont_touch carried over) stay open
-  for the next layout; the 900 MHz study's plan answers R6-4.
+- Design review R6-5 (the metal-only database read back from DEF with only
+  dont_touch carried over) stays open. R6-4 (port registers clocked away
+  from the port budgets' reference) is closed in the 900 MHz grade; release
+  1.2 keeps it.
 - The base's flat hold at the fast corner is 4.4 ps in release 1.1, against
   about 9 ps at each level alone. The path runs from `scan_in[0]` through
   the input buffer and two buffers to the scan input of
@@ -424,10 +547,10 @@ The items below are not failures of a check, but they are not closed either.
   in the final's channel mouth.
 - Random misses are served one ancestor walk at a time (design review R4-2,
   about 1.4 misses per 1,000 cycles for the block, derived, not measured),
-  and the final's channel mouth has more nets than tracks (R4-3, mouth
-  density 51.3% in release 1.0's final and 51.8% in 1.1's, against a limit
-  of 55%). Both need a revision that is laid
-  out again.
+  which the 900 MHz grade leaves as it was. The final's channel mouth of
+  releases 1.0 to 1.2 has more nets than tracks (R4-3, mouth density 51.3% in
+  release 1.0's final and 51.8% in 1.1's, against a limit of 55%); the grade
+  lays the mouth out anew.
 - In the final revision a one-way mask can close the request port for every
   key ID for up to one miss latency (F-1), and the base bank already holds
   the mask logic, so both revisions share one bank (F-4). Both are stated,
@@ -453,15 +576,18 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the 1.1
-bank (`icc_bank_11`, which release 1.2 keeps) and both 1.2 tops
-(`icc_top_12`, `icc_top_final_12`), the 19 testbench runs of both 1.2
-revisions at a core period of 1.111 ns and the comparison of the committed
-1.2 testbenches with fresh copies, then the bank's flow through global
-placement (with the top placed on it) with its checks (the utilization
-fixture among them), equivalence of the placed bank with the RTL, `signoff
-run --early` on both levels and the floorplan and scan checks. The function
-checks of releases 1.0 and 1.1 run in the release run through `make
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the
+900 MHz grade's bank (`icc_bank_900`, through the base top) and, with the
+`faults` group, on both grade tops (`icc_top_900`, `icc_top_final_900`), all
+19 runs of each revision's locked testbench on the grade's sources at
+1.111 ns, the comparison of the patched trees' testbenches with the locked
+copies (and its fixture) and of the committed 1.2 testbenches with fresh
+copies, then the grade's flow: the bank to its views and both tops through
+global placement, the floorplan and scan checks, the drop-in and macro
+fixtures, equivalence of the placed bank with its RTL and `signoff run
+--early` on all three levels. On a clean clone of `3485eaa` with an empty
+`HOME` it passed in 55 minutes on four sign-off workers, beside the release
+run. The function checks of releases 1.0 to 1.2 run through `make
 release-function`, not in CI.
 
 | command | what it does |
@@ -472,8 +598,14 @@ release-function`, not in CI.
 | `make final-src`, `make final-bench` | the final revision's sources in `build/final/src`, and its testbench runs |
 | `make -f flow/flow.mk bank-final top-final` | both levels of the base to GDS |
 | `make final-flow` | the final revision's top to GDS |
-| `make signoff` | empties `build/`, builds release 1.0's databases and the 1.1 bank and tops, makes both 1.2 tops by the metal-only stage, signs off `icc_bank_11`, `icc_top_12` and `icc_top_final_12` with `--record`, and runs the project's own checks |
-| `make release-function` | the function checks of releases 1.0 and 1.1, `r11-stray` and `faults12`, which the release run makes in a checkout of its own |
+| `make signoff` | empties `build/`, lays out the 900 MHz grade's bank and both tops from the grade's sources, signs off `icc_bank_900`, `icc_top_900` and `icc_top_final_900` with `--record`, and runs the project's own checks of each revision |
+| `make grade900-src`, `make grade900f-src` | each revision's grade sources in `build/grade900/src` or `build/grade900f/src` |
+| `make grade900-bank`, `make grade900-top`, `make grade900f-top` | the grade's bank, and each revision's top, from synthesis to GDS, views and picture |
+| `make grade900-bench`, `make grade900f-bench`, `make grade900-faults` | the locked testbench's 19 runs of each revision on the grade's sources, and every fault patch of releases 1.1, 1.2 and the grade, each of which must make a run fail |
+| `make grade900-scripts`, `make grade900f-scripts` | the project's own checks of each revision of the grade |
+| `make handoff-900` | the grade's hand-off of both revisions under `build/handoff/base-900` and `final-900` |
+| `make signoff-12` | release 1.2's whole sign-off: release 1.0's databases, the 1.1 bank and tops, both 1.2 tops by the metal-only stage, `icc_bank_11`, `icc_top_12` and `icc_top_final_12` with `--record`, and their own checks |
+| `make release-function` | the function checks of releases 1.0 to 1.2, the 1.2 runs at 1.111 ns, `r11-stray` and `faults12`, which the release run makes in a checkout of its own |
 | `make r12-src`, `make r12f-src`, `make r12-bench`, `make r12f-bench` | each 1.2 revision's sources in `build/r12/src` or `build/r12f/src`, and its 19 testbench runs |
 | `make r12-top`, `make r12f-top` | each 1.2 top by the metal-only stage, with its GDS, views, pictures, trunk report and except comparison |
 | `make r11-stray`, `make faults12` | the stray-fill run on the 1.1 RTL, and the 1.2 testbench on each of the four fault patches, where it must fail |
@@ -488,7 +620,7 @@ release-function`, not in CI.
 | `make handoff` | gathers the hand-off views of both revisions of release 1.2 under `build/handoff/base-12` and `final-12`, each with a manifest (`HANDOFF_REVISIONS="base-11 final-11"` for release 1.1, `"base final"` for release 1.0's databases) |
 
 The project needs the `signoff` command, which is the project's sign-off
-(version 1.6d in the run records "Release run 2", "Release run 3" and "Release run 4"), and
+(version 1.6d in the run records "Release run 2" to "Release run 5"), and
 the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, with OpenROAD, Verilator, KLayout and the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `rumur` (Debian
@@ -499,14 +631,14 @@ package) runs the protocol models.
 | path | contents |
 |---|---|
 | `rtl/` | the RTL of the base: `common/` wrappers, `bank/`, `top/` |
-| `eco/` | the final revision's patch, the release 1.1 and 1.2 patches, the 1.2 change in spare cells (`*.spares`), their make includes and the fault patches |
+| `eco/` | the final revision's patch, the release 1.1, 1.2 and 900 MHz grade patches, the 1.2 change in spare cells (`*.spares`), their make includes and the fault patches |
 | `tb/`, `tests/` | the top-level testbench, its stimulus generator and cases; `tb/r12*` and `tests/cases/r12*` hold release 1.2's generated testbenches |
 | `model/` | the Python reference model and the Murphi protocol models |
-| `constraints/` | one SDC per level, for the modes `func` and `shift`; `study900/` holds the 900 MHz study's copies at 1.111 ns |
-| `flow/` | the layout flow (floorplan, grid, scan, placement, clock tree, routing, views, hand-off); `study900/` holds the 900 MHz study's placed trial and its make files |
+| `constraints/` | one SDC per level, for the modes `func` and `shift`; `grade900/` holds the 900 MHz grade's and `study900/` the 900 MHz study's, both at 1.111 ns |
+| `flow/` | the layout flow (floorplan, grid, scan, placement, clock tree, routing, views, hand-off); `grade900/` holds the 900 MHz grade's bank and top flows and release 1.2's outline, pin and macro references, `study900/` the study's placed trial |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of each release's levels, the 900 MHz grade's on the study's placed trial, and the locked limits of both grades |
-| `designs/` | the design descriptions of each release's levels and of the 900 MHz trial |
+| `signoff/` | sign-off configurations of each release's levels and of the 900 MHz grade, and the locked limits of both grades |
+| `designs/` | the design descriptions of each release's levels and of the 900 MHz grade |
 | `doc/` | specification, interface, microarchitecture, integration notes, protocol models, design review |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the tools, with their versions and hooks |
