@@ -209,10 +209,11 @@ class after placement (bank +49.8 ps, top +7.2 ps, SLVT 1.1% and 11.9%),
 and `signoff run --early` on it passed every early check of the new
 configurations `icc_bank_900` and `icc_top_900` (SIGNOFF PARTIAL, 5
 passed each). The record's plan gives a fix at the cause of each failing
-class with the gain expected from the trial. No design change for the
-grade is made yet, and the released build and configurations are
-unchanged. The study's files are named `study900` (`constraints/study900/`,
-`flow/study900/`, `scripts/study900_*`).
+class with the gain expected from the trial; the grade that followed it is
+in section Release 2.0. The study's early runs were made with the grade
+configurations as they then stood, on the trial's files, which now name the
+grade's own build. The study's files are named `study900`
+(`constraints/study900/`, `flow/study900/`, `scripts/study900_*`).
 
 ### Release 1.1
 
