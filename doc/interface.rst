@@ -31,7 +31,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 1.25 ns
+     - core clock, 1.25 ns (1.111 ns in the 900 MHz grade)
    * - ``rst_n``
      - in
      - 1

@@ -438,9 +438,6 @@ The grade's open items:
 - A mutant of the bank's error path (`icc_bank.sv`, `u_entry.error` stuck at
   0 in `candidate_error`) survives in the bank's sign-off on the grade's
   sources, as on release 1.2's; the locked testbench cannot get a new check.
-- The interface specification still names 1.25 ns as the core period; the
-  grade's period is given in the integration guide and the grade's
-  constraints.
 
 The items below are not failures of a check, but they are not closed either.
 
