@@ -22,8 +22,8 @@ a ``faults`` run of another checkout at the same time, not by this run's
 own files. The folders were removed, and on the same databases and commit
 ``signoff run signoff/icc_top_900.toml --only faults`` passed 8 of 8 in a
 folder of its own. The base's whole sign-off was then run again with
-``--record``, from 19:26 on four workers, and had not ended when this record
-was written.
+``--record``, from 19:26 to 20:38 on four workers, and passed 31 checks with
+the same figures.
 
 Results
 -------
@@ -40,6 +40,7 @@ The base's failing check and its repetitions::
    ERROR faults       0 of 8 items passed, 16 s
            error stop_never_set: the project could not be copied: [Errno 28] No space left on device: '/work/rel20/build/grade900/icc_top/eco.odb' -> '/var/tmp/signoff-2pw8yqwf/rel20/build/grade900/icc_top/eco.odb'
    PASS  faults       8 of 8 items passed, 369 s
+   SIGNOFF PASS icc_top_900: 31 passed; not applicable: antenna, rebuilt, record
 
 Frozen against release 1.2, each level (``flow/grade900/released/``, made
 from release run 4's routed DEFs by ``scripts/released_outline.py``)::

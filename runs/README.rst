@@ -390,7 +390,7 @@ gcell edges over real capacity. Area is the die.
      - 19,440 um2
    * - same
      - ``icc_top``, base
-     - make signoff, whole sign-off, FAIL (faults: disk full), faults alone PASS
+     - make signoff, whole sign-off, FAIL (faults: disk full); repeated, PASS
      - +0.024 ns
      - 0
      - +0.009 ns

@@ -23,7 +23,7 @@ supply nets. Release 1.2's base top is in the run record "Release run 4".
 
 ### Release 2.0: the 900 MHz grade
 
-**Release 2.0 is not declared yet.** Its three levels (`icc_bank_900`,
+**Release 2.0 is not declared yet: its release bars have not run.** Its three levels (`icc_bank_900`,
 `icc_top_900`, `icc_top_final_900`) are laid out again from RTL at a core
 period of 1.111 ns on release 1.2's outlines, pins, partition ports and bank
 places. One `make signoff` from a clean checkout of `53d36de` with an
@@ -32,10 +32,11 @@ laid them out in 103 minutes, gave SIGNOFF PASS with `--record` for the bank
 and the final top, and passed the project's scripts of both revisions. The
 base top's whole sign-off failed its `faults` check alone, because the disk
 ran full while sign-off copied the project for each fault. On the same
-databases and commit the `faults` group alone then passed 8 of 8. A repeat
-of the base's whole sign-off with `--record` was started at 19:26 and had
-no result when these records were written, so the base top has no whole
-run with SIGNOFF PASS yet.
+databases and commit the `faults` group alone then passed 8 of 8, and the
+base's whole sign-off, repeated with `--record` (19:26 to 20:38), gave
+SIGNOFF PASS with 31 checks and the same figures. Each of the three levels
+has therefore passed a whole recorded sign-off on the databases of that
+make signoff.
 `signoff run --release` has not been run on any of them, and the grade's
 hand-off (`make handoff-900`) has not been built, so the release bars stay
 open. The configurations changed after `53d36de` (two more fault patches
@@ -46,7 +47,7 @@ is released.
 | item | `icc_bank_900` | `icc_top_900` (base) | `icc_top_final_900` (final) |
 |---|---|---|---|
 | whole sign-off, recorded, in `make signoff` | PASS, 29 checks | 30 passed, `faults` failed (the disk ran full while copying the project); `faults` alone then 8 of 8 | PASS, 31 checks |
-| whole sign-off of the base repeated, recorded | | started at 19:26, no result when this was written | |
+| whole sign-off of the base repeated, recorded | | PASS, 31 checks, same figures | |
 | release bars (`--release`) | not run | not run | not run |
 | frozen against release 1.2: ports, pins, pin order, outline | PASS | PASS | PASS |
 | setup slow, hold fast (alone) | +0.099 ns, 9.1 ps | +0.024 ns, 8.6 ps | +0.026 ns, 9.9 ps |
@@ -405,7 +406,7 @@ The pending list is `tb/pending`, and it is empty. In the grade's release
 run ("Release run 5") the base top's whole sign-off failed its `faults`
 check alone, because the disk ran full while sign-off copied the project for
 each fault. On the same databases the `faults` group passed 8 of 8, and the
-repeat of the whole run had no result when this was written.
+repeated whole run passed 31 checks.
 
 The grade's open items:
 
