@@ -152,8 +152,9 @@ MAC request they travel as 448 bits, the major in bits 447:384 and minor ``i``
 in bits ``6i+5 : 6i``.
 
 The node's DRAM line address (in units of 64 bytes) is
-``DRAM_BASE + offset(level) + index``, where the offsets are 0 for leaves,
-2^24 for level 1, 2^24 + 2^18 for level 2 and 2^24 + 2^18 + 2^12 for level 3.
+``DRAM_BASE + offset(level) + index`` modulo 2^32, where the offsets are 0
+for leaves, 2^24 for level 1, 2^24 + 2^18 for level 2 and
+2^24 + 2^18 + 2^12 for level 3.
 
 Counter request and response
 ----------------------------
@@ -295,7 +296,7 @@ transfers its fill.
    * - ``1 0 b[2:0] e[2:0]``
      - leaf fetch for entry ``e`` of bank ``b``
    * - ``0 n[6:0]``
-     - fetch of the sequencer, ``n`` counting up with every such fetch
+     - fetch of the sequencer, ``n`` counting up with every such fetch, from 0 after a core reset
 
 No two outstanding fetches carry the same tag. A tag is used again only after
 the fill of its earlier fetch has been transferred. The memory controller
@@ -315,9 +316,11 @@ fetch is accepted and discarded. A leaf tag is a tag whose bits 7:6 are
 From release 1.2 every stray fill sets ``STATUS.STRAY_FILL`` at the edge
 after the edge that transfers it (section Register port), in both revisions.
 Apart from that bit, a stray fill has the effect that release 1.1 gave it.
-A stray fill with a leaf tag holds a landing buffer for two cycles, and one
-with any other tag holds none. The handshake, the other ``STATUS`` bits, the
-counts and every response are as if the fill had not arrived.
+A stray fill with a leaf tag holds a landing buffer for two cycles, so that
+with no other buffer free the next fill is taken two edges after it, and
+``STATUS.IDLE`` can read 0 in those two cycles. One with any other tag holds
+none. Apart from that, the handshake, the other ``STATUS`` bits, the counts
+and every response are as if the fill had not arrived.
 
 A fill whose tag was altered on its way leaves its own fetch without a fill.
 That fetch never completes, its requests are never answered and
@@ -351,7 +354,7 @@ long as the memory system keeps these two rules:
 * A verify result must not wait behind the DRAM write of a sign and write
   back.
 
-With them, ``dram_fill_ready`` is low for at most about ``M + 30`` cycles at
+With them, ``dram_fill_ready`` is low for at most ``M + 30`` cycles at
 a time: one request of the sequencer ahead of the verifies on the MAC link,
 one verify, and the eight FILL beats of a node.
 
@@ -415,7 +418,7 @@ order.
    * - ``1 00000 k[1:0]``
      - verify of the leaf in landing buffer ``k``
    * - ``0 n[6:0]``
-     - request of the sequencer, ``n`` counting up with every such request
+     - request of the sequencer, ``n`` counting up with every such request, from 0 after a core reset
 
 No two outstanding requests carry the same tag. All eight tag bits are
 compared, and a result whose tag matches no outstanding request is accepted
@@ -464,7 +467,8 @@ Re-encryption request
 ---------------------
 
 A leaf overflow sends one request of five transfers, in order, on
-``reenc_req``. Bits 99:97 give the transfer number.
+``reenc_req``. The transfers of two requests never interleave. Bits 99:97
+give the transfer number.
 
 .. list-table::
    :header-rows: 1
@@ -664,7 +668,7 @@ eight ``reg_clk`` cycles.
    * - 0x08
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x4
      - bit 0 ``INIT_DONE``: the tag clear has finished; bit 1 ``INTEGRITY_ERROR``: a verification has failed since the bit was last cleared (write 1 to clear); bit 2 ``IDLE``: no request, fetch, MAC request or re-encryption is in flight; bit 3 ``STOPPED``: the integrity stop holds, from a failed verification until a core reset (read-only); bit 4 ``STRAY_FILL``: since the bit was last cleared, a fill has been discarded because its tag matched no outstanding fetch (write 1 to clear, from release 1.2)
    * - 0x0C
      - ``DRAM_BASE``
@@ -675,7 +679,7 @@ eight ``reg_clk`` cycles.
      - ``ERROR_COUNT``
      - RO
      - 0
-     - number of failed verifications, saturating
+     - number of failed verifications, saturating at 0xFFFF_FFFF
    * - 0x14
      - ``MISS_COUNT``
      - RO
@@ -722,15 +726,17 @@ same leaf that waited for the same fetch. A request that the bank held back
 before it could join the fetch is taken again later and counts as a hit if its
 leaf is installed by then. The
 root is not valid after a core reset, and ``ROOT_MAJOR_LO`` and
-``ROOT_MAJOR_HI`` read 0 until ``ROOT_CLEAR`` sets the root to zero.
+``ROOT_MAJOR_HI`` read 0 until ``ROOT_CLEAR`` sets the root to zero. After a
+root minor overflows, they show the new major once the re-MAC of the other
+level 3 nodes has ended.
 
 Start-up
 --------
 
 After a core reset you must:
 
-1. Wait until ``STATUS.INIT_DONE`` is 1 (the 64-cycle tag clear and a few
-   cycles more after the reset ends).
+1. Wait until ``STATUS.INIT_DONE`` is 1 (set within 70 cycles of ``clk``
+   after ``rst_n`` rises, after the 64-cycle tag clear).
 2. Let the DRAM and MAC links drain, including write-backs that the MAC engine
    accepted before the reset. Taurage-ICC cannot see replies to requests that
    it made before the reset, so take the drain from the memory controller and
@@ -771,7 +777,8 @@ Resets
 Both resets are asserted asynchronously and released through a synchronizer in
 each domain. While the logic behind a port is in reset, that port neither
 accepts nor offers a transfer: every ready and valid output is low from the edge
-at which the reset is seen.
+at which the reset is seen. After ``rst_n`` rises, ``dram_fill_ready`` and
+``mac_rsp_ready`` rise within four rising edges of ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -784,7 +791,9 @@ at which the reset is seen.
      - empties the cache and discards dirty nodes, the walk tracker, the root
        and every queue, so the protected contents are lost; clears ``CTRL``,
        ``STATUS``, ``DRAM_BASE`` and the counts; then clears the tag memories
-       in 64 cycles. A register access in flight completes after the reset ends.
+       in 64 cycles. A register access in flight completes after the reset
+       ends. A read in flight returns the values from before or after the
+       reset.
    * - ``reg_rst_n``
      - 4 cycles of ``reg_clk``
      - aborts the register access in flight on both sides of the crossing; the
