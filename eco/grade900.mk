@@ -6,8 +6,8 @@
 
 GRADE900_DIR := build/grade900
 GRADE900F_DIR := build/grade900f
-GRADE900_PATCHES := $(R12_PATCHES) $(wildcard eco/grade900.patch)
-GRADE900F_PATCHES := $(R12F_PATCHES) $(wildcard eco/grade900_final.patch)
+GRADE900_PATCHES := $(R12_PATCHES) eco/grade900.patch eco/grade900_reg_port.patch
+GRADE900F_PATCHES := $(R12F_PATCHES) eco/grade900_final.patch eco/grade900_reg_port_final.patch
 
 .PHONY: grade900-src grade900f-src
 
@@ -59,16 +59,16 @@ endef
 .PHONY: grade900-locked grade900-locked-fixture grade900-bench grade900f-bench
 
 grade900-locked: grade900-src grade900f-src
-	$(call GRADE900_LOCKED,$(GRADE900_DIR),r12,eco/grade900.patch)
-	$(call GRADE900_LOCKED,$(GRADE900F_DIR),r12f,eco/grade900_final.patch)
+	$(call GRADE900_LOCKED,$(GRADE900_DIR),r12,eco/grade900.patch eco/grade900_reg_port.patch)
+	$(call GRADE900_LOCKED,$(GRADE900F_DIR),r12f,eco/grade900_final.patch eco/grade900_reg_port_final.patch)
 
 grade900-bench: grade900-src
-	$(call GRADE900_LOCKED,$(GRADE900_DIR),r12,eco/grade900.patch)
+	$(call GRADE900_LOCKED,$(GRADE900_DIR),r12,eco/grade900.patch eco/grade900_reg_port.patch)
 	$(call grade900_binary,$(GRADE900_DIR))
 	$(call grade900_runs,grade900-bench,$(GRADE900_DIR))
 
 grade900f-bench: grade900f-src
-	$(call GRADE900_LOCKED,$(GRADE900F_DIR),r12f,eco/grade900_final.patch)
+	$(call GRADE900_LOCKED,$(GRADE900F_DIR),r12f,eco/grade900_final.patch eco/grade900_reg_port_final.patch)
 	$(call grade900_binary,$(GRADE900F_DIR))
 	$(call grade900_runs,grade900f-bench,$(GRADE900F_DIR))
 
