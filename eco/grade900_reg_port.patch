@@ -40,16 +40,19 @@
      end
    end
  
-@@ -55,16 +64,37 @@
+@@ -55,16 +64,39 @@
      wdata_q   <= reg_wdata;
    end
  
 -  // bring the request into the core domain
-+  // bring the request, the core reset and the arming into the core domain
++  // Bring the request, the core reset and the arming into the core domain.
++  // These synchronizers have no clear, so their outputs move only at edges of
++  // clk, and they follow their sources within two edges after either reset.
    icc_sync2 u_request_sync (
      .clk   (clk),
-     .rst_n (crossing_rst_n),
+-    .rst_n (crossing_rst_n),
 -    .d     (request_q),
++    .rst_n (1'b1),
 +    .d     (pending_q),
      .q     (request_sync)
    );
@@ -58,22 +61,22 @@
 -  assign access         = (state_q == READY) && request_sync && core_rst_n;
 +  icc_sync2 u_running_sync (
 +    .clk   (clk),
-+    .rst_n (crossing_rst_n),
++    .rst_n (1'b1),
 +    .d     (core_rst_n),
 +    .q     (core_running)
 +  );
 +
 +  icc_sync2 u_armed_sync (
 +    .clk   (clk),
-+    .rst_n (crossing_rst_n),
++    .rst_n (1'b1),
 +    .d     (armed_q),
 +    .q     (armed_sync)
 +  );
 +
 +  assign core_ready = core_running && armed_sync;
 +
-+  // Take the access strobe from one flop with no reset, so that neither
-+  // reset can cut it between two edges of clk.
++  // Take the access strobe from one flop with no reset, whose inputs move
++  // only at edges of clk, so that neither reset can cut it.
 +  always_ff @(posedge clk) begin
 +    access_q <= (state_q == READY) && request_sync && core_ready && !access_q;
 +  end
@@ -82,7 +85,7 @@
    assign access_write   = write_q;
    assign access_address = address_q;
    assign access_wdata   = wdata_q;
-@@ -81,13 +111,16 @@
+@@ -81,13 +113,16 @@
              state_q <= READY;
          end
          READY: begin
@@ -101,7 +104,7 @@
              state_q    <= READY;
              ack_core_q <= 1'b0;
            end
-@@ -97,7 +130,7 @@
+@@ -97,23 +132,38 @@
    end
  
    always_ff @(posedge clk) begin
@@ -110,13 +113,20 @@
        rdata_core_q <= access_rdata;
    end
  
-@@ -109,11 +142,25 @@
+-  // return the acknowledge
++  // return the acknowledge, with no clear for the same reason
+   icc_sync2 u_ack_sync (
+     .clk   (reg_clk),
+-    .rst_n (reg_rst_n),
++    .rst_n (1'b1),
+     .d     (ack_core_q),
      .q     (ack_sync)
    );
  
 +  // Disarm at once on a core reset, and arm again once the core's acknowledge
 +  // has been seen low, so that no acknowledge given before the reset raises
-+  // reg_ack after it.
++  // reg_ack after it. ack_q is then the one flop at which a falling rst_n
++  // meets reg_clk, and it decides whether reg_ack rose before the reset.
 +  always_ff @(posedge reg_clk or negedge core_reg_domain_rst_n) begin
 +    if (!core_reg_domain_rst_n) begin
 +      armed_q <= 1'b0;
