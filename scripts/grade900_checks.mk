@@ -33,6 +33,40 @@ grade900-compare-macros-fixture:
 	  echo "grade900-compare-macros-fixture: the moved bank was rejected, as it must be"; \
 	fi
 
+# Resets of the register port's access strobe and of the flops it loads, on
+# the RTL of both revisions
+GRADE900_STROBE_DIR := $(GRADE900_CHECK_DIR)/strobe_resets
+STROBE_RESETS := python3 scripts/strobe_resets.py
+
+.PHONY: grade900-strobe-resets grade900-strobe-resets-fixture
+grade900-strobe-resets:
+	@status=0; \
+	$(STROBE_RESETS) --design designs/icc_top_900.json --work $(GRADE900_STROBE_DIR)/base || status=1; \
+	$(STROBE_RESETS) --design designs/icc_top_final_900.json --work $(GRADE900_STROBE_DIR)/final || status=1; \
+	exit $$status
+
+# Release 1.2's register port is unmended: the check must fail there, naming
+# the port's flops under rst_n and the register file's under reg_rst_n
+STROBE_RESETS_EXPECTED := u_reg_port.state_q:rst_n u_reg_port.ack_core_q:rst_n u_reg_file.enable:reg_rst_n \
+  u_reg_file.root_clear:reg_rst_n u_reg_file.dram_base:reg_rst_n u_reg_file.error_flag_q:reg_rst_n
+grade900-strobe-resets-fixture: r12-src
+	rm -rf $(GRADE900_STROBE_DIR)/r12
+	mkdir -p $(GRADE900_STROBE_DIR)/r12
+	@log=$(GRADE900_STROBE_DIR)/r12/check.log; \
+	if $(STROBE_RESETS) --design designs/icc_top_12.json --work $(GRADE900_STROBE_DIR)/r12 > $$log; then \
+	  cat $$log; echo "grade900-strobe-resets-fixture: release 1.2's register port passed"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -q '^strobe_resets: FAIL: .* not cleared by every reset' $$log \
+	  || { echo "grade900-strobe-resets-fixture: the check failed without judging the flops"; exit 1; }; \
+	for pair in $(STROBE_RESETS_EXPECTED); do \
+	  awk -v name=$${pair%:*} -v reset=$${pair#*:} '$$1 == name && / FAIL, not cleared by / { \
+	    sub(/.* FAIL, not cleared by /, ""); for (i = 1; i <= NF; i++) if ($$i == reset) found = 1 } \
+	    END { exit !found }' $$log \
+	    || { echo "grade900-strobe-resets-fixture: $${pair%:*} is not failed under $${pair#*:}"; exit 1; }; \
+	done; \
+	echo "grade900-strobe-resets-fixture: release 1.2's register port failed, as it must"
+
 # Floorplan and scan targets of the placed bank and both placed tops
 # The grade's top settings start from the released ones, which hold the
 # floorplan figures that the check reads.
@@ -72,7 +106,7 @@ grade900-early-top-final:
 # whatever the others give
 GRADE900_CI_BUILD := grade900-src grade900f-src grade900-bank grade900-top-place grade900f-top-place
 GRADE900_CI_STEPS := grade900-check-floorplan grade900-bank-floorplan-fixture grade900-top-drop-in-fixture \
-  grade900-compare-macros-fixture grade900-equiv-bank grade900-early-bank grade900-early-top grade900-early-top-final
+  grade900-compare-macros-fixture grade900-strobe-resets grade900-strobe-resets-fixture grade900-equiv-bank grade900-early-bank grade900-early-top grade900-early-top-final
 grade900-ci-flow:
 	@start=$$(date +%s); failed=""; \
 	for step in $(GRADE900_CI_BUILD); do \
