@@ -35,17 +35,29 @@ include eco/handoff900.mk
 
 # Continuous integration: the function checks of the 900 MHz grade, the bank
 # through the base top and both tops, with the tops' fault patches, at
-# 1.111 ns, then the grade's flow: the bank to its views and both tops
-# through placement, with their checks and early sign-off. grade900-bench
-# and grade900f-bench run all 19 runs of each revision's locked testbench on
-# the grade's sources, and grade900-locked compares the testbenches in the
-# patched trees with the locked copies. bench12-copies-check compares the
-# committed 1.2 testbenches with fresh copies (eco/bench12.mk). The function
-# checks of releases 1.0 to 1.2 run in make release-function.
-ci: function-ci grade900-ci-flow
+# 1.111 ns; those of release 1.2; then the grade's flow: the bank to its
+# views and both tops through placement, with their checks and early
+# sign-off. grade900-bench and grade900f-bench run all 19 runs of each
+# revision's locked testbench on the grade's sources, and grade900-locked
+# compares the testbenches in the patched trees with the locked copies.
+# bench12-ci runs the 19 runs of both 1.2 revisions on release 1.2's own
+# sources at 1.111 ns, and bench-top-12 and bench-top-final-12 sign-off's
+# bench group of each 1.2 top. bench12-copies-check compares the committed
+# 1.2 testbenches with fresh copies (eco/bench12.mk). Coverage and mutants
+# of releases 1.0 to 1.2 run in make release-function.
+ci: function-ci release12-ci grade900-ci-flow
 
 function-ci: function-bank-900 function-top-900 function-top-final-900 grade900-bench grade900f-bench \
   grade900-locked grade900-locked-fixture bench12-copies-check bench12-copies-check-fixture
+
+.PHONY: release12-ci bench-top-12 bench-top-final-12
+release12-ci: bench12-ci bench-top-12 bench-top-final-12
+
+bench-top-12: r12-src
+	signoff run signoff/icc_top_12.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bench_icc_top_12 -j $(SIGNOFF_CORES)
+
+bench-top-final-12: r12f-src
+	signoff run signoff/icc_top_final_12.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bench_icc_top_final_12 -j $(SIGNOFF_CORES)
 
 function-10-11: function-bank function-top function-top-final function-top-11 function-top-final-11
 

@@ -137,10 +137,10 @@ signoff-12:
 	echo "signoff-12: pass"
 
 # Function checks that CI leaves out, which the release run makes in a
-# checkout of its own beside make signoff: those of releases 1.0 to 1.2,
-# the 1.2 runs at 1.111 ns, the stray-fill run on the 1.1 RTL and the 1.2
-# fault patches
-RELEASE_FUNCTION_STEPS := function-10-11 function-bank-11 function-top-12 function-top-final-12 bench12-ci \
+# checkout of its own beside make signoff: those of releases 1.0 and 1.1,
+# coverage and mutants of release 1.2, the stray-fill run on the 1.1 RTL
+# and the 1.2 fault patches
+RELEASE_FUNCTION_STEPS := function-10-11 function-bank-11 function-top-12 function-top-final-12 \
   r11-stray faults12
 release-function:
 	@failed=""; \
