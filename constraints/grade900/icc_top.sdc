@@ -66,12 +66,25 @@ set_output_delay {*}$outside -max 680 $reenc_outputs
 set_output_delay {*}$outside -min 0 $reenc_outputs
 
 # Scan chains
-# The tester's share is 40% of the period in either mode.
+# The tester's share is 40% of the period in either mode. Chains 0 to 15 shift
+# on clk, and chain 16 runs through the register domain on reg_clk.
 set scan_budget [expr {0.4 * $clk_period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max $scan_budget [get_ports $core_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$outside -max $scan_budget [get_ports $core_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
+
+set register_scan_budget [expr {0.4 * $reg_clk_period}]
+set_input_delay {*}$register_side -max $register_scan_budget [get_ports {scan_in[16]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$register_side -max $register_scan_budget [get_ports {scan_out[16]}]
+set_output_delay {*}$register_side -min 0 [get_ports {scan_out[16]}]
 
 # Register port
 set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
@@ -82,13 +95,16 @@ set_output_delay {*}$register_side -max 5000 $reg_outputs
 set_output_delay {*}$register_side -min 0 $reg_outputs
 
 # Register crossing
-# The request and acknowledge cross through two-flop synchronizers while the
-# address and data stay still, so each direction is bounded to one core period
-# without latency and its hold check is dropped.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# The request, the arming and the acknowledge cross through two-flop
+# synchronizers while the address, data and read data stay still, so the paths
+# from these registers into the other clock are bounded to one core period
+# without latency and their hold check is dropped.
+set to_core [get_cells {u_reg_port.pending_q* u_reg_port.armed_q* u_reg_port.write_q* u_reg_port.address_q* u_reg_port.wdata_q*}]
+set to_register_side [get_cells {u_reg_port.ack_core_q* u_reg_port.rdata_core_q*}]
+set_max_delay $clk_period -ignore_clock_latency -from $to_core -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $to_register_side -to [get_clocks reg_clk]
+set_false_path -hold -from $to_core -to [get_clocks clk]
+set_false_path -hold -from $to_register_side -to [get_clocks reg_clk]
 
 # Resets
 # Both resets are asserted asynchronously and released through a synchronizer
