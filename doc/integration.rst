@@ -79,9 +79,20 @@ partition ports and bank places. For you, three things change:
 * **Hit latency.** It stays at 8 cycles from the counter request port to the
   response port without contention (sign-off's testbench on the grade's
   sources), which is now 8.89 ns.
+* **Register access at a core reset.** A write whose ``reg_ack`` has not
+  risen when ``rst_n`` falls takes effect after the reset's clear, and its
+  ``reg_ack`` rises after the reset ends (interface specification, section
+  Resets). In releases 1.0 to 1.2 such a write could be cleared by the reset
+  and still be acknowledged. The core performs an access one ``clk`` edge
+  later than in release 1.2, and an access takes about eight ``reg_clk``
+  cycles, as before.
+* **Scan chain 16.** ``scan_in[16]`` and ``scan_out[16]`` are timed on
+  ``reg_clk``, the clock of the chain's flops, with setup and hold checked
+  in both modes (section Timing at the ports). Release 1.2's constraints
+  time them on ``clk`` and check no hold on them.
 
-Registers, ``ID`` values, handshakes, pins and the hand-off's file names are
-those of release 1.2. The grade's hand-off is ``make handoff-900``, into
+Registers, ``ID`` values, pins and the hand-off's file names are those of
+release 1.2. The grade's hand-off is ``make handoff-900``, into
 ``build/handoff/base-900/`` and ``build/handoff/final-900/``.
 
 Release 1.2: what changed
@@ -384,9 +395,13 @@ is 0 ps on every port.
    * - ``reg_*``
      - ``reg_clk``
      - 5 ns
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
-     - 40% of the period, 500 ps in functional timing and 4 ns while shifting
+     - 40% of the period: 500 ps in functional timing (444 ps in the 900 MHz
+       grade) and 4 ns while shifting
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``reg_clk``
+     - 40% of the period, 4 ns in both modes
 
 The resets carry one core period from the port to their synchronizers and no
 hold check. The register port crossing is bounded inside the block.

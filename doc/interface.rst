@@ -806,6 +806,14 @@ A register access whose ``reg_req`` rises after both resets have ended is
 performed normally. A write aborted by ``reg_rst_n`` may or may not have taken
 effect.
 
+A write is in flight from the rise of ``reg_req`` to the rise of ``reg_ack``.
+A write whose ``reg_ack`` rises after ``rst_n`` falls takes effect after the
+reset's clear, and its ``reg_ack`` rises after the reset ends, never while
+``rst_n`` is low. A write whose ``reg_ack`` rose before ``rst_n`` fell is
+complete, and the reset clears the register it wrote. This holds in the 900
+MHz grade. In releases 1.0 to 1.2 such a write can be cleared by the reset
+while its ``reg_ack`` still rises.
+
 Final revision: key-ID way reservation
 --------------------------------------
 

@@ -753,7 +753,7 @@ the port with the block's own registered valid or ready.
      - the clock trees and their gates
      -
    * - ``rst_n``
-     - ``u_core_reset`` and each bank's own synchronizer, asynchronous clear
+     - ``u_core_reset``, ``u_core_reset_reg`` (900 MHz grade) and each bank's own synchronizer, asynchronous clear
      - nothing
    * - ``reg_rst_n``
      - ``u_reg_reset`` and ``u_crossing_reset``, asynchronous clear
@@ -801,8 +801,8 @@ the port with the block's own registered valid or ready.
      - ``u_reenc_queue.valid_q``, ``reenc_req_data``
      - handshake gate, the last-transfer term and the load select
    * - ``reg_req``
-     - ``u_reg_port.request_q``
-     - its synchronous reset
+     - ``u_reg_port.request_q``, and ``pending_q`` in the 900 MHz grade
+     - their synchronous reset, and for ``pending_q`` the AND with ``ack_q``
    * - ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``u_reg_port.write_q``, ``address_q``, ``wdata_q``
      - nothing

@@ -218,8 +218,22 @@ Clocking
 ``reg_clk`` is asynchronous to ``clk``. The register port crosses to ``clk``
 with a four-phase handshake through two-flop synchronizers, and its address
 and data are held stable while the request is up, so they need no
-synchronizer. The constraints bound each direction of the crossing to one core
-period without clock latency and drop its hold check.
+synchronizer. The constraints bound the paths from the crossing's registers
+into the other clock to one core period without clock latency and drop their
+hold check.
+
+In the 900 MHz grade the core performs an access at one flop
+(``u_reg_port.access_q``) with no reset, whose inputs are the crossing's
+synchronizers, also without a clear, so neither reset can cut the strobe
+between edges of ``clk``. A core reset clears ``u_reg_port.armed_q`` at once,
+through ``u_core_reset_reg``, a synchronizer of ``rst_n`` on ``reg_clk``.
+While it is clear, ``reg_ack`` cannot rise, and it is set again only after the
+core's acknowledge has been seen low. The core withdraws its acknowledge on a
+core reset and performs the access again after the reset, unless ``reg_ack``
+has risen, which drops the request that the core sees
+(``u_reg_port.pending_q``). ``u_reg_port.ack_q`` is thus the one flop at
+which a falling ``rst_n`` meets ``reg_clk``, and it decides whether
+``reg_ack`` rose before the reset.
 
 Each bank builds one clock tree for its registers and SRAMs from its clock pin
 in the middle of its port edge. The flow uses SLVT buffers from x4 to x12 with
