@@ -308,6 +308,11 @@ scan shift check names every clocked flop off the chains and fails if the
 list differs from the expected one. The next change that lays out a level
 again will give its spare groups a scan flop.
 
+In the 900 MHz grade the register port's arming flop (``u_reg_port.armed_q``)
+is off the chains as well, because it clears asynchronously and the kit has no
+scan flop with a clear. Scan cannot set or observe it, so its stuck-at faults
+are untested by scan.
+
 In shift mode the constraints run every clock at 10 ns with ``scan_en`` and
 ``test_mode`` at 1. The budget of the scan ports is in the integration notes,
 section Timing at the ports.

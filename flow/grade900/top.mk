@@ -40,6 +40,11 @@ drop_in = reference=$$($(call drop_in_items,$(1),$(3)) | wc -l); \
     head -6 $(2).drop_in.diff; exit 1; \
   fi
 
+# Flops off the top's scan chains: the synchronizers and the register port's
+# arming flop, which clears asynchronously, since the kit has no scan flop with
+# a clear
+GRADE_SCAN_OFF_CHAIN := $(SCAN_SYNCHRONIZERS) u_core_reset_reg.stage* u_reg_port.armed_q*
+
 # Stages of one revision:
 # $(call grade_top_rules,NAME,BUILD,DESIGN,PATCHES,REFERENCE,RELEASE)
 define grade_top_rules
@@ -247,10 +252,11 @@ $(1)-top-taps-grid: $(2)/icc_top/final.stamp
 	echo "taps_grid: $$$$taps taps and the supply grid equal release 1.2's in $$$$release"
 
 # Scan shift of the routed top with the bank's routed netlist: every chain,
-# the spare flops on them, and only the synchronizers off them
+# the spare flops on them, and only the synchronizers and the register port's
+# arming off them (GRADE_SCAN_OFF_CHAIN)
 $(1)-top-scan: $(2)/icc_top/final.stamp
 	$$(MAKE) --no-print-directory -f scripts/checks.mk BUILD_DIR=$(2) CHECK_DIR=$(2)/checks \
-	  SCAN_OFF_CHAIN="$$(SCAN_SYNCHRONIZERS)" scan-top
+	  SCAN_OFF_CHAIN="$$(GRADE_SCAN_OFF_CHAIN)" scan-top
 
 # Picture of the routed top without its supplies, for the run record
 $(1)-top-record-picture: $(2)/icc_top/final.stamp
