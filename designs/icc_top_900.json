@@ -56,7 +56,7 @@
   "bench": {
     "top": "icc_tb",
     "files": [
-      "tb/r12/icc_tb.sv"
+      "build/grade900/src/tb/grade/icc_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -56,7 +56,7 @@
   "bench": {
     "top": "icc_tb",
     "files": [
-      "tb/r12f/icc_tb.sv"
+      "build/grade900f/src/tb/grade/icc_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -11,11 +11,25 @@ GRADE900F_PATCHES := $(R12F_PATCHES) eco/grade900_final.patch eco/grade900_reg_p
 
 .PHONY: grade900-src grade900f-src
 
+# The grade's own testbench is the locked one with the grade's tests added,
+# in tb/grade/icc_tb.sv of the patched tree, so that tb/icc_tb.sv stays the
+# locked copy.
+# $(call grade900_testbench,DIR,PATCH)
+define grade900_testbench
+mkdir -p $(1)/src/tb/grade
+cp $(1)/src/tb/icc_tb.sv $(1)/src/tb/grade/icc_tb.sv
+patch -p1 -d $(1)/src --batch --forward -i $(abspath $(2)) > $(1)/bench_patch.log \
+  || { cat $(1)/bench_patch.log; echo "$(2) does not apply"; exit 1; }
+@echo "$(2) applied to $(1)/src/tb/grade/icc_tb.sv"
+endef
+
 grade900-src:
 	$(call apply_patches,$(GRADE900_DIR),$(GRADE900_PATCHES))
+	$(call grade900_testbench,$(GRADE900_DIR),eco/grade900_bench.patch)
 
 grade900f-src:
 	$(call apply_patches,$(GRADE900F_DIR),$(GRADE900F_PATCHES))
+	$(call grade900_testbench,$(GRADE900F_DIR),eco/grade900_bench_final.patch)
 
 # Locked testbench of each revision at the grade's period
 #
