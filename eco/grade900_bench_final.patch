@@ -1,8 +1,8 @@
 diff --git a/tb/grade/icc_tb.sv b/tb/grade/icc_tb.sv
-index 0f4027f..093bae7 100644
+index 0f4027f..35cd517 100644
 --- a/tb/grade/icc_tb.sv
 +++ b/tb/grade/icc_tb.sv
-@@ -3248,6 +3248,290 @@ module icc_tb;
+@@ -3248,6 +3248,368 @@ module icc_tb;
      register_reset_trials();
    endtask
  
@@ -16,22 +16,31 @@ index 0f4027f..093bae7 100644
 +  // rises to a few edges past reg_ack. A write whose reg_ack rises after rst_n
 +  // falls is in flight at the reset and must take effect after the clear; one
 +  // acknowledged before is complete, and the reset clears it.
++  //
++  // A master may hold reg_req up for any time after reg_ack rises, so each kind
++  // ends with a few trials in which rst_n falls while reg_req is still up after
++  // reg_ack. The write is complete: the reset must clear it, reg_ack must stay
++  // high until reg_req falls, and it must not rise again for that write.
 +  localparam int WRITE_KINDS = 5;
 +  localparam int KIND_STATUS = 1;
 +  localparam int KIND_CTRL = WRITE_KINDS - 1;
 +  localparam int EDGES_PAST_ACK = 4;
 +  localparam int WRITE_SWEEP_LIMIT = 64;
 +  localparam real RESET_FALL_PHASE = 0.6;
++  localparam int HELD_TRIALS = 4;
++  localparam int HELD_QUIET_CYCLES = 4;
 +  bit write_resets_on = 1'b0;
 +  realtime reg_ack_rose_at = 0.0;
 +  int unsigned reg_ack_rose_cycle = 0;
 +  realtime write_reset_fell_at = 0.0;
 +  int acks_in_core_reset = 0;
++  int unsigned reg_ack_rises = 0;
 +  string write_trial_name = "";
 +
 +  always @(posedge reg_ack) begin
 +    reg_ack_rose_at = $realtime;
 +    reg_ack_rose_cycle = cycle;
++    reg_ack_rises++;
 +    if (write_resets_on && !rst_n) begin
 +      acks_in_core_reset++;
 +      $display("reg_ack rose while rst_n was low in a %s trial, %0.3f ns after rst_n fell", write_trial_name, $realtime - write_reset_fell_at);
@@ -72,18 +81,43 @@ index 0f4027f..093bae7 100644
 +    endcase
 +  endfunction
 +
++  // Held trials: reg_clk cycles that reg_req stays up after reg_ack is seen,
++  // and the core edge, counted from that of reg_ack, after which rst_n falls.
++  // The longest hold outlasts the reset and a whole access after it (about
++  // eight reg_clk cycles, section Register port), so a block that takes the
++  // held request again performs it before reg_req falls.
++  function automatic int held_cycles(int trial);
++    case (trial)
++      0: return 1;
++      1: return 2;
++      2: return 4;
++      default: return 10;
++    endcase
++  endfunction
++
++  function automatic int held_fall_edge(int trial);
++    case (trial)
++      1: return 4;
++      2: return 1;
++      default: return 0;
++    endcase
++  endfunction
++
 +  // One write of a kind, with rst_n falling after core edge `offset` of the
 +  // trial (edge 0 is the last one before reg_req rises), or with no reset at
-+  // offset 0. Edges are counted from edge 0.
-+  task automatic reset_write_trial(input int kind, input int trial, input int offset,
++  // offset 0. Edges are counted from edge 0. reg_req stays up for `hold`
++  // reg_clk cycles after reg_ack is seen.
++  task automatic reset_write_trial(input int kind, input int trial, input int offset, input int hold,
 +                                   output int sampled_edge, output int ack_edge, output bit acked_after,
-+                                   output logic [31:0] read_value, output logic [31:0] wanted);
++                                   output logic [31:0] read_value, output logic [31:0] wanted,
++                                   output bit held_at_fall, output bit ack_held, output int ack_rises);
 +    logic [7:0] address;
 +    logic [31:0] value, status;
 +    int unsigned start, req_cycle, ack_cycle;
 +    int waited, waited_reset, reads;
 +    bit acked;
 +    realtime acked_at;
++    int unsigned rises_before;
 +    address = write_kind_address(kind, trial);
 +    value = write_kind_value(kind, trial);
 +    sampled_edge = 0;
@@ -91,6 +125,8 @@ index 0f4027f..093bae7 100644
 +    ack_cycle = 0;
 +    acked = 1'b0;
 +    acked_at = 0.0;
++    held_at_fall = 1'b0;
++    ack_held = 1'b1;
 +    write_reset_fell_at = 0.0;
 +    write_trial_name = write_kind_name(kind);
 +    if (kind == KIND_CTRL) enable_issued = 1'b1;
@@ -103,6 +139,7 @@ index 0f4027f..093bae7 100644
 +    #(0.1);
 +    reg_align_on = 1'b0;
 +    start = cycle;
++    rises_before = reg_ack_rises;
 +    fork
 +      begin
 +        reg_write = 1'b1;
@@ -124,6 +161,11 @@ index 0f4027f..093bae7 100644
 +          ack_edge = int'(reg_ack_rose_cycle - start);
 +        end else
 +          fail($sformatf("no reg_ack for the %s write of %h in a core reset trial", write_kind_name(kind), value));
++        repeat (hold) begin
++          @(posedge reg_clk);
++          #(0.1);
++          if (!reg_ack) ack_held = 1'b0;
++        end
 +        reg_req = 1'b0;
 +        waited = 0;
 +        do begin @(posedge reg_clk); #(0.1); waited++; end while (reg_ack && waited < 800);
@@ -134,6 +176,7 @@ index 0f4027f..093bae7 100644
 +        repeat (offset) @(posedge clk);
 +        #(period_ns * RESET_FALL_PHASE);
 +        write_reset_fell_at = $realtime;
++        held_at_fall = reg_req && reg_ack;
 +        rst_n = 1'b0;
 +        #(period_ns * 8);
 +        rst_n = 1'b1;
@@ -148,6 +191,10 @@ index 0f4027f..093bae7 100644
 +      end
 +    join
 +    acked_after = offset > 0 && acked && acked_at > write_reset_fell_at;
++
++    // no request, so reg_ack must not rise again
++    if (hold > 0) repeat (HELD_QUIET_CYCLES) @(posedge reg_clk);
++    ack_rises = int'(reg_ack_rises - rises_before);
 +
 +    // INIT_DONE, then the register
 +    reads = 0;
@@ -197,10 +244,10 @@ index 0f4027f..093bae7 100644
 +  task automatic register_write_resets();
 +    int kind, offset, last, sampled_edge, ack_edge, plain_sampled, plain_ack, edge_index;
 +    int trials, after_fall, held, before_fall, cleared, acks_before, total_trials, total_wrong;
-+    int first_wrong, last_wrong;
-+    bit acked_after;
++    int first_wrong, last_wrong, hold_trials, hold_cleared, ack_rises;
++    bit acked_after, held_at_fall, ack_held, trial_right;
 +    logic [31:0] read_value, wanted, status;
-+    string name, side;
++    string name, side, handshake;
 +    int unsigned first_cycle;
 +    realtime first_time;
 +    first_cycle = cycle;
@@ -219,13 +266,15 @@ index 0f4027f..093bae7 100644
 +    plain_sampled = 0;
 +    plain_ack = 0;
 +    trials = 0; after_fall = 0; held = 0; before_fall = 0; cleared = 0;
++    hold_trials = 0; hold_cleared = 0;
 +    first_wrong = 0; last_wrong = 0;
 +    acks_before = acks_in_core_reset;
 +    total_trials = 0;
 +    total_wrong = 0;
 +    while (kind < WRITE_KINDS) begin
 +      name = write_kind_name(kind);
-+      reset_write_trial(kind, offset, offset, sampled_edge, ack_edge, acked_after, read_value, wanted);
++      reset_write_trial(kind, offset, offset, 0, sampled_edge, ack_edge, acked_after, read_value, wanted,
++                        held_at_fall, ack_held, ack_rises);
 +
 +      // edges counted from the last one before the reg_clk edge that samples reg_req
 +      if (offset == 0) begin
@@ -265,16 +314,44 @@ index 0f4027f..093bae7 100644
 +        continue;
 +      end
 +
++      // reg_req held past reg_ack, rst_n falling before reg_req does
++      for (int n = 0; n < HELD_TRIALS; n++) begin
++        reset_write_trial(kind, last + 1 + n, plain_sampled + plain_ack + held_fall_edge(n), held_cycles(n),
++                          sampled_edge, ack_edge, acked_after, read_value, wanted, held_at_fall, ack_held, ack_rises);
++        hold_trials++;
++        total_trials++;
++        if (!held_at_fall)
++          fail($sformatf("%s write held past reg_ack: rst_n fell with reg_req or reg_ack low", name));
++        if (!ack_held)
++          fail($sformatf("%s write held past reg_ack: reg_ack fell while reg_req was high", name));
++        if (ack_rises != 1)
++          fail($sformatf("%s write held past reg_ack: reg_ack rose %0d times for one write", name, ack_rises));
++        trial_right = held_at_fall && ack_held && ack_rises == 1 && !acked_after && read_value === wanted;
++        if (trial_right) hold_cleared++;
++        else total_wrong++;
++        if (!held_at_fall) handshake = "rst_n fell outside the hold";
++        else if (!ack_held) handshake = "reg_ack FELL before reg_req";
++        else if (ack_rises != 1) handshake = $sformatf("reg_ack ROSE %0d times", ack_rises);
++        else handshake = "reg_ack high until reg_req fell, rose once";
++        $display("%s write of %h held to reg_clk edge %0d past reg_ack, rst_n falling after edge %0d: reg_ack at edge %0d, %s; reads %h, %h wanted: %s",
++                 name, write_kind_value(kind, last + 1 + n), held_cycles(n), plain_ack + held_fall_edge(n),
++                 ack_edge - sampled_edge, handshake, read_value, wanted,
++                 write_verdict(kind, acked_after, read_value, wanted, write_kind_value(kind, last + 1 + n)));
++      end
++
 +      // the kind's counts
-+      $display("core resets across %s writes: %0d trials, rst_n falling after edges %0d to %0d (reg_ack at edge %0d without a reset): %0d acknowledged after rst_n fell, %0d as wanted; %0d acknowledged before, %0d as wanted; reg_ack rose in the reset %0d times",
++      $display("core resets across %s writes: %0d trials, rst_n falling after edges %0d to %0d (reg_ack at edge %0d without a reset): %0d acknowledged after rst_n fell, %0d as wanted; %0d acknowledged before, %0d as wanted; reg_ack rose in the reset %0d times; %0d held past reg_ack, %0d as wanted",
 +               name, trials, 1 - plain_sampled, last - plain_sampled, plain_ack,
-+               after_fall, held, before_fall, cleared, acks_in_core_reset - acks_before);
++               after_fall, held, before_fall, cleared, acks_in_core_reset - acks_before, hold_trials, hold_cleared);
 +      if (held != after_fall)
 +        fail($sformatf("core resets across %s writes: %0d of the %0d writes acknowledged after rst_n fell were lost or read back wrong after the clear",
 +                       name, after_fall - held, after_fall));
 +      if (cleared != before_fall)
 +        fail($sformatf("core resets across %s writes: %0d of the %0d writes acknowledged before rst_n fell were not cleared by the reset",
 +                       name, before_fall - cleared, before_fall));
++      if (hold_cleared != hold_trials)
++        fail($sformatf("core resets across %s writes: %0d of the %0d writes held past reg_ack were not cleared by the reset or broke the handshake",
++                       name, hold_trials - hold_cleared, hold_trials));
 +      if (held != after_fall || cleared != before_fall)
 +        $display("core resets across %s writes: wrong from rst_n falling after edge %0d to edge %0d", name, first_wrong, last_wrong);
 +      if (acks_in_core_reset != acks_before)
@@ -283,6 +360,7 @@ index 0f4027f..093bae7 100644
 +      kind++;
 +      offset = 0;
 +      trials = 0; after_fall = 0; held = 0; before_fall = 0; cleared = 0;
++      hold_trials = 0; hold_cleared = 0;
 +      acks_before = acks_in_core_reset;
 +    end
 +    write_resets_on = 1'b0;
@@ -293,7 +371,7 @@ index 0f4027f..093bae7 100644
    // configuration of each run
    task automatic configure();
      stray_round_count = 9;
-@@ -3301,7 +3585,10 @@ module icc_tb;
+@@ -3301,7 +3663,10 @@ module icc_tb;
        end
        "reset_core": begin
          bogus_per_mille = 10;
@@ -305,7 +383,7 @@ index 0f4027f..093bae7 100644
        end
        "reset_reg": begin
          rsp_ready_pct = 70;
-@@ -3405,7 +3692,8 @@ module icc_tb;
+@@ -3405,7 +3770,8 @@ module icc_tb;
      for (int g = 0; g < 16; g++) group_base[g] = '0;
      for (int k = 0; k < 32768; k++) case_mem[k] = '0;
      if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
@@ -315,7 +393,7 @@ index 0f4027f..093bae7 100644
      request_count = int'(param(P_COUNT));
      for (int n = 0; n < request_count; n++) position_of[int'(stim(n)[48:36])] = n;
      for (int k = 0; k < EVENT_KINDS; k++) begin event_count[k] = 0; event_mark[k] = 0; end
-@@ -3456,6 +3744,7 @@ module icc_tb;
+@@ -3456,6 +3822,7 @@ module icc_tb;
        "cm3":           begin drv_enable = 1'b1; cm3_sequence(1); end
        "stop_in_flight": run_stop_in_flight();
        "stop_reset":    run_stop_reset();
@@ -323,7 +401,7 @@ index 0f4027f..093bae7 100644
        "stray_fill", "stray_clear_edge", "stray_reset": drv_enable = 1'b1;
        default:         drv_enable = 1'b1;
      endcase
-@@ -3473,6 +3762,7 @@ module icc_tb;
+@@ -3473,6 +3840,7 @@ module icc_tb;
      wait_cycles(200);
      wait_idle();
      check_group_sum("at the end");
