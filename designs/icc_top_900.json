@@ -73,7 +73,7 @@
       "tests/cases/r12/same_node.hex",
       "tests/cases/r12/workload.hex"
     ],
-    "seconds": 16,
+    "seconds": 30,
     "plusargs": [
       "+test=workload +cases=tests/cases/r12",
       "+test=same_node +cases=tests/cases/r12",

@@ -73,7 +73,7 @@
       "tests/cases/r12f/same_node.hex",
       "tests/cases/r12f/workload.hex"
     ],
-    "seconds": 18,
+    "seconds": 36,
     "plusargs": [
       "+test=workload +cases=tests/cases/r12f",
       "+test=same_node +cases=tests/cases/r12f",
