@@ -1014,3 +1014,63 @@ figures), and R4-2 and R6-5 stay open.
        because both classes close after routing (base: column-2 gathered
        buses +175.2 ps and counter ingress ports +56.4 ps in the base,
        +156.3 ps and +51.5 ps in the final, release run 5)
+
+Review of the register port crossing
+------------------------------------
+
+The register port's RTL and the top's constraints were read against the
+interface specification (section Resets) and the requirements (setup and
+hold in every mode) after the 900 MHz grade's release run. The three cases
+below hold in both revisions of releases 1.0 to 1.2 and held in the grade's
+sources until they were mended there. Releases 1.0 to 1.2 keep them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R8-1
+     - A ``DRAM_BASE`` write whose ``reg_req`` is sampled at a ``reg_clk``
+       edge is performed at the third ``clk`` edge after it, and its
+       ``reg_ack`` rises at about the 27th. A core reset that falls between
+       the two clears the register, nothing performs the write again, and
+       ``reg_ack`` still rises: 24 of 35 reset placements lose the write,
+       in both revisions, and ``KEY_WAYS`` and ``GROUP_MISS`` in the final.
+     - high
+     - The register side clears its arming flop at once on a core reset and
+       raises ``reg_ack`` only while armed. The core withdraws its
+       acknowledge on a core reset and performs the access again after the
+       reset unless ``reg_ack`` has risen, which drops the request that the
+       core sees.
+     - the grade bench's register-write sweep (run ``reg_reset``, and a
+       phase of ``reset_core``): every write acknowledged after ``rst_n``
+       fell holds after the clear, every one acknowledged before is
+       cleared, also with ``reg_req`` held up past ``reg_ack``; sign-off's
+       faults of both grade tops plant the unmended port and three faults
+       of the mended one
+   * - R8-2
+     - The access strobe is combinational on ``core_rst_n`` and on the
+       request synchronizer, which ``rst_n`` and ``reg_rst_n`` clear
+       asynchronously. Either reset can cut it between edges while it loads
+       flops that the other reset alone clears (the crossing's state and
+       acknowledge, the register file), so they can split or go
+       metastable.
+     - medium
+     - The strobe is one flop with no reset (``u_reg_port.access_q``), and
+       the crossing's synchronizers have no clear, so its inputs move only
+       at edges of ``clk``.
+     - ``make grade900-strobe-resets`` on both revisions' grade sources,
+       and its fixture on release 1.2's, where the check must fail
+   * - R8-3
+     - ``scan_in[16]`` and ``scan_out[16]`` are constrained on ``clk``
+       while chain 16 runs through the ``reg_clk`` flops, so the
+       clock-wide crossing exceptions drop their hold check in both modes.
+     - medium
+     - Both ports are timed on ``reg_clk`` with 40% of its period, and the
+       crossing exceptions start at the handshake's registers alone.
+     - sign-off's ``slack`` of both grade tops in shift mode (run record
+       "Release run 6")
