@@ -406,6 +406,33 @@ gcell edges over real capacity. Area is the die.
      - 0
      - 0
      - 199,372 um2
+   * - `Release run 6 <2026-12-28-release-6.rst>`_, dc3b47c and 10ce809, register port mend
+     - ``icc_bank``
+     - make signoff, whole sign-off, PASS
+     - +0.099 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 19,440 um2
+   * - same
+     - ``icc_top``, base
+     - make signoff, whole sign-off, FAIL (faults: one fault command's patch path); faults alone, PASS
+     - +0.018 ns
+     - 0
+     - +0.005 ns
+     - 0
+     - 0
+     - 199,372 um2
+   * - same
+     - ``icc_top``, final
+     - make signoff, whole sign-off, PASS
+     - +0.017 ns
+     - 0
+     - +0.008 ns
+     - 0
+     - 0
+     - 199,372 um2
 
 The run record `Release 1.2 bench at other core periods
 <2026-12-27-bench-periods.rst>`_ holds testbench and sign-off function runs
@@ -416,5 +443,5 @@ The pictures in ``img/`` are the flow's pictures (``flow/picture.tcl``, in
 ``convert final.png -resize 1200x -colors 64`` (500 wide for a bank). The
 pictures of used spares (``img/*_spares_12.png``) are
 ``scripts/picture_eco.py``'s, as written.
-The grade tops' pictures (``img/grade900*_top.png``, ``img/release5_top_*.png``) are drawn at that size by
+The grade tops' pictures (``img/grade900*_top.png``, ``img/release5_top_*.png``, ``img/release6_top_*.png``) are drawn at that size by
 ``flow/grade900/top/picture.tcl``, with the supply nets hidden.
