@@ -13,48 +13,48 @@ DDR5-7200 channels, both revisions laid out again from RTL as a drop-in for
 release 1.2, is signed off level by level and waits for its release bars
 (release 2.0, section Status).
 
-<img src="runs/img/release5_top_base.png" width="560" alt="icc_top of the 900 MHz grade routed, eight banks in two rows with the channel between them">
+<img src="runs/img/release6_top_base.png" width="560" alt="icc_top of the 900 MHz grade routed, eight banks in two rows with the channel between them">
 
 The picture is the routed base top of the 900 MHz grade from the run record
-"Release run 5" (`runs/2026-12-27-release-5.rst`), drawn without its
+"Release run 6" (`runs/2026-12-28-release-6.rst`), drawn without its
 supply nets. Release 1.2's base top is in the run record "Release run 4".
 
 ## Status
 
 ### Release 2.0: the 900 MHz grade
 
-**Release 2.0 is not declared yet: its release bars have not run.** Its three levels (`icc_bank_900`,
-`icc_top_900`, `icc_top_final_900`) are laid out again from RTL at a core
-period of 1.111 ns on release 1.2's outlines, pins, partition ports and bank
-places. One `make signoff` from a clean checkout of `53d36de` with an
-empty `build/` (run record "Release run 5", `runs/2026-12-27-release-5.rst`)
-laid them out in 103 minutes, gave SIGNOFF PASS with `--record` for the bank
-and the final top, and passed the project's scripts of both revisions. The
-base top's whole sign-off failed its `faults` check alone, because the disk
-ran full while sign-off copied the project for each fault. On the same
-databases and commit the `faults` group alone then passed 8 of 8, and the
-base's whole sign-off, repeated with `--record` (19:26 to 20:38), gave
-SIGNOFF PASS with 31 checks and the same figures. Each of the three levels
-has therefore passed a whole recorded sign-off on the databases of that
-make signoff.
-`signoff run --release` has not been run on any of them, and the grade's
-hand-off (`make handoff-900`) has not been built, so the release bars stay
-open. The configurations changed after `53d36de` (two more fault patches
-of release 1.2 planted by both tops' sign-off, and the fault check's
-copies), so the release bars need a new `make signoff` at the commit that
-is released.
+**Release 2.0 is not declared: its release bars have not run.** Its three
+levels (`icc_bank_900`, `icc_top_900`, `icc_top_final_900`) are laid out
+again from RTL at a core period of 1.111 ns on release 1.2's outlines, pins,
+partition ports and bank places. Since the register port mend (design review
+R8-1 to R8-3) the grade performs a register write in flight at a core reset
+after the reset, takes the register port's access strobe from one flop, and
+times `scan_in[16]` and `scan_out[16]` on `reg_clk` with their hold checked.
+
+The figures come from the run record "Release run 6"
+(`runs/2026-12-28-release-6.rst`): one `make signoff` from a clean checkout of
+`dc3b47c` with an empty `build/`, moved to `10ce809` (a corrected fault
+command) before the final's sign-off. The bank and the final top gave SIGNOFF
+PASS with `--record`. The base top's whole sign-off passed 30 checks and
+failed `faults` on one item, whose build command at `dc3b47c` named its patch
+by a wrong path; on the same databases at `10ce809` the `faults` group alone
+then passed 14 of 14, and the base's whole sign-off was not repeated.
+The project's own scripts passed for both revisions.
+`signoff run --release` has not been run on any grade level, and the grade's
+hand-off (`make handoff-900`) has not been built.
 
 | item | `icc_bank_900` | `icc_top_900` (base) | `icc_top_final_900` (final) |
 |---|---|---|---|
-| whole sign-off, recorded, in `make signoff` | PASS, 29 checks | 30 passed, `faults` failed (the disk ran full while copying the project); `faults` alone then 8 of 8 | PASS, 31 checks |
-| whole sign-off of the base repeated, recorded | | PASS, 31 checks, same figures | |
+| whole sign-off, recorded, in `make signoff` | PASS, 29 checks | 30 passed, `faults` 13 of 14 (one fault not built, wrong path in its command); `faults` alone at `10ce809` 14 of 14 | PASS, 31 checks (15 faults caught) |
 | release bars (`--release`) | not run | not run | not run |
 | frozen against release 1.2: ports, pins, pin order, outline | PASS | PASS | PASS |
-| setup slow, hold fast (alone) | +0.099 ns, 9.1 ps | +0.024 ns, 8.6 ps | +0.026 ns, 9.9 ps |
-| flat timing with the banks, setup slow and hold fast | | +23.2 ps, 4.9 ps | +29.7 ps, 9.1 ps |
-| flat clock, insertion and skew | | 460.8 to 502.7 ps, 41.9 ps | 449.4 to 495.3 ps, 45.9 ps |
+| setup slow, hold fast (alone) | +0.099 ns, 9.1 ps | +0.018 ns, 5.5 ps | +0.017 ns, 7.6 ps |
+| chain 16 in shift mode at FF: hold of `scan_in[16]`, `scan_out[16]` | | 5.5 ps, 80.6 ps | 7.6 ps, 131.4 ps |
+| flat timing with the banks, setup slow and hold fast | | +13.9 ps, 5.4 ps | +23.5 ps, 7.3 ps |
+| flat clock, insertion and skew | | 469.4 to 515.6 ps, 46.2 ps | 483.8 to 526.2 ps, 42.3 ps |
+| register writes across core resets (grade testbench) | | 132 trials, 0 wrong | 220 trials, 0 wrong |
 | hit latency, throughput (sign-off's testbench) | 8 cycles, 100% | 8 cycles, 100% | 8 cycles, 100% |
-| own scripts | scan shift (2 chains, 6,479 flops with 21 spares) and its fixture, SLVT share, utilization: pass | scan shift (17 chains, 61,127 flops with 24 spares), drop-in and its fixture, bank places, SLVT share, flat timing, flat clock, port groups, utilization, four-state reset of RTL and netlists: pass | the same (61,974 flops), and the macro comparisons against release 1.2 and the grade's base with their fixture: pass |
+| own scripts | scan shift (2 chains, 6,479 flops) and its fixture, SLVT share, utilization: pass | scan shift (17 chains, 61,129 flops), drop-in and its fixture, bank places, SLVT share, flat timing, flat clock, port groups, utilization, four-state reset of RTL and netlists: pass | the same (61,976 flops), and the macro comparisons against release 1.2 and the grade's base with their fixture: pass |
 
 The grade's RTL is release 1.2's of each revision with one patch more
 (`eco/grade900.patch`, `eco/grade900_final.patch`), all of it in the top
@@ -66,7 +66,12 @@ final a copy of the FILL data register for the east columns. Release
 1.2's testbenches are locked, and all 19 runs of each revision pass at
 1.111 ns on the grade's sources. Every fault patch of releases 1.1 and 1.2
 and each of the grade's five new ones makes a run fail (`make
-grade900-faults`, 21 faults). No cycle was added to the hit path (design
+grade900-faults`, 21 faults). The register port mend is one patch more
+for each revision (`eco/grade900_reg_port.patch`,
+`eco/grade900_reg_port_final.patch`), and the grade's testbench is the
+locked one with a sweep of register writes across core resets
+(`eco/grade900_bench.patch`, `eco/grade900_bench_final.patch`, in
+`tb/grade/icc_tb.sv` of each patched tree). No cycle was added to the hit path (design
 review R7-2): the hit latency stays 8 cycles, since both hit-path classes
 that could have asked for the ninth close after routing. The layout places
 each interface's registers beside its pins (R7-1), lays the channel mouth
@@ -83,7 +88,13 @@ release as it was released, check out its commit (`d4b3785` for 1.2,
 ### Release 1.2
 
 **Release 1.2 is declared at commit `d4b3785`: both revisions are signed
-off.** Release 1.2 adds `STATUS.STRAY_FILL` (design review R5-1): bit 4 of
+off.** It keeps three faults that releases 1.0 and 1.1 share and that the
+900 MHz grade's sources mend (design review R8-1 to R8-3): a register write
+in flight at a core reset can be cleared by the reset and still be
+acknowledged, the register port's access strobe is combinational on both
+asynchronously asserted resets, and `scan_in[16]` and `scan_out[16]` are
+constrained on `clk`, so their hold is never checked. Release 1.2 is not
+laid out again for them. Release 1.2 adds `STATUS.STRAY_FILL` (design review R5-1): bit 4 of
 `STATUS` is set at the edge after a fill is discarded because its tag
 matches no outstanding fetch, and is cleared by a write of 1 or a core reset
 (interface specification, sections Node fetch and fill, Register port and
@@ -333,29 +344,30 @@ against its 1.1 database.
 
 ### 900 MHz grade
 
-Figures of the grade from the run record "Release run 5"
-(`runs/2026-12-27-release-5.rst`), `make signoff` at commit `53d36de`.
+Figures of the grade from the run record "Release run 6"
+(`runs/2026-12-28-release-6.rst`), `make signoff` at commits `dc3b47c` and
+`10ce809`.
 Every target of the 800 MHz grade stands, with the core clock at 900 MHz
 and the SRAM power at 1.69 mW and 0.34 mW a macro.
 
 | target | limit | base | final | how measured |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | setup slack bank +0.099 ns, top +0.024 ns, flat +23.2 ps | top +0.026 ns, flat +29.7 ps | sign-off `slack`, flat timing |
-| hold, fast corner | 0 | bank +0.009 ns, top +0.009 ns, flat +4.9 ps | top +0.010 ns, flat +9.1 ps | sign-off `slack`, flat timing |
-| scan shift, register clock | 100 MHz each | flat shift setup +4.71 ns | flat shift setup +4.71 ns | sign-off, flat timing |
-| port budgets | counter 500 ps, DRAM 625 ps, MAC 560 ps, re-encryption 680 ps, register 5 ns | met; port groups flat +23.2 to +121.6 ps at SS | met; port groups flat +29.7 to +101.7 ps at SS | sign-off `sdc`, `slack`, own port check |
-| SLVT share | at most 25% of each level's cells | bank 1.9%, top 10.7% | top 10.1% | own script |
-| clock insertion, port to any flop or SRAM | at most 600 ps | 460.8 to 502.7 ps flat | 449.4 to 495.3 ps flat | own flat clock check |
-| clock skew | at most 100 ps | 41.9 ps flat | 45.9 ps flat | own flat clock check |
+| core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | setup slack bank +0.099 ns, top +0.018 ns, flat +13.9 ps | top +0.017 ns, flat +23.5 ps | sign-off `slack`, flat timing |
+| hold, fast corner | 0 | bank +0.009 ns, top +0.005 ns, flat +5.4 ps | top +0.008 ns, flat +7.3 ps | sign-off `slack`, flat timing |
+| scan shift, register clock | 100 MHz each | flat shift setup +4.70 ns; chain 16's ports on `reg_clk`, hold 5.5 ps at FF | flat shift setup +4.72 ns; chain 16's ports on `reg_clk`, hold 7.6 ps at FF | sign-off, flat timing |
+| port budgets | counter 500 ps, DRAM 625 ps, MAC 560 ps, re-encryption 680 ps, register 5 ns | met; port groups flat +13.9 to +118.3 ps at SS | met; port groups flat +23.5 to +107.7 ps at SS | sign-off `sdc`, `slack`, own port check |
+| SLVT share | at most 25% of each level's cells | bank 1.9%, top 13.6% | top 11.3% | own script |
+| clock insertion, port to any flop or SRAM | at most 600 ps | 469.4 to 515.6 ps flat | 483.8 to 526.2 ps flat | own flat clock check |
+| clock skew | at most 100 ps | 46.2 ps flat | 42.3 ps flat | own flat clock check |
 | drop-in: outline, pins, pin order, ports, bank and SRAM places | as release 1.2 | sign-off `frozen` 4 of 4, macro comparison 16 SRAMs and 8 banks | the same, and the final's banks against the grade's base | sign-off `frozen`, own scripts |
 | bank utilization | 52% at the floorplan (outline as released) | 54.8% routed with spares | the same bank | own script |
-| top's own density, west region and channel mouth | 60% and 55% | 25.5% and 14.5% | 28.4% and 16.9% | own utilization script |
+| top's own density, west region and channel mouth | 60% and 55% | 26.1% and 15.4% | 28.2% and 18.3% | own utilization script |
 | layers | bank M1 to M6, top M1 to M7 | sign-off `routing` passes | passes | sign-off `routing` |
 | static IR drop | 2.5% per rail (bank 1.5%, top 1.0%) | bank 0.67%, top 0.85% | top 0.85% | sign-off `ir` |
 | throughput, hit latency, same-node bubbles, misses per bank | 100%, at most 9, 0, 5 | 100%, 8, 0, 5 | 100%, 8, 0, 5 | sign-off `bench` |
-| bank and top size | 24,000 and 16,000 cells (estimates) | bank 23,206, top 24,304 from synthesis | top 28,339 from synthesis | synthesis |
-| whole block | about 208,000 cells, 64 SRAMs | 209,541 cells, 64 SRAMs | 213,575 cells, 64 SRAMs | sign-off `levels` |
-| power at the workload, typical corner | | bank 32.6 mW, top 267.2 mW | top 268.8 mW | sign-off `power` |
+| bank and top size | 24,000 and 16,000 cells (estimates) | bank 23,206, top 24,707 from synthesis | top 28,394 from synthesis | synthesis |
+| whole block | about 208,000 cells, 64 SRAMs | 209,944 cells, 64 SRAMs | 213,631 cells, 64 SRAMs | sign-off `levels` |
+| power at the workload, typical corner | | bank 32.6 mW, top 267.5 mW | top 268.7 mW | sign-off `power` |
 
 ### Release 1.2
 
@@ -403,17 +415,26 @@ for ASAP7.
 ## Open items
 
 The pending list is `tb/pending`, and it is empty. In the grade's release
-run ("Release run 5") the base top's whole sign-off failed its `faults`
-check alone, because the disk ran full while sign-off copied the project for
-each fault. On the same databases the `faults` group passed 8 of 8, and the
-repeated whole run passed 31 checks.
+run ("Release run 6") the base top's whole sign-off failed its `faults`
+check on one fault, whose build command named its patch by a wrong path
+(mended at `10ce809`). On the same databases the `faults` group alone passed
+14 of 14; the base's whole sign-off was not repeated.
 
 The grade's open items:
 
 - Release 2.0's bars are not run: no `signoff run --release` on the three
-  grade configurations, and no grade hand-off (`make handoff-900`). Both need
-  a `make signoff` at the commit to be released, because the configurations
-  changed after the release run.
+  grade configurations, and no grade hand-off (`make handoff-900`).
+- The register port's `ack_q` is the one flop at which a falling `rst_n`
+  meets `reg_clk`: for a reset inside its setup and hold window that flop
+  decides whether `reg_ack` rose before the reset. Its arming flop
+  `u_reg_port.armed_q` clears asynchronously and is off the scan chains,
+  since the kit has no scan flop with a clear. The testbench's sweep of
+  register writes across core resets runs at one phase of the clocks with
+  the block idle; reads in flight, longer resets and `reg_rst_n` with
+  `rst_n` are not swept, and a write of 1 to `STATUS.STRAY_FILL` cannot show
+  whether it was performed after the reset.
+- Releases 1.0 to 1.2 keep the three register port and chain 16 faults
+  (design review R8-1 to R8-3); they are not laid out again.
 - The re-encryption ready does not land on a skid stage's flop (design
   review R7-1). A queue that sees `reenc_req_ready` a cycle late must leave
   the port idle after every transfer, and the locked testbench fails that
@@ -581,13 +602,17 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the
 19 runs of each revision's locked testbench on the grade's sources at
 1.111 ns, the comparison of the patched trees' testbenches with the locked
 copies (and its fixture) and of the committed 1.2 testbenches with fresh
-copies, then the grade's flow: the bank to its views and both tops through
-global placement, the floorplan and scan checks, the drop-in and macro
-fixtures, equivalence of the placed bank with its RTL and `signoff run
---early` on all three levels. On a clean clone of `3485eaa` with an empty
-`HOME` it passed in 55 minutes on four sign-off workers, beside the release
-run. The function checks of releases 1.0 to 1.2 run through `make
-release-function`, not in CI.
+copies; the function checks of release 1.2, the declared release, on its
+own sources: the 19 runs of both 1.2 revisions at 1.111 ns (`make
+bench12-ci`) and `signoff run --only lock,design,bench` on `icc_top_12` and
+`icc_top_final_12`; then the grade's flow: the bank to its views and both
+tops through global placement, the floorplan and scan checks, the register
+port's strobe check and its fixture, the drop-in and macro fixtures,
+equivalence of the placed bank with its RTL and `signoff run --early` on all
+three levels. Coverage and mutants of releases 1.0 to 1.2 run through `make
+release-function`, not in CI. On a clean clone of `10ce809` with an empty
+`HOME` it passed in 111 minutes on four sign-off workers, beside the release
+run, against CI's aim of 20 minutes.
 
 | command | what it does |
 |---|---|
@@ -604,7 +629,8 @@ release-function`, not in CI.
 | `make grade900-scripts`, `make grade900f-scripts` | the project's own checks of each revision of the grade |
 | `make handoff-900` | the grade's hand-off of both revisions under `build/handoff/base-900` and `final-900` |
 | `make signoff-12` | release 1.2's whole sign-off: release 1.0's databases, the 1.1 bank and tops, both 1.2 tops by the metal-only stage, `icc_bank_11`, `icc_top_12` and `icc_top_final_12` with `--record`, and their own checks |
-| `make release-function` | the function checks of releases 1.0 to 1.2, the 1.2 runs at 1.111 ns, `r11-stray` and `faults12`, which the release run makes in a checkout of its own |
+| `make release-function` | the function checks of releases 1.0 and 1.1, coverage and mutants of release 1.2, `r11-stray` and `faults12`, which the release run makes in a checkout of its own |
+| `make release12-ci` | in `make ci`: `bench12-ci`, and sign-off's lock, design and bench checks of both 1.2 tops (`bench-top-12`, `bench-top-final-12`) |
 | `make r12-src`, `make r12f-src`, `make r12-bench`, `make r12f-bench` | each 1.2 revision's sources in `build/r12/src` or `build/r12f/src`, and its 19 testbench runs |
 | `make r12-top`, `make r12f-top` | each 1.2 top by the metal-only stage, with its GDS, views, pictures, trunk report and except comparison |
 | `make r11-stray`, `make faults12` | the stray-fill run on the 1.1 RTL, and the 1.2 testbench on each of the four fault patches, where it must fail |
