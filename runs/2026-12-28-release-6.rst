@@ -107,8 +107,8 @@ never built. Commit ``10ce809`` gives the path from there; the checkout was
 brought to it at 07:05, before the final's sign-off started, so the final ran
 with the corrected command. On the base's databases ``signoff run
 signoff/icc_top_900.toml --only faults`` then passed 14 of 14 (07:53 to
-08:22). The base's whole sign-off was not repeated. Every other check
-of the base's whole run passed.
+08:22). Every other check of the base's whole run passed. The base's whole
+sign-off was then repeated (section Repeat of the base top's sign-off).
 
 ::
 
@@ -182,6 +182,22 @@ The base's least hold at FF in both modes is now ``scan_in[16]`` to the
 chain's first flop (5.5 ps), which the old constraints did not check. The
 base's top has 403 cells more from synthesis than in release run 5; the
 difference was not broken down by cause.
+
+Repeat of the base top's sign-off
+---------------------------------
+
+The checkout of the release run was brought to ``168c815`` (records and
+documents only since ``10ce809``; no layout input changed, and ``make``
+regenerated only the patched sources) and ``make
+signoff-top-900`` ran the base top's whole sign-off again with ``--record``
+on the release run's databases, from 14:17 to 15:11 (54 minutes, eight
+workers, nothing else running). It wrote the same 17 figures to
+``runs/signoff.csv`` as the release run::
+
+   PASS  faults       14 of 14 items passed, 515 s
+   PASS  drc          3 of 3 items passed, 2719 s
+   figures: ... setup_slack_ns=0.018018 hold_slack_ns=0.005466 timed_endpoints=41041 exceptions=11 excepted_endpoints=492 max_delays_ns=11.111
+   SIGNOFF PASS icc_top_900: 31 passed; not applicable: antenna, rebuilt, record
 
 Own scripts
 -----------

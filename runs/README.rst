@@ -406,7 +406,7 @@ gcell edges over real capacity. Area is the die.
      - 0
      - 0
      - 199,372 um2
-   * - `Release run 6 <2026-12-28-release-6.rst>`_, dc3b47c and 10ce809, register port mend
+   * - `Release run 6 <2026-12-28-release-6.rst>`_, dc3b47c, 10ce809 and 168c815, register port mend
      - ``icc_bank``
      - make signoff, whole sign-off, PASS
      - +0.099 ns
@@ -417,7 +417,7 @@ gcell edges over real capacity. Area is the die.
      - 19,440 um2
    * - same
      - ``icc_top``, base
-     - make signoff, whole sign-off, FAIL (faults: one fault command's patch path); faults alone, PASS
+     - make signoff, whole sign-off, FAIL (faults: one fault command's patch path); repeated at 168c815, PASS
      - +0.018 ns
      - 0
      - +0.005 ns

@@ -35,17 +35,18 @@ The figures come from the run record "Release run 6"
 (`runs/2026-12-28-release-6.rst`): one `make signoff` from a clean checkout of
 `dc3b47c` with an empty `build/`, moved to `10ce809` (a corrected fault
 command) before the final's sign-off. The bank and the final top gave SIGNOFF
-PASS with `--record`. The base top's whole sign-off passed 30 checks and
-failed `faults` on one item, whose build command at `dc3b47c` named its patch
-by a wrong path; on the same databases at `10ce809` the `faults` group alone
-then passed 14 of 14, and the base's whole sign-off was not repeated.
+PASS with `--record`. The base top's whole sign-off in that run passed 30
+checks and failed `faults` on one item, whose build command at `dc3b47c`
+named its patch by a wrong path (mended at `10ce809`). Repeated whole with
+`--record` on the same databases at `168c815`, it gave SIGNOFF PASS, 31
+checks (14 faults caught), with the same recorded figures.
 The project's own scripts passed for both revisions.
 `signoff run --release` has not been run on any grade level, and the grade's
 hand-off (`make handoff-900`) has not been built.
 
 | item | `icc_bank_900` | `icc_top_900` (base) | `icc_top_final_900` (final) |
 |---|---|---|---|
-| whole sign-off, recorded, in `make signoff` | PASS, 29 checks | 30 passed, `faults` 13 of 14 (one fault not built, wrong path in its command); `faults` alone at `10ce809` 14 of 14 | PASS, 31 checks (15 faults caught) |
+| whole sign-off, recorded, in `make signoff` | PASS, 29 checks | PASS, 31 checks (14 faults caught), repeated at `168c815` after a fault command's path was mended | PASS, 31 checks (15 faults caught) |
 | release bars (`--release`) | not run | not run | not run |
 | frozen against release 1.2: ports, pins, pin order, outline | PASS | PASS | PASS |
 | setup slow, hold fast (alone) | +0.099 ns, 9.1 ps | +0.018 ns, 5.5 ps | +0.017 ns, 7.6 ps |
@@ -414,11 +415,9 @@ for ASAP7.
 
 ## Open items
 
-The pending list is `tb/pending`, and it is empty. In the grade's release
-run ("Release run 6") the base top's whole sign-off failed its `faults`
-check on one fault, whose build command named its patch by a wrong path
-(mended at `10ce809`). On the same databases the `faults` group alone passed
-14 of 14; the base's whole sign-off was not repeated.
+The pending list is `tb/pending`, and it is empty. All three grade levels
+have a recorded SIGNOFF PASS (run record "Release run 6", the base top's
+from its repeat at `168c815`).
 
 The grade's open items:
 
@@ -612,7 +611,8 @@ equivalence of the placed bank with its RTL and `signoff run --early` on all
 three levels. Coverage and mutants of releases 1.0 to 1.2 run through `make
 release-function`, not in CI. On a clean clone of `10ce809` with an empty
 `HOME` it passed in 111 minutes on four sign-off workers, beside the release
-run, against CI's aim of 20 minutes.
+run, and CI's own run on main at `168c815` passed in 79 minutes, against
+CI's aim of 20 minutes.
 
 | command | what it does |
 |---|---|
