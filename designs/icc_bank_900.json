@@ -45,7 +45,7 @@
       "build/grade900/src/rtl/top/icc_rsp_return.sv",
       "build/grade900/src/rtl/top/icc_top.sv",
       "build/grade900/src/rtl/top/icc_walk_tracker.sv",
-      "tb/r12/icc_tb.sv"
+      "build/grade900/src/tb/grade/icc_tb.sv"
     ],
     "inc": [],
     "data": [

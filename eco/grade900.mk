@@ -6,14 +6,19 @@
 
 GRADE900_DIR := build/grade900
 GRADE900F_DIR := build/grade900f
-GRADE900_PATCHES := $(R12_PATCHES) eco/grade900.patch eco/grade900_reg_port.patch
-GRADE900F_PATCHES := $(R12F_PATCHES) eco/grade900_final.patch eco/grade900_reg_port_final.patch
+GRADE900_PATCHES := $(R12_PATCHES) eco/grade900.patch eco/grade900_reg_port.patch eco/grade900_id.patch
+GRADE900_OWN_PATCHES := eco/grade900.patch eco/grade900_reg_port.patch eco/grade900_id.patch
+GRADE900F_OWN_PATCHES := eco/grade900_final.patch eco/grade900_reg_port_final.patch eco/grade900_id_final.patch
+GRADE900F_PATCHES := $(R12F_PATCHES) eco/grade900_final.patch eco/grade900_reg_port_final.patch \
+  eco/grade900_id_final.patch
 
 .PHONY: grade900-src grade900f-src
 
-# The grade's own testbench is the locked one with the grade's tests added,
-# in tb/grade/icc_tb.sv of the patched tree, so that tb/icc_tb.sv stays the
-# locked copy.
+# The grade's own testbench is the locked one with the grade's tests added
+# and release 2.0's ID values expected, in tb/grade/icc_tb.sv of the patched
+# tree, so that tb/icc_tb.sv stays the locked copy. Every run of the grade's
+# sources below uses it.
+GRADE900_TB := tb/grade/icc_tb.sv
 # $(call grade900_testbench,DIR,PATCH)
 define grade900_testbench
 mkdir -p $(1)/src/tb/grade
@@ -45,13 +50,13 @@ GRADE900_LOCKED = python3 eco/grade900_locked.py $(1)/src tb/$(2)/icc_tb.sv test
 # $(call grade900_binary,DIR): build or keep DIR/bench/Vicc_tb from DIR/src
 define grade900_binary
 @bin=$(abspath $(1))/bench; start=$$(date +%s); \
-sum=$$(cd $(1)/src && find tb/icc_tb.sv tb/models rtl -type f | sort | xargs sha256sum | sha256sum); \
+sum=$$(cd $(1)/src && find $(GRADE900_TB) tb/models rtl -type f | sort | xargs sha256sum | sha256sum); \
 if [ -x $$bin/Vicc_tb ] && [ "$$sum" = "$$(cat $$bin/sources.sha256 2>/dev/null)" ]; then \
   touch $$bin/Vicc_tb; echo "$(1): bench binary kept, its sources unchanged"; \
 else \
   rm -rf $$bin; \
   $(MAKE) --no-print-directory -C $(1)/src -f $(abspath tools/sim.mk) $$bin/Vicc_tb BENCH_DIR=$$bin \
-    SIM_THREADS=$(GRADE900_SIM_THREADS) || exit 1; \
+    TB_FILES=$(GRADE900_TB) SIM_THREADS=$(GRADE900_SIM_THREADS) || exit 1; \
   echo "$$sum" > $$bin/sources.sha256; \
   echo "$(1): bench binary built in $$(( $$(date +%s) - start )) s"; \
 fi
@@ -63,7 +68,7 @@ define grade900_runs
 @set -o pipefail; \
 $(MAKE) --no-print-directory -C $(2)/src -f $(abspath tools/sim.mk) -o $(abspath $(2))/bench/Vicc_tb bench \
   BENCH_RUNS="$(R12_BENCH_RUNS)" BENCH_DIR=$(abspath $(2))/bench PERIOD_NS=$(GRADE900_PERIOD_NS) \
-  2>&1 | tee $(2)/bench.log; status=$$?; \
+  TB_FILES=$(GRADE900_TB) 2>&1 | tee $(2)/bench.log; status=$$?; \
 passed=$$(grep -c "^PASS" $(2)/bench.log); \
 echo "$(1): $$passed of $(words $(R12_BENCH_RUNS)) runs passed at $(GRADE900_PERIOD_NS) ns"; \
 if [ $$status -ne 0 ] || [ $$passed -ne $(words $(R12_BENCH_RUNS)) ]; then echo "$(1): fail"; exit 1; fi; \
@@ -73,16 +78,16 @@ endef
 .PHONY: grade900-locked grade900-locked-fixture grade900-bench grade900f-bench
 
 grade900-locked: grade900-src grade900f-src
-	$(call GRADE900_LOCKED,$(GRADE900_DIR),r12,eco/grade900.patch eco/grade900_reg_port.patch)
-	$(call GRADE900_LOCKED,$(GRADE900F_DIR),r12f,eco/grade900_final.patch eco/grade900_reg_port_final.patch)
+	$(call GRADE900_LOCKED,$(GRADE900_DIR),r12,$(GRADE900_OWN_PATCHES))
+	$(call GRADE900_LOCKED,$(GRADE900F_DIR),r12f,$(GRADE900F_OWN_PATCHES))
 
 grade900-bench: grade900-src
-	$(call GRADE900_LOCKED,$(GRADE900_DIR),r12,eco/grade900.patch eco/grade900_reg_port.patch)
+	$(call GRADE900_LOCKED,$(GRADE900_DIR),r12,$(GRADE900_OWN_PATCHES))
 	$(call grade900_binary,$(GRADE900_DIR))
 	$(call grade900_runs,grade900-bench,$(GRADE900_DIR))
 
 grade900f-bench: grade900f-src
-	$(call GRADE900_LOCKED,$(GRADE900F_DIR),r12f,eco/grade900_final.patch eco/grade900_reg_port_final.patch)
+	$(call GRADE900_LOCKED,$(GRADE900F_DIR),r12f,$(GRADE900F_OWN_PATCHES))
 	$(call grade900_binary,$(GRADE900F_DIR))
 	$(call grade900_runs,grade900f-bench,$(GRADE900F_DIR))
 
@@ -137,11 +142,12 @@ rm -rf $(3); mkdir -p $(3); cp -r $(1)/src $(3)/; \
 if ! patch -p1 -d $(3)/src --batch --forward -i $(abspath $(2)) > $(3)/patch.log; then \
   cat $(3)/patch.log; echo "$(2) does not apply" > $(3)/result; \
 elif ! $(MAKE) --no-print-directory -C $(3)/src -f $(abspath tools/sim.mk) $(abspath $(3))/bench/Vicc_tb \
-    BENCH_DIR=$(abspath $(3))/bench SIM_THREADS=$(GRADE900_SIM_THREADS) > $(3)/build.log 2>&1; then \
+    BENCH_DIR=$(abspath $(3))/bench TB_FILES=$(GRADE900_TB) SIM_THREADS=$(GRADE900_SIM_THREADS) > $(3)/build.log 2>&1; then \
   tail -n 20 $(3)/build.log; echo "$(2): the build failed" > $(3)/result; \
 else \
   $(MAKE) --no-print-directory -C $(3)/src -f $(abspath tools/sim.mk) -o $(abspath $(3))/bench/Vicc_tb bench \
-    BENCH_RUNS="$(R12_BENCH_RUNS)" BENCH_DIR=$(abspath $(3))/bench PERIOD_NS=$(GRADE900_PERIOD_NS) > $(3)/bench.log 2>&1; \
+    BENCH_RUNS="$(R12_BENCH_RUNS)" BENCH_DIR=$(abspath $(3))/bench PERIOD_NS=$(GRADE900_PERIOD_NS) \
+    TB_FILES=$(GRADE900_TB) > $(3)/bench.log 2>&1; \
   status=$$?; \
   if [ $$status -ne 0 ] && grep -q "^FAIL .*BENCH FAIL" $(3)/bench.log; then \
     echo "$(2): $$(grep -c "^FAIL" $(3)/bench.log) of $(words $(R12_BENCH_RUNS)) runs failed" > $(3)/result; \

@@ -1,8 +1,18 @@
 diff --git a/tb/grade/icc_tb.sv b/tb/grade/icc_tb.sv
-index df1f843..1d314bd 100644
 --- a/tb/grade/icc_tb.sv
 +++ b/tb/grade/icc_tb.sv
-@@ -2884,6 +2884,362 @@ module icc_tb;
+@@ -23,7 +23,9 @@
+   localparam int P_MISSES_AT  = 'hE0;
+   localparam int P_STRAY_AT   = 'hF0;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h1CC0_0120;
++  // Release 2.0 identifies itself (interface specification, section
++  // Identification); the locked release 1.2 bench expects 1.2's value.
++  localparam logic [31:0] ID_VALUE = 32'h1CC0_0200;
+   localparam logic [63:0] MAC_KEY  = 64'h5A17_C0DE_0BAD_F00D;
+   localparam logic [63:0] MAC_MULT = 64'h9E37_79B9_7F4A_7C15;
+   localparam logic [31:0] OFFSET_L1 = 32'h0100_0000;
+@@ -2884,6 +2886,362 @@
      register_reset_trials();
    endtask
  
@@ -365,7 +375,7 @@ index df1f843..1d314bd 100644
    // configuration of each run
    task automatic configure();
      stray_round_count = 9;
-@@ -2937,7 +3293,10 @@ module icc_tb;
+@@ -2937,7 +3295,10 @@
        end
        "reset_core": begin
          bogus_per_mille = 10;
@@ -377,7 +387,7 @@ index df1f843..1d314bd 100644
        end
        "reset_reg": begin
          rsp_ready_pct = 70;
-@@ -3040,7 +3399,8 @@ module icc_tb;
+@@ -3040,7 +3401,8 @@
      for (int k = 0; k < 8; k++) begin burst_active[k] = 0; isolated_seen[k] = 0; end
      for (int k = 0; k < 32768; k++) case_mem[k] = '0;
      if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
@@ -387,7 +397,7 @@ index df1f843..1d314bd 100644
      request_count = int'(param(P_COUNT));
      for (int n = 0; n < request_count; n++) position_of[int'(stim(n)[48:36])] = n;
      for (int k = 0; k < EVENT_KINDS; k++) begin event_count[k] = 0; event_mark[k] = 0; end
-@@ -3090,6 +3450,7 @@ module icc_tb;
+@@ -3090,6 +3452,7 @@
        "cm3":           begin drv_enable = 1'b1; cm3_sequence(1); end
        "stop_in_flight": run_stop_in_flight();
        "stop_reset":    run_stop_reset();
@@ -395,7 +405,7 @@ index df1f843..1d314bd 100644
        "stray_fill", "stray_clear_edge", "stray_reset": drv_enable = 1'b1;
        default:         drv_enable = 1'b1;
      endcase
-@@ -3106,6 +3467,7 @@ module icc_tb;
+@@ -3106,6 +3469,7 @@
      wait_drain();
      wait_cycles(200);
      wait_idle();

@@ -1,8 +1,18 @@
 diff --git a/tb/grade/icc_tb.sv b/tb/grade/icc_tb.sv
-index 0f4027f..35cd517 100644
 --- a/tb/grade/icc_tb.sv
 +++ b/tb/grade/icc_tb.sv
-@@ -3248,6 +3248,368 @@ module icc_tb;
+@@ -30,7 +30,9 @@
+   localparam int P_MISSES_AT  = 'hE0;
+   localparam int P_STRAY_AT   = 'hF0;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h1CC0_0121;
++  // Release 2.0 identifies itself (interface specification, section
++  // Identification); the locked release 1.2 bench expects 1.2's value.
++  localparam logic [31:0] ID_VALUE = 32'h1CC0_0201;
+   localparam logic [63:0] MAC_KEY  = 64'h5A17_C0DE_0BAD_F00D;
+   localparam logic [63:0] MAC_MULT = 64'h9E37_79B9_7F4A_7C15;
+   localparam logic [31:0] OFFSET_L1 = 32'h0100_0000;
+@@ -3248,6 +3250,368 @@
      register_reset_trials();
    endtask
  
@@ -371,7 +381,7 @@ index 0f4027f..35cd517 100644
    // configuration of each run
    task automatic configure();
      stray_round_count = 9;
-@@ -3301,7 +3663,10 @@ module icc_tb;
+@@ -3301,7 +3665,10 @@
        end
        "reset_core": begin
          bogus_per_mille = 10;
@@ -383,7 +393,7 @@ index 0f4027f..35cd517 100644
        end
        "reset_reg": begin
          rsp_ready_pct = 70;
-@@ -3405,7 +3770,8 @@ module icc_tb;
+@@ -3405,7 +3772,8 @@
      for (int g = 0; g < 16; g++) group_base[g] = '0;
      for (int k = 0; k < 32768; k++) case_mem[k] = '0;
      if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
@@ -393,7 +403,7 @@ index 0f4027f..35cd517 100644
      request_count = int'(param(P_COUNT));
      for (int n = 0; n < request_count; n++) position_of[int'(stim(n)[48:36])] = n;
      for (int k = 0; k < EVENT_KINDS; k++) begin event_count[k] = 0; event_mark[k] = 0; end
-@@ -3456,6 +3822,7 @@ module icc_tb;
+@@ -3456,6 +3824,7 @@
        "cm3":           begin drv_enable = 1'b1; cm3_sequence(1); end
        "stop_in_flight": run_stop_in_flight();
        "stop_reset":    run_stop_reset();
@@ -401,7 +411,7 @@ index 0f4027f..35cd517 100644
        "stray_fill", "stray_clear_edge", "stray_reset": drv_enable = 1'b1;
        default:         drv_enable = 1'b1;
      endcase
-@@ -3473,6 +3840,7 @@ module icc_tb;
+@@ -3473,6 +3842,7 @@
      wait_cycles(200);
      wait_idle();
      check_group_sum("at the end");

@@ -7,10 +7,11 @@ include flow/flow.mk
 endif
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-# Release 1.2 by default; HANDOFF_REVISIONS="base-11 final-11" gathers release
-# 1.1, and "base final" release 1.0's databases of this tree
-# (eco/handoff11.mk and eco/handoff12.mk have the 1.1 and 1.2 rules).
-HANDOFF_REVISIONS ?= base-12 final-12
+# Release 2.0, the handed-over release, by default (eco/handoff900.mk);
+# HANDOFF_REVISIONS="base-12 final-12" gathers release 1.2, "base-11
+# final-11" release 1.1, and "base final" release 1.0's databases of this
+# tree (eco/handoff11.mk and eco/handoff12.mk have the 1.1 and 1.2 rules).
+HANDOFF_REVISIONS ?= base-900 final-900
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
