@@ -38,8 +38,9 @@ include eco/handoff900.mk
 # 1.111 ns; those of release 1.2; then the grade's flow: the bank to its
 # views and both tops through placement, with their checks and early
 # sign-off. grade900-bench and grade900f-bench run all 19 runs of each
-# revision's locked testbench on the grade's sources, and grade900-locked
-# compares the testbenches in the patched trees with the locked copies.
+# revision's release 2.0 testbench (the locked one with the grade's patch) on
+# the grade's sources, and grade900-locked compares the locked testbenches in
+# the patched trees with the committed copies.
 # bench12-ci runs the 19 runs of both 1.2 revisions on release 1.2's own
 # sources at 1.111 ns, and bench-top-12 and bench-top-final-12 sign-off's
 # bench group of each 1.2 top. bench12-copies-check compares the committed

@@ -1,7 +1,8 @@
-# 900 MHz grade: the sources of both revisions, their locked bench and their faults
+# 900 MHz grade (release 2.0): the sources of both revisions, their testbench and
+# their faults
 #
 # Each revision's grade sources are its release 1.2 sources with the grade's
-# own patch applied last, so that releases 1.0 to 1.2 still build from this
+# own patches applied last, so that releases 1.0 to 1.2 still build from this
 # tree. Included after eco/release12.mk.
 
 GRADE900_DIR := build/grade900
@@ -36,12 +37,13 @@ grade900f-src:
 	$(call apply_patches,$(GRADE900F_DIR),$(GRADE900F_PATCHES))
 	$(call grade900_testbench,$(GRADE900F_DIR),eco/grade900_bench_final.patch)
 
-# Locked testbench of each revision at the grade's period
+# Testbench of each revision at the grade's period
 #
-# The patched tree's testbench and cases must equal the committed 1.2 copies
+# The patched tree's tb/icc_tb.sv and cases must equal the committed 1.2 copies
 # (tb/r12, tests/cases/r12 and the final's r12f), and the grade's patches must
 # leave tb/ and tests/ alone. The bench binary of a revision is kept while its
-# testbench, models and RTL are unchanged (sources.sha256).
+# testbench, models and RTL are unchanged (sources.sha256). The runs use the
+# grade's testbench, GRADE900_TB.
 GRADE900_PERIOD_NS := 1.111
 GRADE900_SIM_THREADS ?= 3
 GRADE900_LOCKED = python3 eco/grade900_locked.py $(1)/src tb/$(2)/icc_tb.sv tests/cases/$(2) \
@@ -122,8 +124,8 @@ grade900-locked-fixture: grade900-src
 	echo "grade900-locked-fixture: the check passed the unchanged copy and failed on each changed one, as it must"
 
 # Faults of releases 1.1 and 1.2 and the grade's own, each planted in a copy
-# of the grade's sources, where some run of the locked bench must fail on a
-# check at the grade's period
+# of the grade's sources, where some run of the grade's testbench must fail on
+# a check at the grade's period
 #
 # A patch in a final/ folder replaces the base's patch of the same name for
 # the final revision, or is the final's alone.

@@ -79,9 +79,9 @@ def main():
     for problem in problems:
         print("grade900-locked: %s" % problem)
     if problems:
-        print("grade900-locked: %s is not on the locked testbench" % args.tree)
+        print("grade900-locked: %s does not hold the locked testbench unchanged" % args.tree)
         return 1
-    print("grade900-locked: %s runs %s with the %d cases of %s" % (
+    print("grade900-locked: %s holds %s unchanged with the %d cases of %s" % (
         args.tree, args.locked_tb, len(hex_names(args.locked_cases)), args.locked_cases))
     return 0
 
