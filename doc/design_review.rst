@@ -1021,8 +1021,10 @@ Review of the register port crossing
 The register port's RTL and the top's constraints were read against the
 interface specification (section Resets) and the requirements (setup and
 hold in every mode) after the 900 MHz grade's release run. The three cases
-below hold in both revisions of releases 1.0 to 1.2 and held in the grade's
-sources until they were mended there. Releases 1.0 to 1.2 keep them.
+below hold in both revisions of releases 1.0 to 1.2. Release 2.0, the
+handed-over release, mends all three, and its release bars passed with the
+tests named below (run record "Release run 7"), so they are closed for the
+block that is handed over. Releases 1.0 to 1.2 keep them.
 
 .. list-table::
    :header-rows: 1
@@ -1072,5 +1074,6 @@ sources until they were mended there. Releases 1.0 to 1.2 keep them.
      - medium
      - Both ports are timed on ``reg_clk`` with 40% of its period, and the
        crossing exceptions start at the handshake's registers alone.
-     - sign-off's ``slack`` of both grade tops in shift mode (run record
-       "Release run 6")
+     - sign-off's ``slack`` of both grade tops in shift mode (run records
+       "Release run 6" and "Release run 7": hold of ``scan_in[16]`` 17.0 ps
+       in the base and 16.3 ps in the final at FF)

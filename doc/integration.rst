@@ -3,7 +3,7 @@ Taurage-ICC integration
 
 Taurage-ICC is handed over as one hardened block, ``icc_top``, which holds
 eight instances of the hardened bank ``icc_bank``. There is one block per
-DDR5-6400 channel. This page tells you what you receive and how to connect,
+DDR5 channel. This page tells you what you receive and how to connect,
 power, clock, start and test the block. Its ports and registers are specified
 in the interface specification, and the plan behind the figures below is in
 the specification.
@@ -11,29 +11,24 @@ the specification.
 Handover
 --------
 
-You receive two revisions of the block, the base and the final, each with
-both levels. Release 1.2 is the current release; sections Release 1.2: what
-changed and Release 1.1: what changed list what differs from the earlier
-releases for you.
+You receive release 2.0, the current release, in two revisions, the base
+and the final, each with both levels. ``ID`` reads 0x1CC0_0200 in the base
+and 0x1CC0_0201 in the final. Release 2.0 is release 1.2's function with the
+register port's rule for a core reset (interface specification, section
+Resets), laid out again from RTL for a core clock of 1.111 ns on release
+1.2's outlines, pins, pin order, partition ports and bank places, so it
+drops into a floorplan made for release 1.2. Section Release 2.0: what
+changed lists what differs from release 1.2 for you. Both revisions share
+one bank.
 
-Both revisions of releases 1.1 and 1.2 share one bank, release 1.0's routed
-bank with spare cells added. Each 1.1 top is its revision's routed 1.0 top
-changed by an ECO stage, and each 1.2 top is its revision's routed 1.1 top
-changed in the metal layers M1 to M4 alone. Release 1.0's databases are built first from the same tree,
-because the ECO stages start from them: the base from the RTL of the commit
-in its manifest, and the final by a variant of the flow that reuses the base
-bank and adds one stage after routing, an ECO that repairs the routed
-layout again to a setup margin of 60 ps, because some of its nets go round
-the crowded channel mouth over the banks.
-
-``make handoff`` gathers both revisions of release 1.2 into
-``build/handoff/<revision>/<level>/``: ``base-12`` from ``build/r11/icc_bank``
-and ``build/r12/icc_top``, ``final-12`` from the same bank and
-``build/r12f/icc_top``. With ``HANDOFF_REVISIONS="base-11 final-11"`` it
-gathers release 1.1 from ``build/r11/icc_top`` and ``build/r11f/icc_top``, and
-with ``HANDOFF_REVISIONS="base final"`` release 1.0's databases of this tree,
-into ``base`` and ``final``. Releases 1.0 and 1.1 as released are rebuilt
-from their own commits (README, section Status).
+``make handoff`` gathers both revisions of release 2.0 into
+``build/handoff/<revision>/<level>/``: ``base-900`` from
+``build/grade900/icc_bank`` and ``build/grade900/icc_top``, ``final-900``
+from the same bank and ``build/grade900f/icc_top``. Each level is brought up
+to date by its stages first. With ``HANDOFF_REVISIONS="base-12 final-12"``
+it gathers release 1.2, with ``"base-11 final-11"`` release 1.1, and with
+``"base final"`` release 1.0's databases of this tree. Releases 1.0 to 1.2
+as released are rebuilt from their own commits (README, section Status).
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +36,11 @@ from their own commits (README, section Status).
    * - command
      - what it does
    * - ``make handoff``
-     - both revisions of release 1.2 (``HANDOFF_REVISIONS=base-12`` for the
+     - both revisions of release 2.0 (``HANDOFF_REVISIONS=base-900`` for the
        base alone)
+   * - ``make handoff-base-900``, ``make handoff-final-900``
+     - bring the bank and that revision's top of release 2.0 up to date from
+       its sources, then gather it
    * - ``make handoff-base-12``, ``make handoff-final-12``
      - bring every stage of that 1.2 revision up to date, the 1.0 and 1.1
        databases that it starts from included, then gather it
@@ -62,38 +60,42 @@ from their own commits (README, section Status).
 
 The handoff stays under ``build/`` and is not committed.
 
-900 MHz grade: what changed
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 2.0: what changed
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 900 MHz grade, for DDR5-7200 channels, is release 1.2's function in both
-revisions, laid out again from RTL on release 1.2's outlines, pins,
-partition ports and bank places. For you, three things change:
+Release 2.0 is the 900 MHz grade, for DDR5-7200 channels, of release 1.2's
+function in both revisions. For you, these things change from release 1.2:
 
 * **Core clock.** ``clk`` runs at 1.111 ns (900 MHz) at the same slow
   corner. ``reg_clk`` stays at 10 ns and scan shifts at 10 ns. The port
   budgets are the same absolute delays as release 1.2's, so your timing
-  arcs to the block keep their values.
+  arcs to the block keep their values. Release 2.0 is signed off at
+  1.111 ns alone. On a DDR5-6400 channel, with ``clk`` at 1.25 ns, every
+  setup check gains the 139 ps of the longer period and no hold check
+  changes, since no path of the block's constraints has a hold check that
+  depends on the period; sign-off was not run at 1.25 ns, and the run
+  record "Release run 7" gives the testbench's runs at that period.
 * **SRAM power at full load.** The grid and IR drop are judged at 1.69 mW
   for each 256x128 SRAM and 0.34 mW for each 64x21 SRAM, the 800 MHz figures
   scaled to 900 MHz.
 * **Hit latency.** It stays at 8 cycles from the counter request port to the
-  response port without contention (sign-off's testbench on the grade's
-  sources), which is now 8.89 ns.
+  response port without contention (sign-off's testbench), 8.89 ns at
+  900 MHz.
 * **Register access at a core reset.** A write whose ``reg_ack`` has not
   risen when ``rst_n`` falls takes effect after the reset's clear, and its
   ``reg_ack`` rises after the reset ends (interface specification, section
-  Resets). In releases 1.0 to 1.2 such a write could be cleared by the reset
-  and still be acknowledged. The core performs an access one ``clk`` edge
-  later than in release 1.2, and an access takes about eight ``reg_clk``
-  cycles, as before.
+  Resets). The core performs an access one ``clk`` edge later than in
+  release 1.2, and an access takes about eight ``reg_clk`` cycles, as
+  before.
 * **Scan chain 16.** ``scan_in[16]`` and ``scan_out[16]`` are timed on
   ``reg_clk``, the clock of the chain's flops, with setup and hold checked
-  in both modes (section Timing at the ports). Release 1.2's constraints
-  time them on ``clk`` and check no hold on them.
+  in both modes (section Timing at the ports).
+* **Registers.** ``ID`` reads 0x1CC0_0200 in the base and 0x1CC0_0201 in the
+  final (interface specification, section Identification). Every other
+  register is release 1.2's.
 
-Registers, ``ID`` values, pins and the hand-off's file names are those of
-release 1.2. The grade's hand-off is ``make handoff-900``, into
-``build/handoff/base-900/`` and ``build/handoff/final-900/``.
+Pins, pin order, outlines and the hand-off's file names are those of release
+1.2.
 
 Release 1.2: what changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,9 +218,10 @@ Each level has the files below, named after the level (``icc_bank.gds``,
        u_bank0``).
    * - SDC
      - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - ``constraints/<level>.sdc`` read on the extracted final database with
-       the mode set and all three corners loaded, then written by
-       ``write_sdc``. The mode sets the core clock (1.25 ns or 10 ns) and holds
+     - ``constraints/grade900/<level>.sdc`` read on the extracted final
+       database with the mode set and all three corners loaded, then written
+       by ``write_sdc``. The mode
+       sets the core clock (1.111 ns or 10 ns) and holds
        ``scan_en`` and ``test_mode`` at 0 or 1.
 
 The rules file holds a single model, so the three SPEF files rest on the same
@@ -273,16 +276,16 @@ Falling back to the base
 The final revision is required to keep the base's outline, pins and ports, so
 the base views can replace the final ones without a change on your side. Fall back by
 revision, never file by file: take every file of both levels from
-``build/handoff/base-11`` (``build/handoff/base`` in release 1.0), because the top's GDS holds its own bank and its
+``build/handoff/base-900``, because the top's GDS holds its own bank and its
 Liberty, SPEF and SDC were made with its own bank views. Check the copies
 against the base ``MANIFEST`` and time the block again, since the base's arcs
 differ from the final's.
 
 Before you rely on the exchange, check that the two LEF files give the same
-``SIZE`` and the same pins. ``make compare-macros`` shows whether the final
-keeps every macro of the base (the eight bank instances at the top and the
-eight SRAMs in the bank) with the same master, location and orientation, and
-names each difference.
+``SIZE`` and the same pins. ``make grade900-compare-macros`` shows whether
+the final keeps every macro of the base (the eight bank instances at the top
+and the eight SRAMs in the bank) with the same master, location and
+orientation, and names each difference.
 
 Clocks and resets
 -----------------
@@ -294,8 +297,8 @@ Clocks and resets
      - period or length
      - notes
    * - ``clk``
-     - 1.25 ns
-     - the memory controller's quarter-rate clock
+     - 1.111 ns (DDR5-7200), or 1.25 ns (DDR5-6400)
+     - the memory controller's quarter-rate clock; sign-off ran at 1.111 ns
    * - ``reg_clk``
      - 10 ns
      - asynchronous to ``clk``
@@ -397,8 +400,8 @@ is 0 ps on every port.
      - 5 ns
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
-     - 40% of the period: 500 ps in functional timing (444 ps in the 900 MHz
-       grade) and 4 ns while shifting
+     - 40% of the period: 444 ps in functional timing at 1.111 ns and 4 ns
+       while shifting
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``reg_clk``
      - 40% of the period, 4 ns in both modes

@@ -2,8 +2,10 @@ Taurage-ICC interface
 =====================
 
 Taurage-ICC returns the encryption counter of every 64-byte line of one
-DDR5-6400 channel and keeps the integrity tree that protects those counters.
-This page specifies what you see at its ports and registers. Every interface
+DDR5 channel and keeps the integrity tree that protects those counters.
+This page specifies what you see at its ports and registers in release 2.0,
+the current release, in both revisions; where an earlier release differs, the
+section says so. Every interface
 except the register port is a valid/ready pair: a transfer happens at a rising
 edge of ``clk`` where valid and ready are both high. A valid, once raised, must
 stay high with its data unchanged until the transfer. Taurage-ICC keeps the
@@ -31,7 +33,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 1.25 ns (1.111 ns in the 900 MHz grade)
+     - core clock, 1.111 ns in release 2.0, which also runs at 1.25 ns; 1.25 ns in releases 1.0 to 1.2
    * - ``rst_n``
      - in
      - 1
@@ -810,9 +812,9 @@ A write is in flight from the rise of ``reg_req`` to the rise of ``reg_ack``.
 A write whose ``reg_ack`` rises after ``rst_n`` falls takes effect after the
 reset's clear, and its ``reg_ack`` rises after the reset ends, never while
 ``rst_n`` is low. A write whose ``reg_ack`` rose before ``rst_n`` fell is
-complete, and the reset clears the register it wrote. This holds in the 900
-MHz grade. In releases 1.0 to 1.2 such a write can be cleared by the reset
-while its ``reg_ack`` still rises.
+complete, and the reset clears the register it wrote. Releases 1.0 to 1.2
+(``ID`` major 1) do not keep this rule: there such a write can be cleared by
+the reset while its ``reg_ack`` still rises.
 
 Final revision: key-ID way reservation
 --------------------------------------
@@ -967,12 +969,14 @@ compare, up to one miss latency later.
 Identification
 ~~~~~~~~~~~~~~
 
-In release 1.2 the final revision reads 0x1CC0_0121 in ``ID``, where the base
-revision reads 0x1CC0_0120. Bits 31:12 identify the block (0x1CC00), bits
-11:8 give the release major, bits 7:4 the release minor and bit 0 the
-revision, and bits 3:1 are 0. Software tells the releases and revisions apart
-without writing any register. Release 1.1 read 0x1CC0_0110 in the base
-revision and 0x1CC0_0111 in the final, and release 1.0 read 0x1CC0_0100 and
-0x1CC0_0101. ``STATUS.STRAY_FILL`` exists from major 1, minor 2. The final revision changes no other register
+In release 2.0 the base revision reads 0x1CC0_0200 in ``ID`` and the final
+revision 0x1CC0_0201. Bits 31:12 identify the block (0x1CC00), bits 11:8
+give the release major, bits 7:4 the release minor and bit 0 the revision,
+and bits 3:1 are 0. Software tells the releases and revisions apart without
+writing any register. Earlier releases read 0x1CC0_0120 and 0x1CC0_0121
+(1.2), 0x1CC0_0110 and 0x1CC0_0111 (1.1), and 0x1CC0_0100 and 0x1CC0_0101
+(1.0), base and final. ``STATUS.STRAY_FILL`` exists from major 1, minor 2.
+A register write in flight at a core reset takes effect after the reset
+from major 2 (section Resets). The final revision changes no other register
 of the base revision, and software written for the base revision runs on it
 unchanged.

@@ -586,11 +586,13 @@ and one bank, that is 6.5%.
 900 MHz grade
 -------------
 
-The 900 MHz grade runs ``clk`` at 1.111 ns with release 1.2's function in
-both revisions. Its RTL is release 1.2's with one set of changes for each
-revision, all of them in the top. The bank, the buses between the
-partitions, the ID register values and the behaviour at every port are those
-of release 1.2. Each change answers a path of the run record "900 MHz timing
+The 900 MHz grade, release 2.0, runs ``clk`` at 1.111 ns with release 1.2's
+function in both revisions. Its RTL is release 1.2's with one set of changes
+for each revision, all of them in the top. The bank, the buses between the
+partitions and the behaviour at every port are those of release 1.2, apart
+from the register port at a core reset (specification, section Clocking) and the
+``ID`` values, 0x1CC0_0200 and 0x1CC0_0201 (interface specification, section
+Identification). Each change below answers a path of the run record "900 MHz timing
 study" (section Worst paths), timed on the routed 1.2 databases at 1.111 ns
 at the slow corner.
 

@@ -433,6 +433,33 @@ gcell edges over real capacity. Area is the die.
      - 0
      - 0
      - 199,372 um2
+   * - `Release run 7 <2026-12-28-release-7.rst>`_, 2533212, release 2.0 (ID 0x1CC0_0200 and 0x1CC0_0201)
+     - ``icc_bank``
+     - make signoff layout; whole sign-off PASS; release bars PASS
+     - +0.099 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 19,440 um2
+   * - same
+     - ``icc_top``, base
+     - whole sign-off PASS; release bars PASS, 32 checks
+     - +0.013 ns
+     - 0
+     - +0.008 ns
+     - 0
+     - 0
+     - 199,372 um2
+   * - same
+     - ``icc_top``, final
+     - whole sign-off PASS; release bars FAIL (faults: disk full), run again
+     - +0.019 ns
+     - 0
+     - +0.007 ns
+     - 0
+     - 0
+     - 199,372 um2
 
 The run record `Release 1.2 bench at other core periods
 <2026-12-27-bench-periods.rst>`_ holds testbench and sign-off function runs
@@ -443,5 +470,5 @@ The pictures in ``img/`` are the flow's pictures (``flow/picture.tcl``, in
 ``convert final.png -resize 1200x -colors 64`` (500 wide for a bank). The
 pictures of used spares (``img/*_spares_12.png``) are
 ``scripts/picture_eco.py``'s, as written.
-The grade tops' pictures (``img/grade900*_top.png``, ``img/release5_top_*.png``, ``img/release6_top_*.png``) are drawn at that size by
+The grade tops' pictures (``img/grade900*_top.png``, ``img/release5_top_*.png`` to ``img/release7_top_*.png``) are drawn at that size by
 ``flow/grade900/top/picture.tcl``, with the supply nets hidden.

@@ -105,19 +105,19 @@ icc_top_900,bench_hit_latency_cycles,8
 icc_top_900,bench_outstanding_misses_per_bank,5
 icc_top_900,bench_same_node_bubbles,0
 icc_top_900,bench_throughput_pct,100
-icc_top_900,cell_area_um2,6610.83
+icc_top_900,cell_area_um2,6600.45
 icc_top_900,core_area_um2,197296
 icc_top_900,die_area_um2,199372
 icc_top_900,excepted_endpoints,492
 icc_top_900,exceptions,11
-icc_top_900,hold_slack_ns,0.005466
+icc_top_900,hold_slack_ns,0.008298
 icc_top_900,max_delays_ns,11.111
 icc_top_900,period_ns,1.111
-icc_top_900,power_mw,267.542
-icc_top_900,setup_slack_ns,0.018018
-icc_top_900,synth_cells,24707
+icc_top_900,power_mw,267.425
+icc_top_900,setup_slack_ns,0.012793
+icc_top_900,synth_cells,24659
 icc_top_900,timed_endpoints,41041
-icc_top_900,wire_length_um,614860
+icc_top_900,wire_length_um,619201
 icc_top_final,bench_hit_latency_cycles,8
 icc_top_final,bench_outstanding_misses_per_bank,5
 icc_top_final,bench_same_node_bubbles,0
@@ -173,16 +173,16 @@ icc_top_final_900,bench_hit_latency_cycles,8
 icc_top_final_900,bench_outstanding_misses_per_bank,5
 icc_top_final_900,bench_same_node_bubbles,0
 icc_top_final_900,bench_throughput_pct,100
-icc_top_final_900,cell_area_um2,7207.64
+icc_top_final_900,cell_area_um2,7260.99
 icc_top_final_900,core_area_um2,197296
 icc_top_final_900,die_area_um2,199372
 icc_top_final_900,excepted_endpoints,3564
 icc_top_final_900,exceptions,11
-icc_top_final_900,hold_slack_ns,0.007586
+icc_top_final_900,hold_slack_ns,0.007139
 icc_top_final_900,max_delays_ns,11.111
 icc_top_final_900,period_ns,1.111
-icc_top_final_900,power_mw,268.719
-icc_top_final_900,setup_slack_ns,0.017474
-icc_top_final_900,synth_cells,28394
+icc_top_final_900,power_mw,268.597
+icc_top_final_900,setup_slack_ns,0.018689
+icc_top_final_900,synth_cells,28722
 icc_top_final_900,timed_endpoints,44437
-icc_top_final_900,wire_length_um,687210
+icc_top_final_900,wire_length_um,679081
