@@ -75,6 +75,9 @@ folder, eight sign-off workers unless said.
   the checkout's build, an older release run's databases, CI's build and a
   development build shared it; the older databases and CI's build were
   removed and the final's release bars started again at 22:10.
+- ``signoff run signoff/icc_top_final_900.toml --release --out
+  build/signoff/release_icc_top_final_900``, again, nothing else running:
+  22:10 to 23:12.
 
 Verdicts::
 
@@ -86,6 +89,8 @@ Verdicts::
    ERROR faults       0 of 2 items passed, 76 s
            error acknowledge_kept: the project could not be copied: [Errno 28] No space left on device: ...
    SIGNOFF FAIL icc_top_final_900 (not signed off): 31 passed; failed: faults; not applicable: antenna, rebuilt
+   PASS  faults       15 of 15 items passed, 574 s
+   SIGNOFF PASS icc_top_final_900: 32 passed; not applicable: antenna, rebuilt
 
 .. list-table:: Sign-off figures, against release run 6
    :header-rows: 1

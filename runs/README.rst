@@ -453,7 +453,7 @@ gcell edges over real capacity. Area is the die.
      - 199,372 um2
    * - same
      - ``icc_top``, final
-     - whole sign-off PASS; release bars FAIL (faults: disk full), run again
+     - whole sign-off PASS; release bars PASS (first run FAIL, faults: disk full; repeated)
      - +0.019 ns
      - 0
      - +0.007 ns

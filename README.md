@@ -21,13 +21,8 @@ run 7" (`runs/2026-12-28-release-7.rst`), drawn without its supply nets.
 
 ### Release 2.0: the handed-over release
 
-**Release 2.0 is not yet declared: the final top's release bars are being
-run again.** The bank and the base top passed theirs, and all three levels
-passed their whole sign-off with `--record`, at commit `2533212`. The
-final top's first release-bar run passed 31 checks and could not run
-`faults`, because the disk ran full while sign-off copied the project; its
-recorded run had caught all 15 faults. Release 2.0 is the release that is
-handed over (`make
+**Release 2.0 is declared at commit `2533212`: both revisions are signed off
+and pass the release bars.** It is the release that is handed over (`make
 handoff`, `doc/integration.rst`, section Handover): release 1.2's function
 in both revisions, laid out again from RTL for a core clock of 1.111 ns
 (900 MHz, DDR5-7200) on release 1.2's outlines, pins, pin order, partition
@@ -56,7 +51,7 @@ which `make handoff` runs).
 | item | `icc_bank_900` | `icc_top_900` (base) | `icc_top_final_900` (final) |
 |---|---|---|---|
 | whole sign-off, recorded | PASS, 29 checks | PASS, 31 checks (14 faults caught) | PASS, 31 checks (15 faults caught) |
-| release bars (`--release`) | PASS, 30 checks | PASS, 32 checks | first run FAIL: `faults` not run (disk full), 31 other checks passed; run again |
+| release bars (`--release`) | PASS, 30 checks | PASS, 32 checks | PASS, 32 checks (a first run could not run `faults`, the disk having run full, and was repeated) |
 | frozen against release 1.2: ports, pins, pin order, outline | PASS | PASS | PASS |
 | setup slow, hold fast (alone) | +0.099 ns, 9.1 ps | +0.013 ns, 8.3 ps | +0.019 ns, 7.1 ps |
 | chain 16 in shift mode at FF: hold of `scan_in[16]`, `scan_out[16]` | | 17.0 ps, 99.5 ps | 16.3 ps, 100.3 ps |
